@@ -1,0 +1,401 @@
+=======================================
+Scorodite-DSTX interface specification
+=======================================
+
+This document gives every port of ``dstx_top`` and ``dstx_tile``, every
+ring register, and the outcome wherever two requests meet on one resource.
+Cycle numbers count rising edges of the named clock.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - west
+     - 
+     - 983.04 MHz core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - core reset, active low, asserts asynchronously
+   * - ``ring_clk``
+     - in
+     - 1
+     - west
+     - 
+     - 50 MHz ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - west
+     - async
+     - ring reset, active low, asserts asynchronously
+   * - ``ring_sdi``
+     - in
+     - 1
+     - west
+     - ``ring_clk``
+     - ring serial data in
+   * - ``ring_sdo``
+     - out
+     - 1
+     - west
+     - ``ring_clk``
+     - ring serial data out (last bit of tile 7)
+   * - ``ring_shift``
+     - in
+     - 1
+     - west
+     - ``ring_clk``
+     - shift the ring by one bit
+   * - ``ring_update``
+     - in
+     - 1
+     - west
+     - ``ring_clk``
+     - copy shift bits to the shadows and start the handshake
+   * - ``ring_capture``
+     - in
+     - 1
+     - west
+     - ``ring_clk``
+     - load shift bits from shadows and status
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - 
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - 
+     - bypasses the reset synchronizers, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 27
+     - west
+     - 
+     - chain 3k, 3k+1 (core) and 3k+2 (ring) of tile k; 24, 25 top core; 26 top ring
+   * - ``scan_out``
+     - out
+     - 27
+     - west
+     - 
+     - as ``scan_in``
+   * - ``dfe_data``
+     - in
+     - 128
+     - south
+     - ``core_clk``
+     - slot s in bits 32s+31..32s, I in bits 15..0 of the slot, Q in 31..16
+   * - ``dfe_tag``
+     - in
+     - 12
+     - south
+     - ``core_clk``
+     - slot s in bits 3s+2..3s, the chain number
+   * - ``dfe_valid``
+     - in
+     - 4
+     - south
+     - ``core_clk``
+     - one per slot
+   * - ``ser_data``
+     - out
+     - 32
+     - south
+     - ``core_clk``
+     - lane k in bits 4k+3..4k, bit 4k first in time
+
+South pin order, west to east: for slot 0 to 3, ``dfe_data`` of the slot
+LSB first, then the slot's ``dfe_tag`` LSB first, then its ``dfe_valid``;
+then for lane 0 to 7, ``ser_data[4k]`` to ``ser_data[4k+3]``.
+
+Tile ports
+==========
+
+Every tile pin is on the tile's south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     - 
+     - core clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - ``core_clk``
+     - synchronized core reset from the top, active low, synchronous
+   * - ``ring_clk``
+     - in
+     - 1
+     - 
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - synchronized ring reset from the top, active low, synchronous
+   * - ``dfe_data``
+     - in
+     - 32
+     - ``core_clk``
+     - the frame's sample, Q in 31..16, I in 15..0
+   * - ``dfe_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - high for one cycle in every frame, with the sample
+   * - ``ring_sdi``, ``ring_sdo``
+     - in, out
+     - 1, 1
+     - ``ring_clk``
+     - the tile's ring segment
+   * - ``ring_shift``, ``ring_update``, ``ring_capture``
+     - in
+     - 1 each
+     - ``ring_clk``
+     - as at the top
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 3, 3
+     - 
+     - chains 0 and 1 on ``core_clk``, chain 2 on ``ring_clk``
+   * - ``ser_data``
+     - out
+     - 4
+     - ``core_clk``
+     - the lane's four bits, bit 0 first in time
+
+The top drives a tile's ``dfe_valid`` once per frame from the release of
+the core reset on, with zeros in ``dfe_data`` when the buffer has no
+sample to feed. The tile's frame phase follows this strobe.
+
+Configuration ring
+==================
+
+Shift order
+-----------
+
+On a ``ring_clk`` edge with ``ring_shift`` high, every segment shifts by
+one place toward bit 0: bit i takes bit i+1, the top bit takes the
+segment's serial input, and bit 0 drives the segment's serial output.
+The ring is ``ring_sdi``, top segment, tile 0, ..., tile 7, ``ring_sdo``,
+934 bits in all. To write the ring, software sends tile 7's bit 0 first
+and the top segment's bit 81 last. A read returns the bits in the same
+order.
+
+Top segment (82 bits)
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Reset
+     - Kind
+     - Function
+   * - 7k+6..7k (k = 0..7)
+     - ``delay[k]``
+     - 0
+     - config
+     - alignment delay of chain k in samples, 0 to 127
+   * - 63..56
+     - ``chain_enable``
+     - all 1
+     - config
+     - bit k enables chain k's buffer
+   * - 64
+     - ``run``
+     - 0
+     - config
+     - starts the buffers' strobe counter; its fall clears them
+   * - 65
+     - ``flag_clear``
+     - 0
+     - config
+     - while applied as 1, all sixteen buffer flags are held clear
+   * - 73..66
+     - ``overflow``
+     - 0
+     - status
+     - bit k: chain k dropped a word
+   * - 81..74
+     - ``underflow``
+     - 0
+     - status
+     - bit k: chain k fed zeros for a sample that was not committed
+
+Tile segment (104 bits)
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Reset
+     - Kind
+     - Function
+   * - 15..0
+     - ``coef_a``
+     - 16384
+     - config
+     - I gain on I, 14 fraction bits
+   * - 31..16
+     - ``coef_b``
+     - 0
+     - config
+     - Q gain on I
+   * - 47..32
+     - ``coef_c``
+     - 0
+     - config
+     - I gain on Q
+   * - 63..48
+     - ``coef_d``
+     - 16384
+     - config
+     - Q gain on Q
+   * - 81..64
+     - ``offset_i``
+     - 0
+     - config
+     - dI, in 18-bit output LSBs
+   * - 99..82
+     - ``offset_q``
+     - 0
+     - config
+     - dQ
+   * - 100
+     - ``enable``
+     - 1
+     - config
+     - 0 holds the chain's data path cleared and its lane at 0
+   * - 101
+     - ``status_clear``
+     - 0
+     - config
+     - while applied as 1, the tile's overload flags are held clear
+   * - 102
+     - ``overload_i``
+     - 0
+     - status
+     - the I modulator clamped a state
+   * - 103
+     - ``overload_q``
+     - 0
+     - status
+     - the Q modulator clamped a state
+
+Operations on one edge
+----------------------
+
+At a ``ring_clk`` edge, ``ring_update`` copies the config bits as they
+were before the edge. The shift bits then take the capture if
+``ring_capture`` is high, else shift if ``ring_shift`` is high, else
+hold. Status bits are never copied into a shadow.
+
+Handshake
+---------
+
+Each segment has its own handshake. ``ring_update`` at an edge where the
+segment is idle (request low, synchronized acknowledge low) loads the
+shadow and raises the request. While the segment is busy ``ring_update``
+is ignored and the shadow is kept. The core side sees the request after
+its three-stage synchronizer, copies the shadow into its working
+registers in that cycle (the apply cycle) and raises the acknowledge. The
+ring side drops the request once the acknowledge has passed its two
+stages, and the core drops the acknowledge once the request has gone.
+``ring_update`` may come again 8 ``ring_clk`` cycles after the last one,
+which covers the round trip.
+
+After the ring edge that takes ``ring_update``, the apply cycle comes 3
+to 5 ``core_clk`` cycles later, depending on where the two clocks' edges
+fall. ``run``, ``chain_enable`` and the delays reach every buffer 2
+cycles after the apply cycle, all in the same cycle.
+
+Meeting requests
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - DFE slots for one chain in one cycle
+     - outside the contract; the lowest slot's word is taken and the
+       others are dropped with the overflow flag set
+   * - SRAM read and write in one cycle
+     - cannot happen: phase 0 reads, phases 1 to 3 write
+   * - ring update while samples flow
+     - coefficients apply at the next sample boundary; buffer settings
+       apply in one cycle on all chains
+   * - flag clear while a flag sets
+     - clear wins while it is applied; the flag sets on the first event
+       after ``flag_clear`` returns to 0
+   * - ``run`` falls mid-burst
+     - words still in flight are discarded without a flag, and all counts
+       and FIFOs are held clear
+   * - overflow
+     - the word is dropped, W advances, one sample reads stale
+   * - underflow
+     - zeros are fed with the flag set; after 256 samples behind, the
+       chain is starved until ``run`` falls
+   * - ``ring_update`` while busy
+     - ignored
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+     - First transfer taken
+   * - ``core_rst_n`` alone
+     - 16 ``core_clk`` cycles
+     - DFE input registers, spine, buffers (counts, FIFOs, flags), tile
+       data paths and working registers, ``ser_data`` (held 0)
+     - working registers return to their reset values and ``run`` to 0,
+       so no DFE word is taken until a ``ring_update`` sets ``run``; a
+       request pending across the reset is applied after it
+   * - ``ring_rst_n`` alone
+     - 4 ``ring_clk`` cycles
+     - shift bits, shadows, ring-side handshake, status synchronizers
+     - a shift, update or capture is taken from the second ``ring_clk``
+       edge after the first edge that samples ``ring_rst_n`` high; the
+       core's working registers are unchanged
+
+``ser_data`` is 0 while the core reset is asserted and until the first
+sample reaches the output register.
