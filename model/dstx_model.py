@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Bit-exact reference model of one Scorodite-DSTX chain and its buffer."""
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gen_coefs import halfband_pairs  # noqa: E402
+
+SAMPLE_MIN = -(1 << 17)
+SAMPLE_MAX = (1 << 17) - 1
+FULL_SCALE = 1 << 17
+
+HB2_TAPS = 11
+HB3_TAPS = 7
+
+F1 = 1 << 17
+F2 = 1 << 19
+F3 = 1 << 21
+STATE_BITS = (21, 23, 24)
+
+# Largest constant input seen not to clamp (0.65 of full scale).  The loop
+# clamps within a few dozen steps from 0.70 of full scale on.
+STABLE_INPUT = 85196
+
+PREFILL = 64
+DEPTH = 256
+FIFO_WORDS = 20
+COUNT_MODULUS = 1 << 10
+
+DEFAULT_COEFS = {"a": 16384, "b": 0, "c": 0, "d": 16384,
+                 "offset_i": 0, "offset_q": 0}
+
+
+def signed_range(bits):
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def check_signed(value, bits, name):
+    low, high = signed_range(bits)
+    if not low <= value <= high:
+        raise ValueError(f"{name} = {value} does not fit {bits} signed bits")
+
+
+def sat18(value):
+    return min(max(value, SAMPLE_MIN), SAMPLE_MAX)
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def pack_word(i, q):
+    return ((q & 0xFFFF) << 16) | (i & 0xFFFF)
+
+
+def unpack_word(word):
+    return to_signed(word, 16), to_signed(word >> 16, 16)
+
+
+# IQ correction
+
+def check_coefs(coefs):
+    for name in ("a", "b", "c", "d"):
+        check_signed(coefs[name], 16, name)
+    for name in ("offset_i", "offset_q"):
+        check_signed(coefs[name], 18, name)
+
+
+def correct(i, q, coefs):
+    check_signed(i, 16, "i")
+    check_signed(q, 16, "q")
+    check_coefs(coefs)
+    i_sum = coefs["a"] * i + coefs["b"] * q + (coefs["offset_i"] << 12) + 2048
+    q_sum = coefs["c"] * i + coefs["d"] * q + (coefs["offset_q"] << 12) + 2048
+    return sat18(i_sum >> 12), sat18(q_sum >> 12)
+
+
+# Half-band interpolator
+
+class HalfBand:
+    def __init__(self, taps):
+        self.taps = taps
+        self.coefs = halfband_pairs(taps)
+        self.pairs = len(self.coefs)
+        self.reset()
+
+    def reset(self):
+        # history[0] is x[n], history[t] is x[n-t]
+        self.history = [0] * (2 * self.pairs)
+
+    def push(self, x):
+        check_signed(x, 18, "half-band input")
+        self.history = [x] + self.history[:-1]
+        k = self.pairs
+        even = self.history[k]
+        total = 0
+        for j in range(1, k + 1):
+            total += self.coefs[j - 1] * (self.history[k - j] + self.history[k + j - 1])
+        odd = sat18((total + (1 << 14)) >> 15)
+        return even, odd
+
+
+# Modulator
+
+class Modulator:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.s1 = 0
+        self.s2 = 0
+        self.s3 = 0
+        self.overload = False
+
+    def clear_overload(self):
+        self.overload = False
+
+    def clamp(self, value, bits):
+        low, high = signed_range(bits)
+        if value < low or value > high:
+            self.overload = True
+        return min(max(value, low), high)
+
+    def step(self, u0, u1):
+        check_signed(u0, 18, "u0")
+        check_signed(u1, 18, "u1")
+        s1, s2, s3 = self.s1, self.s2, self.s3
+
+        v0 = 1 if s3 >= 0 else -1
+        t3 = s3 + s2 - v0 * F3
+        v1 = 1 if t3 >= 0 else -1
+
+        n1 = s1 + u0 + u1 - (v0 + v1) * F1
+        n2 = s2 + 2 * s1 + u0 - v0 * (F1 + F2) - v1 * F2
+        n3 = s3 + 2 * s2 + s1 - v0 * (F2 + F3) - v1 * F3
+
+        # The sums are two bits wider than the registers and never wrap.
+        check_signed(t3, STATE_BITS[2] + 2, "t3")
+        for value, bits in zip((n1, n2, n3), STATE_BITS):
+            check_signed(value, bits + 2, "modulator sum")
+
+        self.s1 = self.clamp(n1, STATE_BITS[0])
+        self.s2 = self.clamp(n2, STATE_BITS[1])
+        self.s3 = self.clamp(n3, STATE_BITS[2])
+        return int(v0 > 0), int(v1 > 0)
+
+
+def mix(i_bits, q_bits):
+    i0, i1 = i_bits
+    q0, q1 = q_bits
+    return i0 | (q0 << 1) | ((1 - i1) << 2) | ((1 - q1) << 3)
+
+
+# Chain
+
+class Chain:
+    def __init__(self, hb1_taps=23, coefs=None):
+        self.hb1_taps = hb1_taps
+        self.default_coefs = dict(DEFAULT_COEFS if coefs is None else coefs)
+        check_coefs(self.default_coefs)
+        self.rails = []
+        for _ in range(2):
+            self.rails.append([HalfBand(hb1_taps), HalfBand(HB2_TAPS), HalfBand(HB3_TAPS)])
+        self.modulators = [Modulator(), Modulator()]
+        self.reset()
+
+    def reset(self):
+        self.coefs = dict(self.default_coefs)
+        self.enabled = True
+        self.frames = 0
+        self.last_modulator_input = None
+        for stages in self.rails:
+            for stage in stages:
+                stage.reset()
+        for modulator in self.modulators:
+            modulator.reset()
+
+    def clear_datapath(self):
+        for stages in self.rails:
+            for stage in stages:
+                stage.reset()
+        for modulator in self.modulators:
+            modulator.s1 = modulator.s2 = modulator.s3 = 0
+
+    def set_coefs(self, **changes):
+        coefs = dict(self.coefs)
+        for name, value in changes.items():
+            if name not in coefs:
+                raise KeyError(name)
+            coefs[name] = value
+        check_coefs(coefs)
+        self.coefs = coefs
+
+    @property
+    def overload_i(self):
+        return self.modulators[0].overload
+
+    @property
+    def overload_q(self):
+        return self.modulators[1].overload
+
+    def clear_overload(self):
+        for modulator in self.modulators:
+            modulator.clear_overload()
+
+    def interpolate(self, stages, x):
+        values = [x]
+        for stage in stages:
+            values = [y for v in values for y in stage.push(v)]
+        return values
+
+    def frame(self, i16, q16):
+        self.frames += 1
+        if not self.enabled:
+            self.clear_datapath()
+            self.last_modulator_input = None
+            return [0, 0, 0, 0]
+
+        i18, q18 = correct(i16, q16, self.coefs)
+        i_rail = self.interpolate(self.rails[0], i18)
+        q_rail = self.interpolate(self.rails[1], q18)
+        self.last_modulator_input = (i_rail, q_rail)
+
+        lanes = []
+        for j in range(4):
+            i_bits = self.modulators[0].step(i_rail[2 * j], i_rail[2 * j + 1])
+            q_bits = self.modulators[1].step(q_rail[2 * j], q_rail[2 * j + 1])
+            lanes.append(mix(i_bits, q_bits))
+        return lanes
+
+    def run(self, samples):
+        lanes = []
+        for i16, q16 in samples:
+            lanes.extend(self.frame(i16, q16))
+        return lanes
+
+
+# Chain buffer
+
+class ChainBuffer:
+    """One chain's buffer, advanced one core_clk cycle per call of cycle().
+
+    Every input of cycle() is the value the buffer sees during that cycle,
+    and every register is updated at the edge that ends it.  A read strobe
+    is a phase 0 cycle with run at 1, and strobes are numbered from 0 since
+    the last cycle with run at 0.  A word given to cycle() enters the FIFO
+    at the end of that cycle, so it can be written to the SRAM from the
+    next phase 1, 2 or 3 cycle on, one word per cycle.  The read, the FIFO
+    full test and the lead test use the registered values at the start of
+    the cycle.
+    """
+
+    def __init__(self, delay=0):
+        self.delay = delay
+        self.sram = [None] * DEPTH
+        self.overflow = False
+        self.underflow = False
+        self.clear_run()
+
+    def reset(self):
+        # The SRAM keeps its contents through a reset.
+        self.overflow = False
+        self.underflow = False
+        self.clear_run()
+
+    def clear_run(self):
+        self.strobe = 0
+        self.write_count = 0
+        self.fifo = []
+        self.starved = False
+
+    @property
+    def committed_count(self):
+        return self.fifo[0][0] if self.fifo else self.write_count
+
+    def read_index(self, strobe):
+        return strobe - PREFILL - self.delay
+
+    def cycle(self, phase, run, word=None, enable=True, flag_clear=False):
+        """Returns (sample, event) where sample is None outside a phase 0
+        cycle, else the (i, q) pair fed to the tile, with None for a word
+        that the SRAM never held.  event is "prefill", "read", "underflow",
+        "starved", "idle" or "drop" for what happened this cycle, or None."""
+        if not 0 <= self.delay <= 127:
+            raise ValueError(f"delay {self.delay} outside 0..127")
+        sample = None
+        event = None
+        set_overflow = False
+        set_underflow = False
+
+        if not run or not enable:
+            if phase == 0:
+                sample = (0, 0)
+                event = "idle"
+            self.clear_run()
+        else:
+            committed = self.committed_count
+            next_read = self.read_index(self.strobe)
+            fifo_full = len(self.fifo) >= FIFO_WORDS
+
+            # read
+            if phase == 0:
+                index = next_read
+                if index >= committed + DEPTH:
+                    self.starved = True
+                if self.starved:
+                    sample = (0, 0)
+                    event = "starved"
+                    set_underflow = True
+                elif index < 0:
+                    sample = (0, 0)
+                    event = "prefill"
+                elif index < committed:
+                    stored = self.sram[index % DEPTH]
+                    sample = None if stored is None else unpack_word(stored)
+                    event = "read"
+                else:
+                    sample = (0, 0)
+                    event = "underflow"
+                    set_underflow = True
+                self.strobe += 1
+
+            # SRAM write
+            if phase != 0 and self.fifo:
+                index, stored = self.fifo.pop(0)
+                self.sram[index % DEPTH] = stored
+
+            # word in
+            if word is not None:
+                if not 0 <= word < (1 << 32):
+                    raise ValueError(f"word {word:#x} is not 32 bits")
+                index = self.write_count
+                self.write_count += 1
+                if fifo_full or index - max(next_read, 0) >= DEPTH:
+                    set_overflow = True
+                    event = "drop" if event is None else event + "+drop"
+                else:
+                    self.fifo.append((index, word))
+
+        if flag_clear:
+            self.overflow = False
+            self.underflow = False
+        else:
+            self.overflow = self.overflow or set_overflow
+            self.underflow = self.underflow or set_underflow
+        return sample, event
+
+    def counts(self):
+        """The 10-bit W and C as the RTL holds them."""
+        return self.write_count % COUNT_MODULUS, self.committed_count % COUNT_MODULUS
+
+
+# Self-test
+
+def zero_period_frames(hb1_taps=23, limit=4096):
+    """Frames from reset after which an all-zero input leaves the chain's
+    state unchanged from frame to frame, or None."""
+    chain = Chain(hb1_taps)
+    previous = None
+    for frame in range(limit):
+        state = tuple((m.s1, m.s2, m.s3) for m in chain.modulators)
+        if state == previous:
+            return frame - 1
+        previous = state
+        chain.frame(0, 0)
+    return None
+
+
+def selftest():
+    failures = []
+    checks = []
+
+    def expect(condition, text):
+        checks.append(text)
+        if not condition:
+            failures.append(text)
+
+    expect(correct(1000, -1000, DEFAULT_COEFS) == (4000, -4000), "unity correction")
+    expect(correct(32767, 0, dict(DEFAULT_COEFS, a=32767)) == (SAMPLE_MAX, 0), "correction saturates")
+    expect(correct(1, 0, dict(DEFAULT_COEFS, a=2048)) == (1, 0), "half rounds up")
+    expect(correct(-1, 0, dict(DEFAULT_COEFS, a=2048)) == (0, 0), "minus half rounds up")
+
+    for taps in (19, 23, 27, 31, HB2_TAPS, HB3_TAPS):
+        stage = HalfBand(taps)
+        outputs = [stage.push(10000) for _ in range(3 * stage.pairs)]
+        expect(outputs[-1] == (10000, 10000), f"HB {taps} DC gain")
+        expect(outputs[stage.pairs - 1][0] == 0 and outputs[stage.pairs][0] == 10000,
+               f"HB {taps} even-phase delay")
+
+    modulator = Modulator()
+    for n in range(20000):
+        modulator.step(STABLE_INPUT, STABLE_INPUT)
+    expect(not modulator.overload, "modulator clamps at a stable input")
+    modulator = Modulator()
+    for n in range(2000):
+        modulator.step(SAMPLE_MAX, SAMPLE_MAX)
+    expect(modulator.overload, "modulator never clamps at full scale")
+
+    buffer = ChainBuffer(delay=0)
+    fed = []
+    for cycle in range(4 * (PREFILL + 8)):
+        phase = cycle % 4
+        word = pack_word(cycle // 4, -(cycle // 4)) if phase == 2 else None
+        sample, _ = buffer.cycle(phase, 1, word)
+        if sample is not None:
+            fed.append(sample)
+    expect(fed[:PREFILL] == [(0, 0)] * PREFILL, "prefill zeros")
+    expect(fed[PREFILL:] == [(n, -n) for n in range(8)], "buffer order")
+    expect(not buffer.overflow and not buffer.underflow, "buffer flags")
+
+    expect(zero_period_frames() == 0, "zero input leaves the reset state at every frame")
+
+    for text in failures:
+        print("FAIL", text)
+    print(f"{len(checks) - len(failures)} passed, {len(failures)} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--selftest", action="store_true", help="run the built-in checks")
+    args = parser.parse_args()
+    if args.selftest:
+        sys.exit(selftest())
+    parser.print_help()
+
+
+if __name__ == "__main__":
+    main()
