@@ -21,7 +21,14 @@ module dstx_staging_fifo (
 
   assign empty = (count == 5'd0);
   assign full = (count == 5'(DEPTH));
-  assign head_entry = entries[read_pointer];
+
+  // head select
+  always_comb begin
+    head_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_entry = head_entry | (entries[i] & {42{read_pointer == 5'(i)}});
+    end
+  end
 
   // pointers and count
   always_ff @(posedge clk) begin
