@@ -240,16 +240,24 @@ class Chain:
 # Chain buffer
 
 class ChainBuffer:
-    """One chain's buffer, advanced one core_clk cycle per call of cycle().
+    """One chain's buffer, advanced by one core_clk cycle per call of cycle().
 
-    Every input of cycle() is the value the buffer sees during that cycle,
-    and every register is updated at the edge that ends it.  A read strobe
-    is a phase 0 cycle with run at 1, and strobes are numbered from 0 since
-    the last cycle with run at 0.  A word given to cycle() enters the FIFO
-    at the end of that cycle, so it can be written to the SRAM from the
-    next phase 1, 2 or 3 cycle on, one word per cycle.  The read, the FIFO
-    full test and the lead test use the registered values at the start of
-    the cycle.
+    The inputs of cycle() are the values that the buffer acts on in that
+    cycle (run, enable and flag_clear as applied, and the chain's word as
+    the buffer has registered it off the spine).  Registers change at the
+    edge that ends the cycle, and every test in a cycle reads them as they
+    were at its start.
+
+    A read strobe is a phase 0 cycle with run at 1.  Strobes are numbered
+    from 0 in every run, and strobe m reads index m - P - delay.  The read
+    compares with the committed count C at the start of the cycle.
+
+    A word enters the FIFO at the end of its cycle.  The FIFO's head moves
+    to the SRAM's write register in a cycle of phase 0, 1 or 2 and is
+    written in the next one, so the SRAM is written in phases 1, 2 and 3
+    and a word counts as committed once it has left the FIFO.  The FIFO
+    full test and the lead test use the occupancy and the next read index
+    at the start of the cycle.
     """
 
     def __init__(self, delay=0):
@@ -267,6 +275,9 @@ class ChainBuffer:
 
     def clear_run(self):
         self.strobe = 0
+        self.clear_chain()
+
+    def clear_chain(self):
         self.write_count = 0
         self.fifo = []
         self.starved = False
@@ -278,66 +289,87 @@ class ChainBuffer:
     def read_index(self, strobe):
         return strobe - PREFILL - self.delay
 
+    def counts(self):
+        """W and C as 10-bit counts."""
+        return self.write_count % COUNT_MODULUS, self.committed_count % COUNT_MODULUS
+
     def cycle(self, phase, run, word=None, enable=True, flag_clear=False):
-        """Returns (sample, event) where sample is None outside a phase 0
-        cycle, else the (i, q) pair fed to the tile, with None for a word
-        that the SRAM never held.  event is "prefill", "read", "underflow",
-        "starved", "idle" or "drop" for what happened this cycle, or None."""
+        """Advance one cycle and return (sample, event).
+
+        word is None, one 32-bit word, or a list of the words that reached
+        this chain in one cycle (outside the bus contract: the first is
+        taken and the others are dropped).  sample is None outside phase 0,
+        else the (i, q) pair fed to the tile, with None for an SRAM word
+        that was never written.  event names what the cycle did: "idle",
+        "prefill", "read", "underflow" or "starved" for the strobe, and
+        "drop" or "discard" for a word."""
         if not 0 <= self.delay <= 127:
             raise ValueError(f"delay {self.delay} outside 0..127")
-        sample = None
-        event = None
+        if word is None:
+            words = []
+        elif isinstance(word, int):
+            words = [word]
+        else:
+            words = list(word)
+        for value in words:
+            if not 0 <= value < (1 << 32):
+                raise ValueError(f"word {value:#x} is not 32 bits")
+
+        sample = (0, 0) if phase == 0 else None
+        events = []
         set_overflow = False
         set_underflow = False
 
-        if not run or not enable:
-            if phase == 0:
-                sample = (0, 0)
-                event = "idle"
+        if not run:
             self.clear_run()
+            if phase == 0:
+                events.append("idle")
+        elif not enable:
+            self.clear_chain()
+            if phase == 0:
+                self.strobe += 1
+                events.append("idle")
         else:
             committed = self.committed_count
             next_read = self.read_index(self.strobe)
             fifo_full = len(self.fifo) >= FIFO_WORDS
+            starved = self.starved
 
             # read
             if phase == 0:
                 index = next_read
-                if index >= committed + DEPTH:
+                if index < 0:
+                    events.append("prefill")
+                elif starved or index >= committed + DEPTH:
                     self.starved = True
-                if self.starved:
-                    sample = (0, 0)
-                    event = "starved"
+                    events.append("starved")
                     set_underflow = True
-                elif index < 0:
-                    sample = (0, 0)
-                    event = "prefill"
                 elif index < committed:
                     stored = self.sram[index % DEPTH]
                     sample = None if stored is None else unpack_word(stored)
-                    event = "read"
+                    events.append("read")
                 else:
-                    sample = (0, 0)
-                    event = "underflow"
+                    events.append("underflow")
                     set_underflow = True
                 self.strobe += 1
 
-            # SRAM write
-            if phase != 0 and self.fifo:
+            # FIFO to SRAM
+            if phase != 3 and self.fifo:
                 index, stored = self.fifo.pop(0)
                 self.sram[index % DEPTH] = stored
 
-            # word in
-            if word is not None:
-                if not 0 <= word < (1 << 32):
-                    raise ValueError(f"word {word:#x} is not 32 bits")
+            # words in
+            # A starved chain counts its words and discards them.
+            if words:
                 index = self.write_count
-                self.write_count += 1
-                if fifo_full or index - max(next_read, 0) >= DEPTH:
+                self.write_count += len(words)
+                if starved:
+                    events.append("discard")
+                elif fifo_full or index - max(next_read, 0) >= DEPTH or len(words) > 1:
                     set_overflow = True
-                    event = "drop" if event is None else event + "+drop"
-                else:
-                    self.fifo.append((index, word))
+                    events.append("drop")
+                if not starved and not fifo_full and index - max(next_read, 0) < DEPTH:
+                    self.fifo.append((index, words[0]))
 
         if flag_clear:
             self.overflow = False
@@ -345,11 +377,7 @@ class ChainBuffer:
         else:
             self.overflow = self.overflow or set_overflow
             self.underflow = self.underflow or set_underflow
-        return sample, event
-
-    def counts(self):
-        """The 10-bit W and C as the RTL holds them."""
-        return self.write_count % COUNT_MODULUS, self.committed_count % COUNT_MODULUS
+        return sample, "+".join(events) or None
 
 
 # Self-test
