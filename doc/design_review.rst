@@ -1,0 +1,119 @@
+=============
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only
+the requirements and the plan, and a second reading of the plan later
+added five cases (SR-1 to SR-5). Each row gives the failing case, its
+severity, the fix now in the specification or the reason for none, and
+the bench run or layout run that covers it. Bench runs are named by their
+``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The kit's SRAM model ORs each write into the old word and drives X
+       while ``ce_in`` is low, so the second pass through a buffer reads
+       word n OR word n+256.
+     - high
+     - Our own overwrite model stands as the macro's model at every level,
+       and read data is registered in the cycle after the phase 0 read.
+     - ``workload`` (over 256 samples through every buffer)
+   * - DR-2
+     - Every start reads entries never written, and the underflow flag
+       could not be cleared.
+     - high
+     - Zeros without a flag while the read index is negative, 10-bit
+       counts, underflow only after prefill, ``flag_clear`` in the top's
+       segment.
+     - ``start``, ``late``
+   * - DR-3
+     - A second run without a core reset starts from stale counts, and a
+       drop left its chain one sample ahead.
+     - medium
+     - The fall of ``run`` clears the strobe counter, both counts, the
+       FIFO and the starved state; a dropped word still advances W.
+     - ``restart``
+   * - DR-4
+     - A coefficient update lands between the four products of one sample
+       and mixes two sets.
+     - medium
+     - A new set is applied at the next phase 0 after the apply cycle.
+     - ``coef_update``
+   * - DR-5
+     - Clock-gated registers never see the synchronous reset.
+     - high
+     - Every clock gate opens while its local reset is asserted; the core
+       reset's minimum length covers it.
+     - ``core_reset``, four-state reset simulation
+   * - DR-6
+     - A toggle handshake makes a reset of one domain depend on the number
+       of earlier updates.
+     - high
+     - Four-phase request and acknowledge whose reset value means no
+       update.
+     - ``ring_reset``, ``core_reset``
+   * - DR-7
+     - No port has a defined first cycle after its reset.
+     - medium
+     - The interface specification gives each reset's first transfer; the
+       DFE input registers are released through the same stages as the
+       buffers.
+     - ``ring_reset``, ``reset_sweep``
+   * - DR-8
+     - A linear clock trunk puts tap 7 300 ps after tap 0.
+     - high
+     - A balanced tree from the middle of the band, tile views written
+       without a driving cell on the clock.
+     - skew script on the routed top (not run yet)
+   * - DR-9
+     - The modulator loop as first written misses the slow corner unless it
+       is SLVT.
+     - medium
+     - One carry-save sum and one carry-propagate add per state and
+       decision, clamping once a cycle, LVT and SLVT from the first
+       synthesis.
+     - placed timing of the tile, slice report
+   * - SR-1
+     - Words of a chain still in the spine when ``run`` falls set its
+       write count after the clear, so the next run starts one sample
+       late on that chain only.
+     - high
+     - Words are discarded and all counts held clear while ``run`` is 0;
+       the DFE's first word waits for the stated latest apply cycle.
+     - ``restart``
+   * - SR-2
+     - During a long underflow the 10-bit counts wrap after 768 reads and
+       old samples are sent again as valid data.
+     - high
+     - A chain 256 samples behind is starved and feeds zeros until ``run``
+       falls.
+     - ``late``
+   * - SR-3
+     - A DFE block of 64 words to one chain outruns the SRAM's three
+       writes per frame and overflows a 4-word staging FIFO.
+     - high
+     - The bus contract admits n/4 + 48 words in any n cycles, and the
+       staging FIFO holds 20 words.
+     - ``workload`` (64-word blocks)
+   * - SR-4
+     - The plan turns the SRAMs by a quarter, which ASAP7's fin direction
+       does not allow.
+     - high
+     - The SRAMs stand upright in the south row, with each buffer's logic
+       west of its SRAM.
+     - top floorplan check
+   * - SR-5
+     - A word counted as written while still in the staging FIFO passes
+       the underflow check and the read returns an old sample.
+     - high
+     - The underflow check uses the committed count, which advances only
+       when a word reaches the SRAM.
+     - ``late``
