@@ -19,8 +19,9 @@ F2 = 1 << 19
 F3 = 1 << 21
 STATE_BITS = (21, 23, 24)
 
-# Largest constant input seen not to clamp (0.65 of full scale).  The loop
-# clamps within a few dozen steps from 0.70 of full scale on.
+# A constant input of 0.65 of full scale runs 400,000 cycles without a
+# clamp.  From 0.69 of full scale on, a constant input clamps within 40
+# cycles.
 STABLE_INPUT = 85196
 
 PREFILL = 64
@@ -156,6 +157,15 @@ def mix(i_bits, q_bits):
 # Chain
 
 class Chain:
+    """One tile's data path, advanced by one frame per call of frame().
+
+    frame() takes the frame's sample and returns the lane's four values for
+    cycles 0 to 3 of that frame, with no pipeline latency.  A set_coefs()
+    between two frames applies from the next frame, and enabled = False
+    holds the filters and modulators cleared and the lane at 0 for whole
+    frames.
+    """
+
     def __init__(self, hb1_taps=23, coefs=None):
         self.hb1_taps = hb1_taps
         self.default_coefs = dict(DEFAULT_COEFS if coefs is None else coefs)
@@ -169,8 +179,8 @@ class Chain:
     def reset(self):
         self.coefs = dict(self.default_coefs)
         self.enabled = True
-        self.frames = 0
         self.last_modulator_input = None
+        self.last_flags = []
         for stages in self.rails:
             for stage in stages:
                 stage.reset()
@@ -184,7 +194,8 @@ class Chain:
         for modulator in self.modulators:
             modulator.s1 = modulator.s2 = modulator.s3 = 0
 
-    def set_coefs(self, **changes):
+    def set_coefs(self, coefs=None, **changes):
+        changes = dict(coefs or {}, **changes)
         coefs = dict(self.coefs)
         for name, value in changes.items():
             if name not in coefs:
@@ -212,10 +223,10 @@ class Chain:
         return values
 
     def frame(self, i16, q16):
-        self.frames += 1
         if not self.enabled:
             self.clear_datapath()
             self.last_modulator_input = None
+            self.last_flags = [(self.overload_i, self.overload_q)] * 4
             return [0, 0, 0, 0]
 
         i18, q18 = correct(i16, q16, self.coefs)
@@ -224,10 +235,12 @@ class Chain:
         self.last_modulator_input = (i_rail, q_rail)
 
         lanes = []
+        self.last_flags = []
         for j in range(4):
             i_bits = self.modulators[0].step(i_rail[2 * j], i_rail[2 * j + 1])
             q_bits = self.modulators[1].step(q_rail[2 * j], q_rail[2 * j + 1])
             lanes.append(mix(i_bits, q_bits))
+            self.last_flags.append((self.overload_i, self.overload_q))
         return lanes
 
     def run(self, samples):

@@ -365,3 +365,30 @@ def test_flag_clear_wins():
 
 def test_selftest():
     assert model.selftest() == 0
+
+
+# Committed vectors
+
+def vectors_current(generated, committed):
+    names = sorted(os.listdir(generated))
+    return all(open(os.path.join(generated, n)).read() == open(os.path.join(committed, n)).read()
+               for n in names)
+
+
+def test_vectors_are_current(tmp_path):
+    sys.path.insert(0, os.path.dirname(model.__file__))
+    import gen_vectors
+
+    cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+    generated = tmp_path / "generated"
+    gen_vectors.write_all(str(generated), 23)
+    assert vectors_current(generated, cases)
+
+    corrupt = tmp_path / "corrupt"
+    corrupt.mkdir()
+    for name in os.listdir(generated):
+        (corrupt / name).write_text((generated / name).read_text())
+    lines = (corrupt / "workload_chain3_expected.hex").read_text().splitlines(keepends=True)
+    lines[-1] = f"{int(lines[-1], 16) ^ 1:x}\n"
+    (corrupt / "workload_chain3_expected.hex").write_text("".join(lines))
+    assert not vectors_current(corrupt, cases)
