@@ -162,9 +162,12 @@ Modulator
 
 Each rail has a third-order lowpass modulator: three delaying
 integrators with unit gains between them and 1-bit feedback into each.
-The feedback constants are powers of two, ``F1 = 2^17``, ``F2 = 2^19``
-and ``F3 = 2^21``, which places the noise transfer function's poles for
-an out-of-band gain of about 1.8. With a decision v of +1 or -1 and input
+The feedback constants are powers of two, ``F1 = 2^17``, ``F2 = 2^20``
+and ``F3 = 2^22``, which places the noise transfer function's poles for
+an out-of-band gain of about 1.8. With these constants the loop also
+leaves an overload as soon as its input returns into range. The first
+choice, ``F2 = 2^19`` and ``F3 = 2^21``, clamped from 0.68 of full scale
+and could stay in a clamping limit cycle after an overload until reset. With a decision v of +1 or -1 and input
 u, one step is
 
 .. code-block:: text
@@ -186,12 +189,13 @@ cycle's two inputs u0 then u1:
    n2  = s2 + 2*s1 + u0 - v0*(F1 + F2) - v1*F2
    n3  = s3 + 2*s2 + s1 - v0*(F2 + F3) - v1*F3
 
-The registers are 21, 23 and 24 bits wide (s1, s2, s3). The sums are
+The registers are 21, 24 and 25 bits wide (s1, s2, s3). The sums are
 formed two bits wider than their register and never clamped. Once a
 cycle, at the register input, each of n1, n2 and n3 is clamped to its
 register's range, and any clamp sets the rail's sticky overload flag.
 The modulator is stable, and never clamps, for inputs within +-0.75 of
-18-bit full scale (|u| <= 98304).
+18-bit full scale (|u| <= 98304). The workload keeps the corrected signal
+within 0.7 of full scale.
 
 Mixer
 -----

@@ -15,14 +15,13 @@ HB2_TAPS = 11
 HB3_TAPS = 7
 
 F1 = 1 << 17
-F2 = 1 << 19
-F3 = 1 << 21
-STATE_BITS = (21, 23, 24)
+F2 = 1 << 20
+F3 = 1 << 22
+STATE_BITS = (21, 24, 25)
 
-# A constant input of 0.65 of full scale runs 400,000 cycles without a
-# clamp.  From 0.69 of full scale on, a constant input clamps within 40
-# cycles.
-STABLE_INPUT = 85196
+# A constant input of 0.75 of full scale runs 400,000 cycles without a
+# clamp.
+STABLE_INPUT = 98304
 
 PREFILL = 64
 DEPTH = 256

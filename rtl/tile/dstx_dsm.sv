@@ -14,16 +14,16 @@ module dstx_dsm (
 );
 
   localparam int S1_BITS = 21;
-  localparam int S2_BITS = 23;
-  localparam int S3_BITS = 24;
+  localparam int S2_BITS = 24;
+  localparam int S3_BITS = 25;
   localparam int N1_BITS = S1_BITS + 2;
   localparam int N2_BITS = S2_BITS + 2;
   localparam int N3_BITS = S3_BITS + 2;
   localparam int SUM_BITS = N3_BITS;
 
   localparam longint F1 = 64'sd1 << 17;
-  localparam longint F2 = 64'sd1 << 19;
-  localparam longint F3 = 64'sd1 << 21;
+  localparam longint F2 = 64'sd1 << 20;
+  localparam longint F3 = 64'sd1 << 22;
 
   typedef logic [SUM_BITS-1:0] sum_t;
 
