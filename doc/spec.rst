@@ -282,6 +282,12 @@ feeds zeros until ``run`` falls, so the 10-bit counts can never wrap into
 a false full buffer. A chain that falls behind by less than that resumes
 as soon as its samples are committed.
 
+A disabled chain feeds zeros without a flag while the strobe counter
+runs on. A starved chain still counts its words in W but drops them
+without a further flag. The delays and chain enables must stay constant
+while ``run`` is 1, since the specification gives no timing for a change
+in mid-run.
+
 When ``run`` falls, the strobe counter, W, C, the FIFO and the starved
 state of every chain are cleared and held clear. Every run therefore starts
 at address 0, and the DFE starts every run at sample 0.
