@@ -251,9 +251,25 @@ module dstx_chain_buffer #(
   assign underflow_event = reading && (starved || !behind_block[1]);
   assign starve_event = reading && (behind_block == 2'd1);
 
+  // A disabled chain holds W and C at 0 while the read index runs on, so
+  // once that index has reached 256 the chain is marked starved here,
+  // before the modulo compare could wrap. Nothing is fed or flagged while
+  // the chain stays disabled.
+  logic read_past;
+
   always_ff @(posedge clk) begin
-    if (!rst_n || !active) begin
+    if (!rst_n || !run_q) begin
+      read_past <= 1'b0;
+    end else if (!read_negative && (read_index[9:8] != 2'd0)) begin
+      read_past <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !run_q) begin
       starved <= 1'b0;
+    end else if (!enable_q) begin
+      starved <= read_past;
     end else if (starve_event) begin
       starved <= 1'b1;
     end
