@@ -208,7 +208,7 @@ On a ``ring_clk`` edge with ``ring_shift`` high, every segment shifts by
 one place toward bit 0: bit i takes bit i+1, the top bit takes the
 segment's serial input, and bit 0 drives the segment's serial output.
 The ring is ``ring_sdi``, top segment, tile 0, ..., tile 7, ``ring_sdo``,
-934 bits in all. To write the ring, software sends tile 7's bit 0 first
+914 bits in all (82 in the top segment and 104 in each tile). To write the ring, software sends tile 7's bit 0 first
 and the top segment's bit 81 last. A read returns the bits in the same
 order.
 
@@ -338,10 +338,14 @@ stages, and the core drops the acknowledge once the request has gone.
 ``ring_update`` may come again 8 ``ring_clk`` cycles after the last one,
 which covers the round trip.
 
-After the ring edge that takes ``ring_update``, the apply cycle comes 3
-to 5 ``core_clk`` cycles later, depending on where the two clocks' edges
-fall. ``run``, ``chain_enable`` and the delays reach every buffer 2
-cycles after the apply cycle, all in the same cycle.
+After the ring edge R that takes ``ring_update``, the working registers
+load at the 4th ``core_clk`` edge after R, or the 5th when the first
+edge misses the request. ``run``, ``chain_enable``, ``flag_clear`` and
+the delays reach every buffer 2 edges after the apply edge, all on the
+same edge. Strobe 0 is the first phase 0 cycle in which ``run`` has
+reached the buffers. A ring reset clears a shadow only once its request
+has fallen, so the core never copies a shadow that a ring reset is
+clearing.
 
 Meeting requests
 ================
@@ -396,6 +400,17 @@ Resets
      - a shift, update or capture is taken from the second ``ring_clk``
        edge after the first edge that samples ``ring_rst_n`` high; the
        core's working registers are unchanged
+
+``core_rst_n`` and ``ring_rst_n`` may change at any time relative to
+their clocks, and each is sampled by its synchronizer, since no ASAP7 scan
+flop has an asynchronous reset. The clock must run while a reset is
+asserted. If edge e0 is the first ``core_clk`` edge that samples
+``core_rst_n`` high, every core register leaves reset after edge e0+4
+and the next cycle is phase 0. Assertion likewise reaches every core
+register 5 edges after it is first sampled, and ``ser_data`` is 0 from
+the 6th edge. For the ring, the synchronizer has two stages and the
+first transfer is taken at the 2nd edge after the first edge that
+samples ``ring_rst_n`` high.
 
 ``ser_data`` is 0 while the core reset is asserted and until the first
 sample reaches the output register.
