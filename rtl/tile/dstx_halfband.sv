@@ -4,7 +4,7 @@
 // coefficients, rounded half up and saturated to 18 bits. The pair sums,
 // the products and the final sum are registered stages that load one cycle
 // after another, each behind its own clock gate when the stage runs below
-// the clock rate.
+// the clock rate. A flush in place of a load clears the history.
 module dstx_halfband #(
   parameter int STAGE  = 1,
   parameter int TAPS   = 23,
@@ -15,6 +15,7 @@ module dstx_halfband #(
   input  logic               clear,
   input  logic               scan_en,
   input  logic               load,
+  input  logic               flush,
   input  logic signed [17:0] sample_in,
   output logic signed [17:0] centre_out,
   output logic signed [17:0] odd_out
@@ -26,8 +27,8 @@ module dstx_halfband #(
   localparam bit GROUPED = (PAIRS > 3);
   localparam int STAGES = GROUPED ? 4 : 3;
   localparam int FIRST_GROUP = (PAIRS + 1) / 2;
-  localparam int CENTRE_TAP = PAIRS + (STAGES - 1) / PERIOD;
-  localparam int LINE = (2 * PAIRS > CENTRE_TAP + 1) ? 2 * PAIRS : CENTRE_TAP + 1;
+  localparam int CENTRE_STAGE = (STAGES > PERIOD) ? STAGES - PERIOD : 0;
+  localparam int LINE = 2 * PAIRS;
   localparam int PRODUCT_BITS = 35;
   localparam int SUM_BITS = 38;
 
@@ -87,12 +88,11 @@ module dstx_halfband #(
   logic signed [17:0] line_q [LINE];
 
   always_ff @(posedge stage_clk[0]) begin
-    if (clear) begin
-      line_q <= '{default: '0};
-    end else if (GATED || load) begin
-      line_q[0] <= sample_in;
-      for (int tap = 1; tap < LINE; tap++) begin
-        line_q[tap] <= line_q[tap-1];
+    for (int tap = 0; tap < LINE; tap++) begin
+      if (clear || flush) begin
+        line_q[tap] <= '0;
+      end else if (GATED || load) begin
+        line_q[tap] <= (tap == 0) ? sample_in : line_q[tap-1];
       end
     end
   end
@@ -125,6 +125,27 @@ module dstx_halfband #(
     end
   end
 
+  // Centre sample
+  // The line may shift again before the last stage loads, so the centre
+  // sample is carried through as many stages as that takes.
+  logic signed [17:0] centre [CENTRE_STAGE+1];
+
+  assign centre[0] = line_q[PAIRS];
+
+  for (genvar stage = 1; stage <= CENTRE_STAGE; stage++) begin : g_centre
+    logic signed [17:0] delayed_q;
+
+    always_ff @(posedge stage_clk[stage]) begin
+      if (clear) begin
+        delayed_q <= '0;
+      end else begin
+        delayed_q <= centre[stage-1];
+      end
+    end
+
+    assign centre[stage] = delayed_q;
+  end
+
   // Final sum, rounding and saturation
   logic signed [17:0] centre_q;
   logic signed [17:0] odd_q;
@@ -147,10 +168,12 @@ module dstx_halfband #(
     end
 
     always_ff @(posedge stage_clk[3]) begin
-      if (clear) begin
-        group_q <= '{default: '0};
-      end else begin
-        group_q <= group_sum;
+      for (int group = 0; group < 2; group++) begin
+        if (clear) begin
+          group_q[group] <= '0;
+        end else begin
+          group_q[group] <= group_sum[group];
+        end
       end
     end
 
@@ -169,7 +192,7 @@ module dstx_halfband #(
       centre_q <= '0;
       odd_q <= '0;
     end else begin
-      centre_q <= line_q[CENTRE_TAP];
+      centre_q <= centre[CENTRE_STAGE];
       odd_q <= round_saturate(total);
     end
   end

@@ -1,32 +1,34 @@
 // Gain, phase and offset correction of one I/Q sample per frame.
 // One 16x16 multiplier forms a*I, b*Q, c*I and d*Q in the four cycles of
 // the frame, as two registered partial products that the accumulator adds
-// to the offset term. The coefficient set is copied into the active set
-// with the sample, so every sample is computed with one complete set.
+// to the offset term. The tile's settings are copied into the active set
+// with the sample, so every sample is computed with one complete set and
+// the enable and status clear bits travel with it.
 module dstx_iq_correct (
   input  logic               clk,
-  input  logic               reset,
   input  logic               clear,
   input  logic               scan_en,
   input  logic [31:0]        dfe_data,
   input  logic               sample_load,
   input  logic [3:0]         phase_strobe,
   input  logic               result_q_strobe,
-  input  logic [99:0]        config_coefs,
-  input  logic [99:0]        shadow_coefs,
+  input  logic [101:0]       working,
+  input  logic [101:0]       shadow,
   input  logic               apply,
+  output logic               frame_enable,
+  output logic               frame_status_clear,
   output logic signed [17:0] corrected_i,
   output logic signed [17:0] corrected_q
 );
 
-  localparam logic [99:0] COEFS_RESET = {18'd0, 18'd0, 16'd16384, 16'd0, 16'd0, 16'd16384};
+  localparam logic [101:0] SETTINGS_RESET = {1'b0, 1'b1, 18'd0, 18'd0, 16'd16384, 16'd0, 16'd0, 16'd16384};
   localparam int ACC_BITS = 33;
 
   // Feed and active coefficient set
   logic                feed_clk;
   logic signed [15:0]  feed_i_q;
   logic signed [15:0]  feed_q_q;
-  logic [99:0]         active_q;
+  logic [101:0]        active_q;
 
   dstx_clock_gate u_feed_gate (
     .clk       (clk),
@@ -47,10 +49,10 @@ module dstx_iq_correct (
 
   // A set applied in the cycle before phase 0 goes straight to the active set.
   always_ff @(posedge feed_clk) begin
-    if (reset) begin
-      active_q <= COEFS_RESET;
-    end else if (!clear) begin
-      active_q <= apply ? shadow_coefs : config_coefs;
+    if (clear) begin
+      active_q <= SETTINGS_RESET;
+    end else begin
+      active_q <= apply ? shadow : working;
     end
   end
 
@@ -67,6 +69,8 @@ module dstx_iq_correct (
   assign coef_d = active_q[63:48];
   assign offset_i = active_q[81:64];
   assign offset_q = active_q[99:82];
+  assign frame_enable = active_q[100];
+  assign frame_status_clear = active_q[101];
 
   // Operand select
   logic signed [15:0] coef_operand;
@@ -113,8 +117,8 @@ module dstx_iq_correct (
   logic signed [ACC_BITS-1:0] acc_base;
   logic signed [ACC_BITS-1:0] acc_q;
 
-  assign offset_term_i = ACC_BITS'({offset_i, 12'h800});
-  assign offset_term_q = ACC_BITS'({offset_q, 12'h800});
+  assign offset_term_i = ACC_BITS'($signed({offset_i, 12'h800}));
+  assign offset_term_q = ACC_BITS'($signed({offset_q, 12'h800}));
 
   always_comb begin
     if (phase_strobe[1]) begin

@@ -16,7 +16,7 @@ module dstx_tile_ring (
   input  logic         ring_capture,
   input  logic         overload_i,
   input  logic         overload_q,
-  output logic [99:0]  shadow_coefs,
+  output logic [101:0] shadow,
   output logic [101:0] working,
   output logic         apply
 );
@@ -121,7 +121,7 @@ module dstx_tile_ring (
     end
   end
 
-  assign shadow_coefs = shadow_q[99:0];
+  assign shadow = shadow_q;
 
   // Handshake, core side
   logic request_synchronized;
