@@ -36,16 +36,16 @@ module dstx_tile #(
   assign scan_out = '0;
 
   // Resets
+  // The ring reset is used as it comes, without a register, so the tile's
+  // segment leaves reset on the same edge as the top's.
   logic core_reset_q;
-  logic ring_reset_q;
+  logic ring_reset;
 
   always_ff @(posedge core_clk) begin
     core_reset_q <= !core_rst_n;
   end
 
-  always_ff @(posedge ring_clk) begin
-    ring_reset_q <= !ring_rst_n;
-  end
+  assign ring_reset = !ring_rst_n;
 
   // Configuration ring
   logic [101:0] shadow;
@@ -56,7 +56,7 @@ module dstx_tile #(
 
   dstx_tile_ring u_ring (
     .ring_clk     (ring_clk),
-    .ring_reset   (ring_reset_q),
+    .ring_reset   (ring_reset),
     .core_clk     (core_clk),
     .core_reset   (core_reset_q),
     .scan_en      (scan_en),
