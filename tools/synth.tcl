@@ -58,6 +58,16 @@ if {$top eq "dstx_top"} {
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# The estimate keeps one required time per pin. At the first stages of
+# the tile's synchronizers into ring_clk the bounded crossing from
+# core_clk sets it, and ring_rst_n, which clears those stages, would
+# count its 9.5 ns budget against it and hold back the whole clock by
+# 50 ps. Synthesis takes ring_rst_n at the clock edge, and sign-off times
+# it with its budget.
+if {$top eq "dstx_tile"} {
+    set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
+}
+
 synthesize -stages $out/stages
 
 # Reports
