@@ -37,22 +37,26 @@ set_output_delay {*}$core_edge -max 300 [get_ports {ser_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {ser_data[*]}]
 
 # Configuration ring
+# Shift, update, capture and ring_sdo cross the top's band without a
+# register, so the tile's budget is the top's 8 ns and 1.5 ns of route.
 set ring_inputs [get_ports {ring_rst_n ring_sdi ring_shift ring_update ring_capture}]
-set_input_delay {*}$ring_edge -max 8000 $ring_inputs
+set_input_delay {*}$ring_edge -max 9500 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
-set_output_delay {*}$ring_edge -max 8000 [get_ports ring_sdo]
+set_output_delay {*}$ring_edge -max 9500 [get_ports ring_sdo]
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_sdo]
 
 # Scan chains 0 and 1 on core_clk, chain 2 on ring_clk
+# Scan outputs cross the band to the top's west pins without a register,
+# so they keep the top's 355 ps and 350 ps of route.
 set core_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1]}]
 set_input_delay {*}$core_edge -max 300 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 300 $core_scan_out
+set_output_delay {*}$core_edge -max 700 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 set_input_delay {*}$ring_edge -max 300 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$ring_edge -max 300 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring_edge -max 700 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[2]}]
 
 # Crossings between ring_clk and core_clk

@@ -23,34 +23,36 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budgets count from the mean clock arrival at the tile's registers.
+# Ring, scan and test ports cross the top's band without a register, so
+# every port gets the top's 3 ns and 1.5 ns of route.
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set ring_edge [at_mean_arrival ring_clk]
 
 # Feed and lane
 set feed_ports [get_ports {dfe_data[*] dfe_valid core_rst_n scan_en}]
-set_input_delay {*}$core_edge -max 3000 $feed_ports
+set_input_delay {*}$core_edge -max 4500 $feed_ports
 set_input_delay {*}$core_edge -min 0 $feed_ports
-set_output_delay {*}$core_edge -max 3000 [get_ports {ser_data[*]}]
+set_output_delay {*}$core_edge -max 4500 [get_ports {ser_data[*]}]
 set_output_delay {*}$core_edge -min 0 [get_ports {ser_data[*]}]
 
 # Configuration ring
 set ring_inputs [get_ports {ring_rst_n ring_sdi ring_shift ring_update ring_capture}]
-set_input_delay {*}$ring_edge -max 3000 $ring_inputs
+set_input_delay {*}$ring_edge -max 4500 $ring_inputs
 set_input_delay {*}$ring_edge -min 0 $ring_inputs
-set_output_delay {*}$ring_edge -max 3000 [get_ports ring_sdo]
+set_output_delay {*}$ring_edge -max 4500 [get_ports ring_sdo]
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_sdo]
 
 # Scan chains 0 and 1 on core_clk, chain 2 on ring_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1]}]
-set_input_delay {*}$core_edge -max 3000 $core_scan_in
+set_input_delay {*}$core_edge -max 4500 $core_scan_in
 set_input_delay {*}$core_edge -min 0 $core_scan_in
-set_output_delay {*}$core_edge -max 3000 $core_scan_out
+set_output_delay {*}$core_edge -max 4500 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
-set_input_delay {*}$ring_edge -max 3000 [get_ports {scan_in[2]}]
+set_input_delay {*}$ring_edge -max 4500 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[2]}]
-set_output_delay {*}$ring_edge -max 3000 [get_ports {scan_out[2]}]
+set_output_delay {*}$ring_edge -max 4500 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[2]}]
 
 # Crossings between ring_clk and core_clk
