@@ -1,0 +1,13 @@
+# Scorodite-DSTX build
+
+include tools/tools.mk
+
+.PHONY: synth-tile synth-tile-taps synth-top eqcheck-tile
+
+synth-tile: build/dstx_tile/synth/synth.v
+
+synth-tile-taps: $(foreach taps,19 23 27 31,build/dstx_tile/synth/taps$(taps)/synth.v)
+
+synth-top: build/dstx_top/synth/synth.v
+
+eqcheck-tile: build/dstx_tile/synth/eq/eqcheck.log

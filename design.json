@@ -1,0 +1,41 @@
+{
+  "top": "dstx_top",
+  "files": [
+    "rtl/dstx_coef_pkg.sv",
+    "rtl/common/dstx_clock_gate.sv",
+    "rtl/common/dstx_sync.sv",
+    "rtl/tile/dstx_iq_correct.sv",
+    "rtl/tile/dstx_halfband.sv",
+    "rtl/tile/dstx_dsm.sv",
+    "rtl/tile/dstx_tile_ring.sv",
+    "rtl/tile/dstx_tile.sv",
+    "rtl/top/dstx_reset_sync.sv",
+    "rtl/top/dstx_sram_256x32.sv",
+    "rtl/top/dstx_staging_fifo.sv",
+    "rtl/top/dstx_chain_buffer.sv",
+    "rtl/top/dstx_top_ring.sv",
+    "rtl/top/dstx_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.01725, "target_ns": 1.01725},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dstx_tb",
+    "files": ["tb/dstx_tb_pkg.sv", "tb/dstx_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dstx_model.py",
+  "macros": ["fakeram7_256x32", "dstx_tile"],
+  "platform": "asap7",
+  "flow": {"config": "flow/top/config.mk", "sdc": ["constraints/dstx_top_func.sdc"]},
+  "goal": {"figure": "dfe_words_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,67 @@
+# dstx_top: the implementation's side of the top's sign-off
+include = "signoff/dstx_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dstx_top/synth/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dstx_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dstx_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "dstx_tile"
+lef = "build/dstx_tile/views/dstx_tile.lef"
+gds = "build/dstx_tile/views/dstx_tile.gds"
+lib = { slow = "build/dstx_tile/views/dstx_tile_slow.lib", typical = "build/dstx_tile/views/dstx_tile_typical.lib", fast = "build/dstx_tile/views/dstx_tile_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset port is sampled only by its synchronizer, three stages for core_clk and two for ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers in scan shift, so each reset port drives the reset nets directly"
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+stages = 3
+reason = "update request of the four-phase handshake into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge"]
+stages = 2
+reason = "acknowledge of the handshake back into ring_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["gen_chain*.u_buffer.overflow", "gen_chain*.u_buffer.underflow"]
+stages = 2
+reason = "sticky buffer flags into ring_clk for capture"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+reason = "the shadow holds still while the request is up, and the core copies it only in the apply cycle that the request synchroniser gives"
