@@ -1,0 +1,1662 @@
+// Self-checking top-level testbench of dstx_top
+module dstx_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dstx_tb_pkg::*;
+
+  // Alignment, set once the interface specification records it (-1 searches)
+  localparam int ALIGNMENT = -1;
+  localparam int LATENCY = -1;
+  localparam int MAX_LATENCY = 32;
+
+  // ser_data reads 0 from the 6th edge that samples the core reset asserted
+  localparam int RESET_GRACE = 5;
+
+  // Bounds the bench assumes for the DFE input path and the staging FIFO
+  localparam int PIPE_MAX = 16;
+  localparam int FIFO_WORDS = 20;
+
+  // Ring length from the segment tables (eight 104-bit tiles and 82 top bits)
+  localparam int TILE_BITS = 104;
+  localparam int TOP_BITS = 82;
+  localparam int TOP_BASE = 8 * TILE_BITS;
+  localparam int RING_BITS = TOP_BASE + TOP_BITS;
+  localparam int OBS_SIZE = 4096;
+  localparam int MAX_EVENTS = 128;
+  localparam int MAX_RUNS = 32;
+  localparam int MAX_WORDS = 2048;
+  localparam int MAX_HYPOTHESES = 256;
+  localparam int UNSET = -1;
+  localparam int HANDSHAKE_CYCLES = 200;
+
+  // Ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_sdi;
+  logic         ring_sdo;
+  logic         ring_shift;
+  logic         ring_update;
+  logic         ring_capture;
+  logic         scan_en;
+  logic         test_mode;
+  logic [26:0]  scan_in;
+  logic [26:0]  scan_out;
+  logic [127:0] dfe_data;
+  logic [11:0]  dfe_tag;
+  logic [3:0]   dfe_valid;
+  logic [31:0]  ser_data;
+
+  // Every variable shared between processes is set by its declaration, never
+  // by the run's own process, because Verilator's dataflow optimization can
+  // otherwise carry a constant across the run's waits.
+
+  // Time base and verdict
+  real   core_period_ns;
+  real   ring_period_ns;
+  real   ring_phase_ns;
+  string test_name;
+  int    errors = 0;
+  int    printed = 0;
+  int    max_printed = 40;
+  int    cyc = 0;
+  int    ring_edges = 0;
+  int    ring_edge_cycle = 0;
+  logic  core_rst_sampled = 1'b0;
+  bit    finished = 1'b0;
+
+  // Words sent by the DFE, per chain and run
+  int          run_count = 0;
+  int          run_strobe_lo [MAX_RUNS];
+  int          run_strobe_hi [MAX_RUNS];
+  int          run_edge [MAX_RUNS];
+  int          run_delay [MAX_RUNS][8];
+  int unsigned word_data [8][MAX_RUNS][MAX_WORDS];
+  int          word_send [8][MAX_RUNS][MAX_WORDS];
+  int          word_commit_lo [8][MAX_RUNS][MAX_WORDS];
+  int          word_commit_hi [8][MAX_RUNS][MAX_WORDS];
+  bit          word_dropped [8][MAX_RUNS][MAX_WORDS];
+  int          word_count [8][MAX_RUNS];
+  int          verified [8][MAX_RUNS];
+  int unsigned sram_word [8][256];
+  bit          sram_valid [8][256];
+
+  // Ring updates of the current core reset epoch
+  int           event_count = 0;
+  int           event_cycle [MAX_EVENTS];
+  int           event_apply_lo [MAX_EVENTS];
+  int           event_apply_hi [MAX_EVENTS];
+  bit           event_may_skip [MAX_EVENTS];
+  top_config_t  event_top [MAX_EVENTS];
+  tile_config_t event_tile [MAX_EVENTS][8];
+  int           event_run [MAX_EVENTS];
+  bit           event_change [MAX_EVENTS * 2][8];
+  int           event_frame_lo [MAX_EVENTS * 2];
+  int           event_frame_hi [MAX_EVENTS * 2];
+  bit           event_framed [MAX_EVENTS * 2];
+  top_config_t  latest_top;
+  tile_config_t latest_tile [8];
+  int           active_run = -1;
+
+  // Updates that the next epoch must or may apply after its release
+  int           pending_count = 0;
+  top_config_t  pending_top [8];
+  tile_config_t pending_tile [8][8];
+  bit           pending_may_skip [8];
+  int           pending_run [8];
+
+  // Frame 0 and the coefficient boundary, in cycles after the release
+  int t0_lo = -1000000;
+  int t0_hi = 1000000;
+  int boundary_lo = -1000000;
+  int boundary_hi = 1000000;
+  int first_alignment = -1;
+
+  // Core reset epoch and the recorded output
+  bit             epoch_live = 1'b0;
+  int             release_cycle = 0;
+  int             assert_cycle = 0;
+  int             alignment = -1;
+  int             next_frame = 0;
+  int             epoch_number = 0;
+  int             reset_lag_max = 0;
+  logic [31:0]    obs [OBS_SIZE];
+  bit             chain_failed [8] = '{default: 1'b0};
+  bit             check_enable = 1'b0;
+  dstx_hypothesis hypotheses [8][$];
+
+  // Ring model
+  logic [RING_BITS-1:0] ring_bits;
+  top_config_t          shadow_top;
+  tile_config_t         shadow_tile [8];
+  int                   last_update_edge = -1000;
+  int                   ring_ready_edge = 1000000;
+  bit                   ring_rst_high = 1'b0;
+  int                   last_run_id = -1;
+  int                   updates_taken = 0;
+  int                   updates_ignored = 0;
+  logic [7:0]           read_overflow;
+  logic [7:0]           read_underflow;
+  logic [7:0]           read_overload_i;
+  logic [7:0]           read_overload_q;
+
+  // DFE driver
+  int  dfe_run = -1;
+  int  dfe_next [8] = '{default: 0};
+  int  dfe_limit [8] = '{default: 0};
+  int  dfe_from [8] = '{default: 0};
+  int  dfe_until [8] = '{default: 0};
+  bit  dfe_blocks = 1'b0;
+  int  dfe_block_start = 0;
+  int  dfe_block_stop = 0;
+  int  dfe_block_length = 64;
+  int  dfe_block_period = 256;
+  bit  dfe_contract = 1'b1;
+  int  dfe_rotate = 0;
+  int  dfe_words = 0;
+  int  dfe_discarded = 0;
+  bit  dfe_restart = 1'b0;
+  int  dfe_restart_run = -1;
+  bit  dfe_armed = 1'b0;
+  bit  dfe_arm_blocks = 1'b0;
+  bit  dfe_arm_vectors = 1'b0;
+  int  dfe_arm_offset = 6;
+  int  dfe_arm_from [8] = '{default: 0};
+  int  dfe_arm_until [8] = '{default: 0};
+  real tone_amplitude = 12000.0;
+  int  commit_tail [8][3];
+
+  // Vectors of the reference model
+  logic [31:0]  workload_input [8][320];
+  logic [7:0]   workload_delay [8];
+  int           workload_lines [8];
+  logic [4:0]   workload_expected [8][2048];
+  bit           workload_vectors = 1'b0;
+  int           workload_run = -1;
+  int           vector_mismatches = 0;
+  tile_config_t coef_update_set;
+  logic [31:0]  coef_update_input [160];
+
+  // Design
+  dstx_top dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ring_clk     (ring_clk),
+    .ring_rst_n   (ring_rst_n),
+    .ring_sdi     (ring_sdi),
+    .ring_sdo     (ring_sdo),
+    .ring_shift   (ring_shift),
+    .ring_update  (ring_update),
+    .ring_capture (ring_capture),
+    .scan_en      (scan_en),
+    .test_mode    (test_mode),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out),
+    .dfe_data     (dfe_data),
+    .dfe_tag      (dfe_tag),
+    .dfe_valid    (dfe_valid),
+    .ser_data     (ser_data)
+  );
+
+  // Clocks
+
+  initial begin
+    core_clk = 1'b0;
+    core_period_ns = 1.01725;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // The ring's edges fall on even picoseconds and the core's on odd ones, so
+  // the two never coincide.
+  initial begin
+    ring_clk = 1'b0;
+    ring_period_ns = 20.0;
+    ring_phase_ns = 3.33;
+    #(ring_phase_ns);
+    forever begin
+      ring_clk = ~ring_clk;
+      #(ring_period_ns / 2.0);
+    end
+  end
+
+  // Bookkeeping shared by the checker and the drivers
+  
+  function automatic void fail(string text);
+    errors++;
+    if (printed < max_printed) begin
+      printed++;
+      $display("ERROR %0.1f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic int floor_div(int value, int divisor);
+    if (value >= 0) begin
+      return value / divisor;
+    end
+    return -((-value + divisor - 1) / divisor);
+  endfunction
+
+  function automatic int ceil_div(int value, int divisor);
+    return -floor_div(-value, divisor);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Words sent by the DFE, per chain and run
+
+  // SRAM content left by a run that has stopped. A word whose commit may fall
+  // after the stop is unknown.
+  function automatic void fold_run(int run, int stop_lo, int stop_hi);
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < word_count[k][run]; i++) begin
+        if (word_dropped[k][run][i]) begin
+          continue;
+        end
+        if (word_commit_hi[k][run][i] < stop_lo) begin
+          sram_word[k][i % 256] = word_data[k][run][i];
+          sram_valid[k][i % 256] = 1'b1;
+        end else if (word_commit_lo[k][run][i] <= stop_hi + PIPE_MAX) begin
+          sram_valid[k][i % 256] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Ring updates as the core will see them, for the current core reset epoch
+
+  // Updates that the next epoch must or may apply after its release
+
+  // Where frame 0 lies, from the events resolved so far (cycles after release)
+
+  function automatic void add_event(int edge_cycle, int apply_lo, int apply_hi, bit may_skip, top_config_t top,
+                                    tile_config_t tiles [8], int run);
+    int e;
+    if (event_count >= MAX_EVENTS) begin
+      fail("bench: too many ring updates in one epoch");
+      return;
+    end
+    e = event_count;
+    event_cycle[e] = edge_cycle;
+    event_apply_lo[e] = apply_lo;
+    event_apply_hi[e] = apply_hi;
+    event_may_skip[e] = may_skip;
+    event_top[e] = top;
+    event_run[e] = run;
+    for (int k = 0; k < 8; k++) begin
+      event_tile[e][k] = tiles[k];
+      event_change[2 * e][k] = (top.run != latest_top.run) || (top.delay[k] != latest_top.delay[k])
+                               || (top.chain_enable[k] != latest_top.chain_enable[k]);
+      event_change[2 * e + 1][k] = (tiles[k] != latest_tile[k]);
+      latest_tile[k] = tiles[k];
+    end
+    event_framed[2 * e] = 1'b0;
+    event_framed[2 * e + 1] = 1'b0;
+    latest_top = top;
+    event_count++;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core reset epochs and the recorded output
+
+  function automatic void open_epoch();
+    dstx_hypothesis fresh;
+    epoch_live = 1'b1;
+    alignment = -1;
+    next_frame = 0;
+    event_count = 0;
+    latest_top = top_default();
+    for (int k = 0; k < 8; k++) begin
+      latest_tile[k] = tile_default();
+      chain_failed[k] = 1'b0;
+      hypotheses[k].delete();
+      fresh = new();
+      hypotheses[k].push_back(fresh);
+    end
+    active_run = -1;
+    for (int p = 0; p < pending_count; p++) begin
+      add_event(release_cycle, release_cycle, release_cycle + 24, pending_may_skip[p], pending_top[p], pending_tile[p],
+                pending_run[p]);
+      active_run = pending_top[p].run ? pending_run[p] : -1;
+    end
+    pending_count = 0;
+  endfunction
+
+  // Window of candidate frames for a buffer (even) or tile (odd) sub-event
+  function automatic void frame_window(int sub);
+    int e;
+    int start_lo;
+    int start_hi;
+    int origin;
+    e = sub / 2;
+    origin = release_cycle + alignment;
+    start_lo = origin - ((LATENCY >= 0) ? LATENCY : MAX_LATENCY);
+    start_hi = (LATENCY >= 0) ? start_lo : origin;
+    if (sub % 2 == 0) begin
+      event_frame_lo[sub] = ceil_div(event_apply_lo[e] + 2 - start_hi, 4);
+      event_frame_hi[sub] = floor_div(event_apply_hi[e] + 6 - start_lo, 4);
+    end else begin
+      event_frame_lo[sub] = ceil_div(event_apply_lo[e] + 1 - origin, 4);
+      event_frame_hi[sub] = floor_div(event_apply_hi[e] + 4 - start_lo, 4);
+    end
+    if (event_frame_lo[sub] < 0) begin
+      event_frame_lo[sub] = 0;
+    end
+    if (event_frame_hi[sub] < event_frame_lo[sub]) begin
+      event_frame_hi[sub] = event_frame_lo[sub];
+    end
+    event_framed[sub] = 1'b1;
+  endfunction
+
+  // Buffer state reached by a hypothesis at a sub-event's chosen frame
+  function automatic void apply_sub(dstx_hypothesis h, int chain, int sub, int frame);
+    int e;
+    e = sub / 2;
+    if (sub % 2 == 1) begin
+      h.tile.settings = event_tile[e][chain];
+      return;
+    end
+    if (event_top[e].run && !h.run_on) begin
+      h.run_on = 1'b1;
+      h.run_id = event_run[e];
+      h.run_start = frame;
+      h.starved = 1'b0;
+      h.caught = 1'b0;
+    end else if (!event_top[e].run) begin
+      h.run_on = 1'b0;
+    end
+    h.delay = event_top[e].delay[chain];
+    h.chain_enable = event_top[e].chain_enable[chain];
+  endfunction
+
+  // Commit state of word r at a read in cycles read_lo..read_hi:
+  // 0 surely not committed, 1 surely committed, 2 either
+  function automatic int commit_state(int chain, int run, int index, int read_lo, int read_hi);
+    if (index >= word_count[chain][run]) begin
+      return 0;
+    end
+    if (word_commit_hi[chain][run][index] < read_lo) begin
+      return 1;
+    end
+    if (word_commit_lo[chain][run][index] > read_hi) begin
+      return 0;
+    end
+    return 2;
+  endfunction
+
+  function automatic logic [31:0] stored_word(int chain, int run, int index);
+    if (!word_dropped[chain][run][index]) begin
+      return word_data[chain][run][index];
+    end
+    for (int older = index - 256; older >= 0; older -= 256) begin
+      if (!word_dropped[chain][run][older]) begin
+        return word_data[chain][run][older];
+      end
+    end
+    if (!sram_valid[chain][index % 256]) begin
+      fail($sformatf("bench: chain %0d reads a dropped word over an unknown SRAM word at %0d", chain, index % 256));
+      return '0;
+    end
+    return sram_word[chain][index % 256];
+  endfunction
+
+  // The sample a hypothesis feeds its tile in this frame. read is the index
+  // read, or -1. ambiguous is set when the commit state of the word is open.
+  function automatic logic [31:0] feed_sample(dstx_hypothesis h, int chain, int frame, output int read,
+                                              output bit ambiguous);
+    int strobe;
+    int index;
+    int read_lo;
+    int read_hi;
+    int origin;
+    int state;
+    int starve;
+    read = -1;
+    ambiguous = 1'b0;
+    if (!h.run_on) begin
+      return '0;
+    end
+    strobe = frame - h.run_start;
+    index = strobe - PREFILL - h.delay;
+    if (index < 0 || !h.chain_enable) begin
+      return '0;
+    end
+    if (h.starved) begin
+      return '0;
+    end
+    origin = release_cycle + alignment + 4 * frame;
+    read_lo = run_strobe_lo[h.run_id] + 4 * strobe;
+    read_hi = run_strobe_hi[h.run_id] + 4 * strobe;
+    if (read_lo < origin - MAX_LATENCY) begin
+      read_lo = origin - MAX_LATENCY;
+    end
+    if (read_hi > origin) begin
+      read_hi = origin;
+    end
+    if (index >= 256) begin
+      starve = commit_state(chain, h.run_id, index - 256, read_lo, read_hi);
+      if (starve == 2) begin
+        fail($sformatf("bench: chain %0d read %0d is at an open starving boundary", chain, index));
+      end
+      if (starve == 0) begin
+        h.starved = 1'b1;
+        h.underflow = 1'b1;
+        return '0;
+      end
+    end
+    state = commit_state(chain, h.run_id, index, read_lo, read_hi);
+    if (state == 2) begin
+      ambiguous = 1'b1;
+      state = h.caught ? 1 : 0;
+    end else begin
+      h.caught = 1'b0;
+    end
+    if (state == 0) begin
+      h.underflow = 1'b1;
+      return '0;
+    end
+    read = index;
+    return stored_word(chain, h.run_id, index);
+  endfunction
+
+  function automatic string nibble_text(logic [15:0] value);
+    return $sformatf("%h %h %h %h", value[3:0], value[7:4], value[11:8], value[15:12]);
+  endfunction
+
+  // The vector file's lines for a frame counted from strobe 0, once every
+  // surviving hypothesis agrees where strobe 0 was
+  function automatic void compare_vector(int chain, int strobe, logic [15:0] seen, dstx_hypothesis kept [$]);
+    foreach (kept[n]) begin
+      if (kept[n].run_start != kept[0].run_start || !kept[n].run_on) begin
+        return;
+      end
+    end
+    if (strobe < 0 || 4 * strobe + 3 >= workload_lines[chain]) begin
+      return;
+    end
+    for (int j = 0; j < 4; j++) begin
+      if ({1'b0, seen[4 * j +: 4]} !== workload_expected[chain][4 * strobe + j]) begin
+        vector_mismatches++;
+        fail($sformatf("chain %0d strobe %0d cycle %0d: ser_data lane %h, the vector file %h", chain, strobe, j,
+                       seen[4 * j +: 4], workload_expected[chain][4 * strobe + j]));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void check_chain_frame(int chain, int frame, logic [15:0] seen);
+    dstx_hypothesis list [$];
+    dstx_hypothesis kept [$];
+    dstx_hypothesis h;
+    dstx_hypothesis copy;
+    logic [31:0]    sample;
+    int             read;
+    int             common_read;
+    bit             ambiguous;
+    bit             duplicate;
+    logic [15:0]    first_expected;
+    int             count;
+
+    list = hypotheses[chain];
+
+    // Fork on the sub-events whose window opens here
+    for (int sub = 0; sub < 2 * event_count; sub++) begin
+      if (!event_framed[sub]) begin
+        frame_window(sub);
+      end
+      if (event_frame_lo[sub] > frame) begin
+        continue;
+      end
+      count = list.size();
+      for (int n = 0; n < count; n++) begin
+        h = list[n];
+        while (h.choice.size() < 2 * event_count) begin
+          h.choice.push_back(UNSET);
+          h.choice_lo.push_back(UNSET);
+          h.choice_hi.push_back(UNSET);
+        end
+        if (h.choice[sub] != UNSET) begin
+          continue;
+        end
+        if (!event_change[sub][chain]) begin
+          h.choice[sub] = NEVER;
+          h.choice_lo[sub] = -NEVER;
+          h.choice_hi[sub] = NEVER;
+          continue;
+        end
+        h.choice[sub] = (event_frame_lo[sub] > frame) ? event_frame_lo[sub] : frame;
+        h.choice_lo[sub] = h.choice[sub];
+        h.choice_hi[sub] = h.choice[sub];
+        for (int candidate = h.choice[sub] + 1; candidate <= event_frame_hi[sub]; candidate++) begin
+          copy = h.clone();
+          copy.choice[sub] = candidate;
+          copy.choice_lo[sub] = candidate;
+          copy.choice_hi[sub] = candidate;
+          list.push_back(copy);
+        end
+        if (event_may_skip[sub / 2]) begin
+          copy = h.clone();
+          copy.choice[sub] = NEVER;
+          copy.choice_lo[sub] = -NEVER;
+          copy.choice_hi[sub] = NEVER;
+          list.push_back(copy);
+        end
+      end
+    end
+
+    // Open commit states fork into a committed and a missing read
+    count = list.size();
+    for (int n = 0; n < count; n++) begin
+      h = list[n];
+      for (int sub = 0; sub < h.choice.size(); sub++) begin
+        if (h.choice[sub] == frame) begin
+          apply_sub(h, chain, sub, frame);
+        end
+      end
+      if (!h.caught) begin
+        copy = h.clone();
+        void'(feed_sample(copy, chain, frame, read, ambiguous));
+        if (ambiguous) begin
+          copy = h.clone();
+          copy.caught = 1'b1;
+          list.push_back(copy);
+        end
+      end
+    end
+
+    // Step and compare
+    common_read = -2;
+    first_expected = 'x;
+    foreach (list[n]) begin
+      h = list[n];
+      sample = feed_sample(h, chain, frame, read, ambiguous);
+      h.expected = h.tile.step_frame(sample[15:0], sample[31:16]);
+      if (n == 0) begin
+        first_expected = h.expected;
+      end
+      if (h.expected !== seen) begin
+        continue;
+      end
+      duplicate = 1'b0;
+      foreach (kept[m]) begin
+        if (!duplicate && kept[m].same_future(h, frame)) begin
+          duplicate = 1'b1;
+          kept[m].absorb(h);
+        end
+      end
+      if (duplicate) begin
+        continue;
+      end
+      kept.push_back(h);
+      if (common_read == -2) begin
+        common_read = read;
+      end else if (common_read != read) begin
+        common_read = -1;
+      end
+    end
+
+    if (kept.size() == 0) begin
+      fail($sformatf("chain %0d frame %0d (ser_data cycles %0d..%0d after the core reset release): expected %s, got %s",
+                     chain, frame, alignment + 4 * frame, alignment + 4 * frame + 3, nibble_text(first_expected),
+                     nibble_text(seen)));
+      chain_failed[chain] = 1'b1;
+      hypotheses[chain] = list;
+      return;
+    end
+    if (kept.size() > MAX_HYPOTHESES) begin
+      fail($sformatf("bench: chain %0d holds %0d hypotheses", chain, kept.size()));
+      kept = kept[0:MAX_HYPOTHESES - 1];
+    end
+    if (workload_vectors && kept[0].run_on && kept[0].run_id == workload_run) begin
+      compare_vector(chain, frame - kept[0].run_start, seen, kept);
+    end
+    if (common_read >= 0 && kept[0].run_on) begin
+      if (verified[chain][kept[0].run_id] < common_read + 1) begin
+        verified[chain][kept[0].run_id] = common_read + 1;
+      end
+    end
+    hypotheses[chain] = kept;
+  endfunction
+
+  function automatic void process_frame(int frame);
+    logic [31:0] seen [4];
+    logic [15:0] lane;
+    for (int j = 0; j < 4; j++) begin
+      seen[j] = obs[(release_cycle + alignment + 4 * frame + j) % OBS_SIZE];
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (chain_failed[k]) begin
+        continue;
+      end
+      for (int j = 0; j < 4; j++) begin
+        lane[4 * j +: 4] = seen[j][4 * k +: 4];
+      end
+      check_chain_frame(k, frame, lane);
+    end
+  endfunction
+
+  // Resolved boundaries must fit one frame origin across all updates
+  function automatic void close_epoch();
+    int low;
+    int high;
+    int chosen_lo;
+    int chosen_hi;
+    int chain_lo;
+    int chain_hi;
+    bit seen_any;
+    bit chain_any;
+    if (!epoch_live || alignment < 0) begin
+      epoch_live = 1'b0;
+      return;
+    end
+    for (int sub = 0; sub < 2 * event_count; sub++) begin
+      chosen_lo = -NEVER;
+      chosen_hi = NEVER;
+      seen_any = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        if (chain_failed[k] || !event_change[sub][k]) begin
+          continue;
+        end
+        chain_lo = NEVER;
+        chain_hi = -NEVER;
+        chain_any = 1'b0;
+        for (int n = 0; n < hypotheses[k].size(); n++) begin
+          if (hypotheses[k][n].choice.size() <= sub) begin
+            continue;
+          end
+          if (hypotheses[k][n].choice[sub] == UNSET) begin
+            continue;
+          end
+          chain_any = 1'b1;
+          if (hypotheses[k][n].choice_lo[sub] < chain_lo) begin
+            chain_lo = hypotheses[k][n].choice_lo[sub];
+          end
+          if (hypotheses[k][n].choice_hi[sub] > chain_hi) begin
+            chain_hi = hypotheses[k][n].choice_hi[sub];
+          end
+        end
+        if (!chain_any || chain_lo == -NEVER || chain_hi == NEVER) begin
+          continue;
+        end
+        if (sub % 2 == 1) begin
+          // each tile has its own handshake
+          low = event_apply_lo[sub / 2] + 1 - release_cycle - 4 * chain_hi;
+          high = event_apply_hi[sub / 2] + 4 - release_cycle - 4 * chain_lo;
+          if (low > boundary_lo) begin
+            boundary_lo = low;
+          end
+          if (high < boundary_hi) begin
+            boundary_hi = high;
+          end
+          continue;
+        end
+        seen_any = 1'b1;
+        if (chain_lo > chosen_lo) begin
+          chosen_lo = chain_lo;
+        end
+        if (chain_hi < chosen_hi) begin
+          chosen_hi = chain_hi;
+        end
+      end
+      if (sub % 2 == 1 || !seen_any) begin
+        continue;
+      end
+      if (chosen_lo > chosen_hi) begin
+        fail($sformatf("chains disagree on the frame at which ring update %0d reached the buffers", sub / 2));
+        continue;
+      end
+      low = event_apply_lo[sub / 2] + 2 - release_cycle - 4 * chosen_hi;
+      high = event_apply_hi[sub / 2] + 6 - release_cycle - 4 * chosen_lo;
+      if (low > t0_lo) begin
+        t0_lo = low;
+      end
+      if (high < t0_hi) begin
+        t0_hi = high;
+      end
+    end
+    if (t0_lo > t0_hi) begin
+      fail($sformatf("the buffers' strobe 0 does not follow ring_update by 2 cycles after a 3 to 5 cycle apply (frame 0 at %0d..%0d)",
+                     t0_lo, t0_hi));
+    end
+    if (boundary_lo > boundary_hi) begin
+      fail($sformatf("coefficient sets do not change at one sample boundary after the apply cycle (%0d..%0d)",
+                     boundary_lo, boundary_hi));
+    end
+    epoch_live = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core clock: cycle count, reset epochs, output record and frame checks
+
+  always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+  end
+
+  always @(posedge core_clk) begin
+    core_rst_sampled <= core_rst_n;
+  end
+
+  always @(negedge core_clk) begin
+    int edge_cycle;
+    int since;
+    edge_cycle = cyc;
+    obs[edge_cycle % OBS_SIZE] = ser_data;
+    if (finished) begin
+      // no checks after the verdict
+    end else
+
+    if (core_rst_sampled !== 1'b1) begin
+      // in reset
+      if (epoch_live) begin
+        assert_cycle = edge_cycle;
+        close_epoch();
+      end
+      if (check_enable && edge_cycle >= assert_cycle + RESET_GRACE && ser_data !== '0) begin
+        fail($sformatf("ser_data is %h while the core reset is asserted", ser_data));
+      end
+      if (ser_data !== '0 && edge_cycle - assert_cycle + 1 > reset_lag_max) begin
+        reset_lag_max = edge_cycle - assert_cycle + 1;
+      end
+    end else begin
+      if (!epoch_live) begin
+        release_cycle = edge_cycle;
+        assert_cycle = NEVER;
+        epoch_number++;
+        open_epoch();
+      end
+      since = edge_cycle - release_cycle;
+      if (alignment < 0) begin
+        if (ser_data !== '0) begin
+          alignment = since;
+          if (ser_data !== 32'hffff_ffff) begin
+            fail($sformatf("ser_data leaves 0 at %h after the core reset, not on all lanes at once", ser_data));
+          end
+          if (first_alignment < 0) begin
+            first_alignment = alignment;
+            $display("ALIGNMENT ser_data shows the model's cycle 0 at %0d cycles after the core reset release", alignment);
+          end else if (alignment != first_alignment) begin
+            fail($sformatf("alignment %0d after this reset differs from %0d after the first", alignment, first_alignment));
+          end
+          if (ALIGNMENT >= 0 && alignment != ALIGNMENT) begin
+            fail($sformatf("alignment %0d differs from the recorded %0d", alignment, ALIGNMENT));
+          end
+        end else if (since > 200) begin
+          fail("ser_data stays 0 for 200 cycles after the core reset release");
+          alignment = NEVER;
+        end
+      end
+      if (alignment >= 0 && alignment < NEVER) begin
+        while (since >= alignment + 4 * next_frame + 3) begin
+          process_frame(next_frame);
+          next_frame++;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Configuration ring
+
+  function automatic logic [RING_BITS-1:0] ring_image(top_config_t top, tile_config_t tiles [8]);
+    logic [RING_BITS-1:0] image;
+    int                   base;
+    image = '0;
+    for (int k = 0; k < 8; k++) begin
+      base = (7 - k) * TILE_BITS;
+      image[base +: 16] = tiles[k].coef_a;
+      image[base + 16 +: 16] = tiles[k].coef_b;
+      image[base + 32 +: 16] = tiles[k].coef_c;
+      image[base + 48 +: 16] = tiles[k].coef_d;
+      image[base + 64 +: 18] = tiles[k].offset_i;
+      image[base + 82 +: 18] = tiles[k].offset_q;
+      image[base + 100] = tiles[k].enable;
+      image[base + 101] = tiles[k].status_clear;
+    end
+    for (int k = 0; k < 8; k++) begin
+      image[TOP_BASE + 7 * k +: 7] = top.delay[k];
+    end
+    image[TOP_BASE + 56 +: 8] = top.chain_enable;
+    image[TOP_BASE + 64] = top.run;
+    image[TOP_BASE + 65] = top.flag_clear;
+    return image;
+  endfunction
+
+  function automatic top_config_t image_top(logic [RING_BITS-1:0] image);
+    top_config_t top;
+    for (int k = 0; k < 8; k++) begin
+      top.delay[k] = image[TOP_BASE + 7 * k +: 7];
+    end
+    top.chain_enable = image[TOP_BASE + 56 +: 8];
+    top.run = image[TOP_BASE + 64];
+    top.flag_clear = image[TOP_BASE + 65];
+    return top;
+  endfunction
+
+  function automatic tile_config_t image_tile(logic [RING_BITS-1:0] image, int chain);
+    tile_config_t tile;
+    int           base;
+    base = (7 - chain) * TILE_BITS;
+    tile.coef_a = image[base +: 16];
+    tile.coef_b = image[base + 16 +: 16];
+    tile.coef_c = image[base + 32 +: 16];
+    tile.coef_d = image[base + 48 +: 16];
+    tile.offset_i = image[base + 64 +: 18];
+    tile.offset_q = image[base + 82 +: 18];
+    tile.enable = image[base + 100];
+    tile.status_clear = image[base + 101];
+    return tile;
+  endfunction
+
+  function automatic bit status_position(int position);
+    if (position >= TOP_BASE) begin
+      return (position - TOP_BASE) >= 66;
+    end
+    return (position % TILE_BITS) >= 102;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] reset_image();
+    tile_config_t tiles [8];
+    for (int k = 0; k < 8; k++) begin
+      tiles[k] = tile_default();
+    end
+    return ring_image(top_default(), tiles);
+  endfunction
+
+  function automatic void ring_model_reset();
+    ring_bits = reset_image();
+    shadow_top = top_default();
+    for (int k = 0; k < 8; k++) begin
+      shadow_tile[k] = tile_default();
+    end
+    last_update_edge = -1000;
+  endfunction
+
+  // An update the core takes: an event of this epoch, or pending after a core reset
+  function automatic void take_update();
+    top_config_t previous;
+    int          run;
+    int          edge_cycle;
+    bit          in_reset;
+    edge_cycle = cyc;
+    in_reset = (core_rst_n !== 1'b1) || !epoch_live;
+    if (in_reset) begin
+      previous = (pending_count > 0) ? pending_top[pending_count - 1] : top_default();
+    end else begin
+      previous = latest_top;
+    end
+    run = -1;
+    if (shadow_top.run && !previous.run) begin
+      if (run_count >= MAX_RUNS) begin
+        fail("bench: too many runs");
+      end else begin
+        run = run_count;
+        run_count++;
+        run_edge[run] = edge_cycle;
+        run_strobe_lo[run] = edge_cycle + 6;
+        run_strobe_hi[run] = edge_cycle + 11;
+        for (int k = 0; k < 8; k++) begin
+          run_delay[run][k] = shadow_top.delay[k];
+          word_count[k][run] = 0;
+          verified[k][run] = 0;
+        end
+        last_run_id = run;
+        if (dfe_armed) begin
+          dfe_armed = 1'b0;
+          dfe_blocks = dfe_arm_blocks;
+          dfe_run = run;
+          if (dfe_arm_vectors) begin
+            workload_run = run;
+          end
+          for (int k = 0; k < 8; k++) begin
+            dfe_next[k] = 0;
+          end
+          if (dfe_blocks) begin
+            dfe_block_start = edge_cycle + dfe_arm_offset;
+          end
+          for (int k = 0; k < 8; k++) begin
+            dfe_from[k] = edge_cycle + dfe_arm_from[k];
+            dfe_until[k] = edge_cycle + dfe_arm_until[k];
+          end
+        end
+      end
+    end else if (shadow_top.run) begin
+      run = last_run_id;
+    end
+    if (in_reset) begin
+      if (pending_count < 8) begin
+        pending_top[pending_count] = shadow_top;
+        pending_tile[pending_count] = shadow_tile;
+        pending_run[pending_count] = run;
+        pending_may_skip[pending_count] = (core_rst_n === 1'b1) || (cyc < assert_cycle + 8);
+        pending_count++;
+      end
+    end else begin
+      add_event(edge_cycle, edge_cycle + 4, edge_cycle + 5, 1'b0, shadow_top, shadow_tile, run);
+    end
+  endfunction
+
+  // What a ring edge does, as the interface specification states it
+  function automatic void ring_take();
+    if (ring_update === 1'b1) begin
+      if (ring_edges - last_update_edge >= 8) begin
+        if ($isunknown(ring_bits) && !$isunknown(ring_image(image_top(ring_bits), shadow_tile))) begin
+          fail("bench: ring_update over unknown shift bits");
+        end
+        shadow_top = image_top(ring_bits);
+        for (int k = 0; k < 8; k++) begin
+          shadow_tile[k] = image_tile(ring_bits, k);
+        end
+        last_update_edge = ring_edges;
+        updates_taken++;
+        take_update();
+      end else if (ring_edges - last_update_edge <= 2) begin
+        updates_ignored++;
+      end else begin
+        fail("bench: ring_update inside the handshake's open window");
+      end
+    end
+    if (ring_capture === 1'b1) begin
+      ring_bits = ring_image(shadow_top, shadow_tile);
+      for (int i = 0; i < RING_BITS; i++) begin
+        if (status_position(i)) begin
+          ring_bits[i] = 1'bx;
+        end
+      end
+    end else if (ring_shift === 1'b1) begin
+      ring_bits = {ring_sdi, ring_bits[RING_BITS-1:1]};
+    end
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_edges = ring_edges + 1;
+    ring_edge_cycle = cyc;
+    if (ring_rst_n !== 1'b1) begin
+      ring_rst_high = 1'b0;
+    end else begin
+      if (!ring_rst_high) begin
+        ring_rst_high = 1'b1;
+        ring_ready_edge = ring_edges + 2;
+      end
+      if (ring_edges >= ring_ready_edge) begin
+        ring_take();
+      end
+    end
+  end
+
+  // A ring reset clears the ring side at once. An update whose request it may
+  // have cut before the core took it may or may not be applied.
+  always @(negedge ring_rst_n) begin
+    ring_model_reset();
+    for (int e = 0; e < event_count; e++) begin
+      if (epoch_live && cyc <= event_cycle[e] + 8) begin
+        event_may_skip[e] = 1'b1;
+      end
+    end
+  end
+
+  task automatic ring_cycle(input bit shift, input bit data, input bit update, input bit capture, output logic sdo);
+    sdo = ring_sdo;
+    ring_shift = shift;
+    ring_sdi = data;
+    ring_update = update;
+    ring_capture = capture;
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+  endtask
+
+  task automatic ring_idle(input int cycles);
+    logic sdo;
+    for (int i = 0; i < cycles; i++) begin
+      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
+    end
+  endtask
+
+  // Shift a whole image in, tile 7's bit 0 first, while the old bits come out
+  task automatic ring_transfer(input logic [RING_BITS-1:0] image, output logic [RING_BITS-1:0] readback);
+    logic sdo;
+    for (int i = 0; i < RING_BITS; i++) begin
+      ring_cycle(1'b1, image[i], 1'b0, 1'b0, sdo);
+      readback[i] = sdo;
+    end
+  endtask
+
+  task automatic ring_update_now();
+    logic sdo;
+    while (ring_edges + 1 - last_update_edge < 8 || ring_edges + 1 < ring_ready_edge) begin
+      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
+    end
+    ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
+  endtask
+
+  task automatic ring_write(input top_config_t top, input tile_config_t tiles [8]);
+    logic [RING_BITS-1:0] readback;
+    ring_transfer(ring_image(top, tiles), readback);
+    ring_update_now();
+  endtask
+
+  // Capture, then shift the next image in while the captured bits come out.
+  // Config bits must read back as the shadows.
+  task automatic ring_read(input logic [RING_BITS-1:0] next_image);
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] readback;
+    logic                 sdo;
+    int                   wrong;
+    ring_cycle(1'b0, 1'b0, 1'b0, 1'b1, sdo);
+    expected = ring_bits;
+    ring_transfer(next_image, readback);
+    wrong = -1;
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (!status_position(i) && readback[i] !== expected[i] && wrong < 0) begin
+        wrong = i;
+      end
+    end
+    if (wrong >= 0) begin
+      fail($sformatf("ring readback bit %0d (segment %s bit %0d) is %b, the shadow holds %b", wrong,
+                     (wrong >= TOP_BASE) ? "top" : $sformatf("tile %0d", 7 - wrong / TILE_BITS),
+                     (wrong >= TOP_BASE) ? wrong - TOP_BASE : wrong % TILE_BITS, readback[wrong], expected[wrong]));
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_overflow[k] = readback[TOP_BASE + 66 + k];
+      read_underflow[k] = readback[TOP_BASE + 74 + k];
+      read_overload_i[k] = readback[(7 - k) * TILE_BITS + 102];
+      read_overload_q[k] = readback[(7 - k) * TILE_BITS + 103];
+    end
+  endtask
+
+  task automatic ring_read_write(input top_config_t top, input tile_config_t tiles [8]);
+    ring_read(ring_image(top, tiles));
+    ring_update_now();
+  endtask
+
+  task automatic expect_flags(input string what, input logic [7:0] overflow, input logic [7:0] underflow,
+                              input logic [7:0] overload);
+    if (read_overflow !== overflow || read_underflow !== underflow || read_overload_i !== overload
+        || read_overload_q !== overload) begin
+      fail($sformatf("%s: flags overflow %b underflow %b overload_i %b overload_q %b, expected %b %b %b %b", what,
+                     read_overflow, read_underflow, read_overload_i, read_overload_q, overflow, underflow, overload,
+                     overload));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #0.1;
+    core_rst_n = 1'b0;
+  endtask
+
+  // Release just before (early = 1) or just after the coming rising edge
+  task automatic core_reset_release(input bit early);
+    @(negedge core_clk);
+    if (early) begin
+      #(core_period_ns / 2.0 - 0.1);
+    end else begin
+      #(core_period_ns / 2.0 + 0.1);
+    end
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(input int cycles, input bit early);
+    core_reset_assert();
+    repeat (cycles - 1) begin
+      @(negedge core_clk);
+    end
+    core_reset_release(early);
+  endtask
+
+  task automatic ring_reset_assert();
+    @(negedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+  endtask
+
+  task automatic ring_reset_release(input bit early);
+    @(negedge ring_clk);
+    if (early) begin
+      #(ring_period_ns / 2.0 - 0.1);
+    end else begin
+      #(ring_period_ns / 2.0 + 0.1);
+    end
+    ring_rst_n = 1'b1;
+    @(negedge ring_clk);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // DFE bus driver
+
+  // Sample values: a slow tone per chain with a little noise
+  function automatic logic [31:0] sample_word(int chain, int run, int index);
+    real         phase;
+    int          noise_i;
+    int          noise_q;
+    int unsigned mix;
+    logic [15:0] value_i;
+    logic [15:0] value_q;
+    phase = 6.283185307179586 * 0.0037 * (chain + 1) * (run % 3 + 1) * index + 0.7 * chain + 0.3 * run;
+    mix = (index * 32'd2654435761) ^ (chain * 32'd40503) ^ (run * 32'd9973);
+    mix = mix ^ (mix >> 13);
+    noise_i = int'(mix & 63) - 32;
+    noise_q = int'((mix >> 8) & 63) - 32;
+    value_i = 16'(int'(tone_amplitude * $cos(phase)) + noise_i);
+    value_q = 16'(int'(tone_amplitude * $sin(phase)) + noise_q);
+    return {value_q, value_i};
+  endfunction
+
+  function automatic bit dfe_wants(int chain, int edge_cycle);
+    int position;
+    if (dfe_next[chain] >= dfe_limit[chain]) begin
+      return 1'b0;
+    end
+    if (edge_cycle >= dfe_from[chain] && edge_cycle < dfe_until[chain]) begin
+      return 1'b1;
+    end
+    if (!dfe_blocks || edge_cycle < dfe_block_start || edge_cycle >= dfe_block_stop) begin
+      return 1'b0;
+    end
+    position = (edge_cycle - dfe_block_start) % dfe_block_period;
+    return position >= (chain / 4) * dfe_block_length && position < (chain / 4 + 1) * dfe_block_length;
+  endfunction
+
+  // Record a word of a run with the times at which it can be committed, and
+  // whether the 256-ahead rule drops it
+  function automatic void log_word(int chain, int run, int edge_cycle, logic [31:0] word);
+    int index;
+    int strobes_lo;
+    int strobes_hi;
+    int read_lo;
+    int read_hi;
+    int backlog;
+    int accepted;
+    int window;
+    int lo;
+    int hi;
+    index = word_count[chain][run];
+    if (index >= MAX_WORDS) begin
+      fail("bench: too many words in one run");
+      return;
+    end
+    word_data[chain][run][index] = word;
+    word_send[chain][run][index] = edge_cycle;
+    if (index == 0) begin
+      for (int j = 0; j < 3; j++) begin
+        commit_tail[chain][j] = edge_cycle - 1000;
+      end
+    end
+
+    // strobes done when the word reaches its buffer
+    strobes_lo = (edge_cycle + 1 < run_strobe_hi[run]) ? 0 : floor_div(edge_cycle + 1 - run_strobe_hi[run], 4) + 1;
+    strobes_hi = (edge_cycle + PIPE_MAX < run_strobe_lo[run]) ? 0
+                 : floor_div(edge_cycle + PIPE_MAX - run_strobe_lo[run], 4) + 1;
+    read_lo = strobes_lo - PREFILL - run_delay[run][chain];
+    read_hi = strobes_hi - PREFILL - run_delay[run][chain];
+    if (read_lo < 0) begin
+      read_lo = 0;
+    end
+    if (read_hi < 0) begin
+      read_hi = 0;
+    end
+    if (index >= read_hi + 256) begin
+      word_dropped[chain][run][index] = 1'b1;
+    end else if (index < read_lo + 256) begin
+      word_dropped[chain][run][index] = 1'b0;
+    end else begin
+      fail($sformatf("bench: word %0d of chain %0d is at the open edge of the 256-ahead rule", index, chain));
+      word_dropped[chain][run][index] = 1'b0;
+    end
+
+    // staging FIFO backlog bound
+    backlog = 0;
+    accepted = 0;
+    for (int j = index; j >= 0 && j > index - 96; j--) begin
+      if (j != index && word_dropped[chain][run][j]) begin
+        continue;
+      end
+      if (j == index && word_dropped[chain][run][j]) begin
+        break;
+      end
+      accepted++;
+      window = edge_cycle - word_send[chain][run][j];
+      if (accepted - (3 * window - 3) / 4 > backlog) begin
+        backlog = accepted - (3 * window - 3) / 4;
+      end
+    end
+    if (backlog > FIFO_WORDS) begin
+      fail($sformatf("bench: word %0d of chain %0d may find the staging FIFO full", index, chain));
+    end
+
+    // commit window
+    if (word_dropped[chain][run][index]) begin
+      lo = (index > 0) ? word_commit_lo[chain][run][index - 1] : edge_cycle + 1;
+      hi = edge_cycle + PIPE_MAX;
+      if (index > 0 && word_commit_hi[chain][run][index - 1] > hi) begin
+        hi = word_commit_hi[chain][run][index - 1];
+      end
+      if (lo < edge_cycle + 1) begin
+        lo = edge_cycle + 1;
+      end
+    end else begin
+      lo = edge_cycle + 1;
+      if (index > 0 && commit_tail[chain][0] + 1 > lo) begin
+        lo = commit_tail[chain][0] + 1;
+      end
+      if (index > 0 && commit_tail[chain][2] + 4 > lo) begin
+        lo = commit_tail[chain][2] + 4;
+      end
+      hi = edge_cycle + PIPE_MAX + (4 * backlog + 2) / 3 + 2;
+      if (index > 0 && word_commit_hi[chain][run][index - 1] > hi) begin
+        hi = word_commit_hi[chain][run][index - 1];
+      end
+      commit_tail[chain][2] = commit_tail[chain][1];
+      commit_tail[chain][1] = commit_tail[chain][0];
+      commit_tail[chain][0] = lo;
+    end
+    word_commit_lo[chain][run][index] = lo;
+    word_commit_hi[chain][run][index] = hi;
+
+    // bus contract
+    if (dfe_contract) begin
+      if (index == 0 && edge_cycle < run_edge[run] + 6) begin
+        fail($sformatf("bench: chain %0d's first word comes %0d cycles after the run's ring edge", chain,
+                       edge_cycle - run_edge[run]));
+      end
+      for (int j = index - 1; j >= 0 && j > index - 400; j--) begin
+        if (4 * (index - j + 1) > edge_cycle - word_send[chain][run][j] + 1 + 192) begin
+          fail($sformatf("bench: chain %0d breaks the n/4 + 48 rule at word %0d", chain, index));
+          break;
+        end
+      end
+      if (index + 1 - strobes_lo > PREFILL + 2) begin
+        fail($sformatf("bench: chain %0d leads by %0d samples at word %0d", chain, index + 1 - strobes_lo, index));
+      end
+    end
+    word_count[chain][run] = index + 1;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int          edge_cycle;
+    int          chosen [$];
+    int          slots [4];
+    int          swap;
+    int          other;
+    int          chain;
+    logic [31:0] word;
+    edge_cycle = cyc + 1;
+    if (dfe_restart) begin
+      dfe_restart = 1'b0;
+      dfe_run = dfe_restart_run;
+      for (int k = 0; k < 8; k++) begin
+        dfe_next[k] = 0;
+      end
+    end
+    chosen.delete();
+    for (int n = 0; n < 8; n++) begin
+      chain = (n + dfe_rotate) % 8;
+      if (chosen.size() < 4 && dfe_wants(chain, edge_cycle)) begin
+        chosen.push_back(chain);
+      end
+    end
+    dfe_rotate = (dfe_rotate + 1) % 8;
+    for (int s = 0; s < 4; s++) begin
+      slots[s] = s;
+    end
+    for (int s = 3; s > 0; s--) begin
+      other = $urandom_range(s, 0);
+      swap = slots[s];
+      slots[s] = slots[other];
+      slots[other] = swap;
+    end
+    for (int s = 0; s < 4; s++) begin
+      dfe_valid[slots[s]] = 1'b0;
+      dfe_data[32 * slots[s] +: 32] = $urandom;
+      dfe_tag[3 * slots[s] +: 3] = 3'($urandom);
+    end
+    foreach (chosen[n]) begin
+      chain = chosen[n];
+      if (dfe_run >= 0) begin
+        if (dfe_run == workload_run && dfe_next[chain] < 320) begin
+          word = workload_input[chain][dfe_next[chain]];
+        end else begin
+          word = sample_word(chain, dfe_run, dfe_next[chain]);
+        end
+        log_word(chain, dfe_run, edge_cycle, word);
+      end else begin
+        word = $urandom;
+        dfe_discarded++;
+      end
+      dfe_data[32 * slots[n] +: 32] = word;
+      dfe_tag[3 * slots[n] +: 3] = 3'(chain);
+      dfe_valid[slots[n]] = 1'b1;
+      dfe_next[chain]++;
+      dfe_words++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Vectors of the reference model in tests/cases
+
+  function automatic void load_workload_vectors();
+    logic [31:0] samples [320];
+    logic [4:0]  lanes [2048];
+    logic [7:0]  delays [8];
+    $readmemh("tests/cases/workload_delays.hex", delays);
+    for (int k = 0; k < 8; k++) begin
+      workload_delay[k] = delays[k];
+      for (int i = 0; i < 2048; i++) begin
+        lanes[i] = 5'h1f;
+      end
+      $readmemh($sformatf("tests/cases/workload_chain%0d_input.hex", k), samples);
+      $readmemh($sformatf("tests/cases/workload_chain%0d_expected.hex", k), lanes);
+      workload_lines[k] = 0;
+      for (int i = 0; i < 320; i++) begin
+        workload_input[k][i] = samples[i];
+      end
+      for (int i = 0; i < 2048; i++) begin
+        workload_expected[k][i] = lanes[i];
+        if (lanes[i] != 5'h1f) begin
+          workload_lines[k] = i + 1;
+        end
+      end
+      if (workload_lines[k] != 4 * (PREFILL + delays[k] + 320)) begin
+        fail($sformatf("vectors: workload_chain%0d_expected.hex holds %0d lines", k, workload_lines[k]));
+      end
+    end
+    workload_vectors = 1'b1;
+  endfunction
+
+  // Our model against the vector files, before any simulation of the design
+  function automatic void check_model(input string which);
+    dstx_chain_model model;
+    logic [31:0]     samples [320];
+    logic [3:0]      lanes [4096];
+    logic [3:0]      late [4096];
+    logic [3:0]      flags [4096];
+    logic [17:0]     set [6];
+    logic [15:0]     nibbles;
+    tile_config_t    tile;
+    int              wrong;
+    int              frames;
+
+    for (int i = 0; i < 4096; i++) begin
+      lanes[i] = 'x;
+      late[i] = 'x;
+      flags[i] = 'x;
+    end
+    wrong = 0;
+    if (which == "workload") begin
+      for (int k = 0; k < 8; k++) begin
+        model = new();
+        frames = PREFILL + workload_delay[k] + 320;
+        for (int m = 0; m < frames; m++) begin
+          samples[0] = (m < frames - 320) ? 32'h0 : workload_input[k][m - (frames - 320)];
+          nibbles = model.step_frame(samples[0][15:0], samples[0][31:16]);
+          for (int j = 0; j < 4; j++) begin
+            if ({1'b0, nibbles[4 * j +: 4]} !== workload_expected[k][4 * m + j]) begin
+              wrong++;
+              if (wrong <= 4) fail($sformatf("model: chain %0d cycle %0d gives %h, the vector file %h", k, 4 * m + j, nibbles[4 * j +: 4],
+                             workload_expected[k][4 * m + j]));
+            end
+          end
+        end
+      end
+    end else if (which == "overload") begin
+      $readmemh("tests/cases/overload_input.hex", samples);
+      $readmemh("tests/cases/overload_expected.hex", lanes);
+      $readmemh("tests/cases/overload_flags.hex", flags);
+      model = new();
+      for (int m = 0; m < 216; m++) begin
+        nibbles = model.step_frame(samples[m][15:0], samples[m][31:16]);
+        for (int j = 0; j < 4; j++) begin
+          if (nibbles[4 * j +: 4] !== lanes[4 * m + j] || {2'b00, model.flag_trace[j]} !== flags[4 * m + j]) begin
+            wrong++;
+            if (wrong <= 4) fail($sformatf("model: overload cycle %0d gives %h flags %b, the vector files %h %h", 4 * m + j,
+                           nibbles[4 * j +: 4], model.flag_trace[j], lanes[4 * m + j], flags[4 * m + j]));
+          end
+        end
+      end
+    end else if (which == "coef_update") begin
+      $readmemh("tests/cases/coef_update_input.hex", samples);
+      $readmemh("tests/cases/coef_update_expected.hex", lanes);
+      $readmemh("tests/cases/coef_update_expected_late.hex", late);
+      $readmemh("tests/cases/coef_update_set.hex", set);
+      tile = tile_default();
+      tile.coef_a = set[0][15:0];
+      tile.coef_b = set[1][15:0];
+      tile.coef_c = set[2][15:0];
+      tile.coef_d = set[3][15:0];
+      tile.offset_i = set[4];
+      tile.offset_q = set[5];
+      coef_update_set = tile;
+      for (int boundary = 80; boundary <= 81; boundary++) begin
+        model = new();
+        for (int m = 0; m < 160; m++) begin
+          if (m == boundary) begin
+            model.settings = tile;
+          end
+          nibbles = model.step_frame(samples[m][15:0], samples[m][31:16]);
+          for (int j = 0; j < 4; j++) begin
+            if (nibbles[4 * j +: 4] !== ((boundary == 80) ? lanes[4 * m + j] : late[4 * m + j])) begin
+              wrong++;
+              if (wrong <= 4) fail($sformatf("model: coefficient update from frame %0d, cycle %0d gives %h", boundary, 4 * m + j,
+                             nibbles[4 * j +: 4]));
+            end
+          end
+        end
+      end
+      for (int m = 0; m < 160; m++) begin
+        coef_update_input[m] = samples[m];
+      end
+    end
+    $display("MODEL %s vectors: %0d mismatches", which, wrong);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Runs
+
+  task automatic ring_wait_ready();
+    logic sdo;
+    while (ring_edges + 1 < ring_ready_edge || ring_rst_n !== 1'b1) begin
+      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
+    end
+  endtask
+
+  task automatic wait_cycles(input int cycles);
+    repeat (cycles) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic wait_until_cycle(input int target);
+    while (cyc < target) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Settings of the DFE driver. Its own state (next index, block start, run)
+  // is set by the driver and the ring model.
+  task automatic dfe_clear();
+    dfe_blocks = 1'b0;
+    dfe_armed = 1'b0;
+    dfe_block_stop = NEVER;
+    dfe_block_length = 64;
+    dfe_block_period = 256;
+    dfe_arm_offset = 6;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 0;
+      dfe_from[k] = 0;
+      dfe_until[k] = 0;
+      dfe_arm_from[k] = 0;
+      dfe_arm_until[k] = 0;
+    end
+  endtask
+
+  // Both resets from time 0, the ring's released first
+  task automatic bring_up();
+    repeat (6) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_release(1'b1);
+    core_reset_release(1'b1);
+    while (alignment < 0 && errors == 0) begin
+      @(negedge core_clk);
+    end
+  endtask
+
+  task automatic finish_bench();
+    finished = 1'b1;
+    if (epoch_live) begin
+      close_epoch();
+    end
+    if (first_alignment >= 0) begin
+      $display("TIMING frame 0 is read %0d..%0d cycles after the core reset release, so L is %0d..%0d",
+               t0_lo, t0_hi, first_alignment - t0_hi, first_alignment - t0_lo);
+      $display("TIMING a coefficient set takes effect from the sample whose tile phase 0 lies %0d..%0d cycles after release, frame 0",
+               boundary_lo, boundary_hi);
+      if (LATENCY >= 0 && (first_alignment - LATENCY < t0_lo || first_alignment - LATENCY > t0_hi)) begin
+        fail($sformatf("L = %0d does not fit the observed buffer timing", LATENCY));
+      end
+    end
+    $display("RING %0d updates taken, %0d ignored while busy; DFE %0d words, %0d discarded", updates_taken,
+             updates_ignored, dfe_words, dfe_discarded);
+    $display("FIGURE cycles %0d", cyc);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $error("%0d mismatches or failed checks", errors);
+    end
+    $finish;
+  endtask
+
+  // Eight chains at two words a cycle in 64-word blocks, 320 samples each
+  task automatic test_workload();
+    top_config_t  top;
+    tile_config_t tiles [8];
+    int           periods;
+    int           window;
+    int           sent;
+    int           good;
+
+    load_workload_vectors();
+    check_model("workload");
+    bring_up();
+
+    top = top_default();
+    for (int k = 0; k < 8; k++) begin
+      top.delay[k] = workload_delay[k][6:0];
+      tiles[k] = tile_default();
+    end
+    top.run = 1'b1;
+    periods = 5;
+    dfe_clear();
+    dfe_arm_vectors = 1'b1;
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 320;
+    end
+    dfe_armed = 1'b1;
+    ring_wait_ready();
+    ring_write(top, tiles);
+    window = periods * dfe_block_period;
+    dfe_block_stop = dfe_block_start + window;
+
+    // flags while every chain still has samples to read
+    wait_until_cycle(dfe_block_stop + 100);
+    top.run = 1'b0;
+    ring_read(ring_image(top, tiles));
+    expect_flags("workload", 8'h00, 8'h00, 8'h00);
+    ring_update_now();
+
+    // every chain has read past its last sample before run fell
+    ring_idle(10);
+    ring_read(ring_image(top, tiles));
+    expect_flags("workload after the data ran out", 8'h00, 8'hff, 8'h00);
+
+    sent = 0;
+    good = 0;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < word_count[k][workload_run]; i++) begin
+        if (word_send[k][workload_run][i] >= dfe_block_start && word_send[k][workload_run][i] < dfe_block_stop) begin
+          sent++;
+          if (i < verified[k][workload_run]) begin
+            good++;
+          end
+        end
+      end
+    end
+    if (good != sent || sent != 8 * 320) begin
+      fail($sformatf("workload: %0d of %0d words reached ser_data bit-exactly", good, sent));
+    end
+    $display("FIGURE dfe_words_per_cycle %0.4f", real'(good) / real'(window));
+  endtask
+
+  // Ring model at time 0; the run's own process never assigns shared state
+  initial begin
+    ring_model_reset();
+    for (int k = 0; k < 8; k++) begin
+      for (int a = 0; a < 256; a++) begin
+        sram_word[k][a] = 0;
+        sram_valid[k][a] = 1'b0;
+      end
+      for (int run = 0; run < MAX_RUNS; run++) begin
+        word_count[k][run] = 0;
+        verified[k][run] = 0;
+      end
+      for (int j = 0; j < 3; j++) begin
+        commit_tail[k][j] = 0;
+      end
+    end
+  end
+
+  initial begin
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_sdi = 1'b0;
+    ring_shift = 1'b0;
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    dfe_data = '0;
+    dfe_tag = '0;
+    dfe_valid = '0;
+
+    void'($value$plusargs("max_printed=%d", max_printed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("RUN %s", test_name);
+    case (test_name)
+      "workload": test_workload();
+      default: fail($sformatf("no run named %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+  // The output must read 0 once the first reset has acted
+  initial begin
+    #100;
+    check_enable = 1'b1;
+  end
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    limit_us = 3000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog: the run did not finish in time");
+    finish_bench();
+  end
+
+endmodule
