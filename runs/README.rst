@@ -1,0 +1,84 @@
+====
+Runs
+====
+
+One row per run that decided something. Synthesis slack is the
+synthesis estimate at SS (wires, clock tree and port buffers estimated),
+so hold, overflow and DRC have no figure until layout. Area is standard
+cell area in um2, without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - tile, HB1_TAPS 23, ring reset at its budget
+     - dstx_tile
+     - synthesis
+     - -50
+     - not reported
+     - not timed
+     - n/a
+     - n/a
+     - 2212
+     - `synth_first.rst`_
+   * - tile, HB1_TAPS 23
+     - dstx_tile
+     - synthesis
+     - 0 (+7 spare)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2190
+     - `synth_first.rst`_
+   * - tile, HB1_TAPS 19
+     - dstx_tile
+     - synthesis
+     - 0 (+3 spare)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2070
+     - `synth_first.rst`_
+   * - tile, HB1_TAPS 27
+     - dstx_tile
+     - synthesis
+     - 0 (+11 spare)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2316
+     - `synth_first.rst`_
+   * - tile, HB1_TAPS 31
+     - dstx_tile
+     - synthesis
+     - 0 (+0 spare)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 2480
+     - `synth_first.rst`_
+   * - top
+     - dstx_top
+     - synthesis
+     - 0 (+12 spare)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - 6386
+     - `synth_first.rst`_
+
+.. _synth_first.rst: synth_first.rst
