@@ -57,8 +57,9 @@ $(TOP_OUT)/synth.v: tools/synth.tcl constraints/dstx_top_func.sdc $(TOP_RTL)
 # eqcheck takes no path through a link and no input in its own folder,
 # so it runs in the real build folder with its inputs in in/.
 TILE_EQ = $(realpath $(TILE_OUT))/eq
+TILE_EQUIV := $(TILE_OUT)/eq/eqcheck.log
 
-$(TILE_OUT)/eq/eqcheck.log: $(TILE_OUT)/synth.v tools/eqcheck_tile.yaml
+$(TILE_EQUIV): $(TILE_OUT)/synth.v tools/eqcheck_tile.yaml
 	rm -rf $(TILE_EQ)
 	mkdir -p $(TILE_EQ)/in
 	$(GATESYN) ref --top dstx_tile $(addprefix --lib ,$(SS_LIBS)) --findings $(TILE_EQ)/in/findings.txt -o $(TILE_EQ)/in/ref.v $(TILE_RTL) > $(TILE_EQ)/ref.log 2>&1
