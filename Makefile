@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-.PHONY: synth-tile synth-tile-taps synth-top eqcheck-tile
+.PHONY: synth-tile synth-tile-taps synth-top equiv-tile
 
 synth-tile: build/dstx_tile/synth/synth.v
 
@@ -10,4 +10,4 @@ synth-tile-taps: $(foreach taps,19 23 27 31,build/dstx_tile/synth/taps$(taps)/sy
 
 synth-top: build/dstx_top/synth/synth.v
 
-eqcheck-tile: build/dstx_tile/synth/eq/eqcheck.log
+equiv-tile: $(TILE_EQUIV)
