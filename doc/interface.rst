@@ -319,10 +319,17 @@ Tile segment (104 bits)
 Operations on one edge
 ----------------------
 
-At a ``ring_clk`` edge, ``ring_update`` copies the config bits as they
-were before the edge. The shift bits then take the capture if
-``ring_capture`` is high, else shift if ``ring_shift`` is high, else
-hold. Status bits are never copied into a shadow.
+Every operation at a ``ring_clk`` edge reads the values held before the
+edge. ``ring_update`` copies the config bits into the shadow, and the
+shift bits take the capture if ``ring_capture`` is high, else shift if
+``ring_shift`` is high, else hold. An update and a capture on one edge
+therefore exchange the shift bits and the shadow. Status bits are never
+copied into a shadow.
+
+In a tile, ``enable`` and ``status_clear`` take effect from the same
+sample as a coefficient set. A sample taken with ``enable`` at 0 clears
+the chain's filter history and modulator state and gives 0 on the lane
+in its four cycles.
 
 Handshake
 ---------
@@ -405,12 +412,20 @@ Resets
 their clocks, and each is sampled by its synchronizer, since no ASAP7 scan
 flop has an asynchronous reset. The clock must run while a reset is
 asserted. If edge e0 is the first ``core_clk`` edge that samples
-``core_rst_n`` high, every core register leaves reset after edge e0+4
-and the next cycle is phase 0. Assertion likewise reaches every core
+``core_rst_n`` high, every core register of the top leaves reset after
+edge e0+4 and the next cycle is phase 0. The tiles register the reset
+once more at their boundary and leave reset after edge e0+5, which only
+delays a request pending across the reset by one cycle in the tiles. The
+tiles follow the frame strobe, so their data path is unaffected. Assertion likewise reaches every core
 register 5 edges after it is first sampled, and ``ser_data`` is 0 from
 the 6th edge. For the ring, the synchronizer has two stages and the
 first transfer is taken at the 2nd edge after the first edge that
 samples ``ring_rst_n`` high.
+
+When the two resets overlap, as at power-on, ``core_rst_n`` must be
+released at the same time as ``ring_rst_n`` or later. Otherwise the core
+could see a request that the ring reset has not yet cleared and copy a
+shadow of arbitrary content.
 
 ``ser_data`` is 0 while the core reset is asserted and until the first
 sample reaches the output register.
