@@ -17,11 +17,12 @@ sdc = ["constraints/dstx_top_shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# Views of the tile from its own layout run
 [[macro]]
 name = "dstx_tile"
-lef = "build/dstx_tile/views/dstx_tile.lef"
-gds = "build/dstx_tile/views/dstx_tile.gds"
-lib = { slow = "build/dstx_tile/views/dstx_tile_slow.lib", typical = "build/dstx_tile/views/dstx_tile_typical.lib", fast = "build/dstx_tile/views/dstx_tile_fast.lib" }
+lef = "build/tile/results/asap7/dstx_tile/base/dstx_tile.lef"
+gds = "build/tile/results/asap7/dstx_tile/base/6_final.gds"
+lib = { slow = "build/tile/results/asap7/dstx_tile/base/dstx_tile_slow.lib", typical = "build/tile/results/asap7/dstx_tile/base/dstx_tile_typical.lib", fast = "build/tile/results/asap7/dstx_tile/base/dstx_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
