@@ -77,14 +77,12 @@ reason = "update request of the four-phase handshake into core_clk"
 scheme = "synchroniser"
 from = ["u_ring.acknowledge_q"]
 stages = 2
-gated_by = ["ring_reset_q"]
 reason = "acknowledge of the handshake back into ring_clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mod_i.overload_q", "u_mod_q.overload_q"]
 stages = 2
-gated_by = ["ring_reset_q"]
 reason = "sticky overload flags into ring_clk for capture"
 
 [[crossing]]
