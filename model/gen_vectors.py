@@ -18,6 +18,8 @@ WORKLOAD_SAMPLES = 320
 WORKLOAD_DELAYS = (0, 19, 35, 51, 67, 83, 99, 127)
 WORKLOAD_SEED = 1000
 WORKLOAD_PEAK = 0.7
+# the RTL's default for dstx_tile
+HB1_TAPS = 31
 
 OVERLOAD_SEED = 2000
 COEF_SEED = 3000
@@ -173,7 +175,7 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
-    parser.add_argument("--hb1-taps", type=int, default=23, choices=(19, 23, 27, 31))
+    parser.add_argument("--hb1-taps", type=int, default=HB1_TAPS, choices=(19, 23, 27, 31))
     parser.add_argument("--check", action="store_true",
                         help="compare with the files in --out instead of writing them")
     args = parser.parse_args()

@@ -3,7 +3,7 @@ package dstx_tb_pkg;
 
   import dstx_coef_pkg::*;
 
-  localparam int HB1_TAPS = 23;
+  localparam int HB1_TAPS = 31;
   localparam int PREFILL = 64;
   localparam int NEVER = 32'h3fff_ffff;
 

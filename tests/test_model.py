@@ -381,7 +381,7 @@ def test_vectors_are_current(tmp_path):
 
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
     generated = tmp_path / "generated"
-    gen_vectors.write_all(str(generated), 23)
+    gen_vectors.write_all(str(generated), gen_vectors.HB1_TAPS)
     assert vectors_current(generated, cases)
 
     corrupt = tmp_path / "corrupt"

@@ -5,7 +5,7 @@
 // with the first sample's outputs. A frame taken while the enable bit is 0
 // clears the stages it passes and gives zeros on the lane.
 module dstx_tile #(
-  parameter int HB1_TAPS = 23
+  parameter int HB1_TAPS = 31
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
