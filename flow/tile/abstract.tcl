@@ -1,0 +1,30 @@
+# Tile views for the top from the placed tile: LEF and one Liberty a corner
+
+# One corner a session, so that the fast view gets the fast clock-to-output.
+set view_corner $::env(ABSTRACT_CORNER)
+set ::env(CORNERS) $view_corner
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The views come from the SDC without its driving cells, because the
+# clock port's driver would count into every arc of the model.
+set source [open $::env(RESULTS_DIR)/3_place.sdc r]
+set target [open $::env(RESULTS_DIR)/abstract_$view_corner.sdc w]
+while {[gets $source line] >= 0} {
+  if {![string match "set_driving_cell*" $line]} {
+    puts $target $line
+  }
+}
+close $source
+close $target
+read_sdc $::env(RESULTS_DIR)/abstract_$view_corner.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
