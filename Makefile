@@ -1,6 +1,8 @@
 # Scorodite-DSTX build
 
 include tools/tools.mk
+include tools/flow.mk
+include flow/flow.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile
 
