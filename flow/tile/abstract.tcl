@@ -1,4 +1,5 @@
 # Tile views for the top from the placed tile: LEF and one Liberty a corner
+# (slow, typical or fast)
 
 # One corner a session, so that the fast view gets the fast clock-to-output.
 set view_corner $::env(ABSTRACT_CORNER)
