@@ -48,7 +48,7 @@ $(eval $(call flow_inputs,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC)))
 %.def: %.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
 
-TILE_VIEW_FILES := $(TILE_RESULTS)/dstx_tile.lef $(TILE_RESULTS)/dstx_tile_slow.lib $(TILE_RESULTS)/dstx_tile_fast.lib
+TILE_VIEW_FILES := $(TILE_RESULTS)/dstx_tile.lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/dstx_tile_$(corner).lib)
 
 .PHONY: place-tile place-top place-tile-reports place-top-reports tile-views
 place-tile: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
@@ -74,7 +74,9 @@ place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_F
 	$(MAKE) --no-print-directory -f tools/flow.mk $(foreach stage,$(PLACE_STAGES),$(TOP_RESULTS)/$(stage).def) place-top-reports
 
 place-top-reports:
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/top/sram_access.tcl) RUN_LOG_NAME_STEM=sram_access > /dev/null
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place > /dev/null
+	tail -1 $(TOP_WORK)/reports/asap7/dstx_top/base/sram_access.rpt
 	head -3 $(TOP_WORK)/reports/asap7/dstx_top/base/place_timing.rpt
 
 # Any stage or target of the stock flow, such as flow-tile-floorplan
