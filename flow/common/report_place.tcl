@@ -24,20 +24,26 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
 set cell_area 0.0
+set macro_area 0.0
 set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {![$master isBlock] && ![string match "TAPCELL*" [$master getName]]} {
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {![string match "TAPCELL*" [$master getName]]} {
     incr cells
     if {[string match "*_SL" [$master getName]]} {
       incr slvt
     }
   }
 }
-set line [format "placed area: %.1f um2 in %d cells, %.1f%% of the core, SLVT %.1f%% of cells" \
-  $cell_area $cells [expr {100.0 * $cell_area / $core_area}] [expr {100.0 * $slvt / $cells}]]
+set line [format "placed area: %.1f um2 of cells and taps (%d cells), %.1f um2 of macros, %.1f%% of the core, SLVT %.1f%% of cells" \
+  $cell_area $cells $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
 puts $line
 puts $report $line
 
