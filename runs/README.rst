@@ -80,5 +80,26 @@ cell area in um2, without macros.
      - n/a
      - 6386
      - `synth_first.rst`_
+   * - tile, first placement
+     - dstx_tile
+     - detailed placement
+     - +85.8
+     - 0
+     - -1.4 (ideal clocks)
+     - not routed
+     - not routed
+     - 2495
+     - `place_first.rst`_
+   * - top, first placement
+     - dstx_top
+     - detailed placement
+     - -297.9
+     - -1366.7
+     - +1.2 (ideal clocks)
+     - not routed
+     - not routed
+     - 4772
+     - `place_first.rst`_
 
 .. _synth_first.rst: synth_first.rst
+.. _place_first.rst: place_first.rst
