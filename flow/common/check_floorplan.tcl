@@ -343,8 +343,8 @@ foreach index $own_chains {
       dict incr clocks [dict get $clock_of $last]
       incr length
       set net [[$last findITerm QN] getNet]
-    } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
-      set end [lindex $ports 0 1]
+    } elseif {[llength $flops] == 0 && [lsearch -exact -index 1 $ports "scan_out\[$index\]"] >= 0} {
+      set end "scan_out\[$index\]"
       break
     } else {
       set end "[llength $flops] flops and [llength $ports] ports next"

@@ -8,6 +8,9 @@
 # registers are fixed before global placement, and their sites are
 # written for the slice report.
 
+# The flow sources this file inside a procedure, and slice_place shares these
+global block taken sites_file placed core_x0 site_width
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
@@ -30,6 +33,15 @@ proc slice_base {name} {
     regsub {_\d+_?$} $name "" base
   }
   return $base
+}
+
+proc slice_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
 }
 
 proc slice_is_flop {inst} {
@@ -115,6 +127,31 @@ set taken [slice_taken_spans $block]
 set sites_file [open $::env(RESULTS_DIR)/slice_sites.tsv w]
 puts $sites_file "instance\tx_um\ty_um\torient"
 set placed 0
+
+# Fix a register on the first free site from x in the row at y, and
+# write the site for the report
+proc slice_place {inst x y} {
+  global block taken sites_file placed core_x0 site_width
+  set cell_width [[$inst getMaster] getWidth]
+  set spans {}
+  if {[dict exists $taken $y]} {
+    set spans [lsort -integer -index 0 [dict get $taken $y]]
+  }
+  foreach span $spans {
+    lassign $span begin end
+    if {$x < $end && $x + $cell_width > $begin} {
+      set x [expr {$core_x0 + (($end - $core_x0 + $site_width - 1) / $site_width) * $site_width}]
+    }
+  }
+  set orient [slice_row_orient $block $y]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $y [list $x [expr {$x + $cell_width}]]
+  puts $sites_file [format "%s\t%.3f\t%.3f\t%s" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
+  incr placed
+}
+
 # SLICE_MODULATORS names the modulator instances, west first, and
 # SLICE_FEEDERS the pattern of HB3's registers.
 foreach prefix $::env(SLICE_MODULATORS) column_centre {0.25 0.75} {
@@ -171,30 +208,53 @@ foreach prefix $::env(SLICE_MODULATORS) column_centre {0.25 0.75} {
     lassign $column label registers
     foreach entry $registers {
       lassign $entry bit inst
-      set y [expr {$bottom + 2 * $bit * $row_height}]
-      set x [expr {$left + $column_index * $pitch}]
-      set cell_width [[$inst getMaster] getWidth]
-      set spans {}
-      if {[dict exists $taken $y]} {
-        set spans [lsort -integer -index 0 [dict get $taken $y]]
-      }
-      foreach span $spans {
-        lassign $span begin end
-        if {$x < $end && $x + $cell_width > $begin} {
-          set x [expr {$core_x0 + (($end - $core_x0 + $site_width - 1) / $site_width) * $site_width}]
-        }
-      }
-      set orient [slice_row_orient $block $y]
-      $inst setOrient $orient
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      dict lappend taken $y [list $x [expr {$x + $cell_width}]]
-      puts $sites_file [format "%s\t%.3f\t%.3f\t%s" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $orient]
-      incr placed
+      slice_place $inst [expr {$left + $column_index * $pitch}] [expr {$bottom + 2 * $bit * $row_height}]
     }
     incr column_index
   }
   puts "Slice $prefix: [llength $order] columns ([join [lmap column $order {lindex $column 0}] {, }]), $bits rows, [ord::dbu_to_microns $width] um wide at x = [ord::dbu_to_microns $left] um"
 }
+
+# Mixer's output registers side by side in the second row, under the
+# ser_data pins, so the decision bits cross the tile once, inside it
+set outputs {}
+foreach bterm [$block getBTerms] {
+  if {![string match "ser_data*" [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [slice_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[slice_is_flop $inst]} {
+      lassign [$bterm getFirstPinLocation] found pin_x pin_y
+      lappend outputs [list $pin_x $inst]
+      break
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+        break
+      }
+    }
+  }
+}
+if {[llength $outputs] == 0} {
+  error "slices: no register drives the ser_data ports"
+}
+set outputs [lsort -integer -index 0 $outputs]
+set flop_width [[[lindex $outputs 0 1] getMaster] getWidth]
+set pin_centre [expr {([lindex $outputs 0 0] + [lindex $outputs end 0]) / 2}]
+set x [expr {$pin_centre - [llength $outputs] * $flop_width / 2}]
+set x [expr {$core_x0 + (($x - $core_x0) / $site_width) * $site_width}]
+foreach entry $outputs {
+  slice_place [lindex $entry 1] $x [expr {[$core yMin] + $row_height}]
+  set x [expr {$x + $flop_width}]
+}
+puts "Mixer: [llength $outputs] output registers fixed under the ser_data pins"
+
 close $sites_file
 puts "Slices: $placed registers fixed"
