@@ -26,10 +26,10 @@ module dstx_tb;
   localparam int OBS_SIZE = 4096;
   localparam int MAX_EVENTS = 128;
   localparam int MAX_RUNS = 32;
-  localparam int MAX_WORDS = 2048;
+  localparam int POOL_WORDS = 65536;
   localparam int MAX_HYPOTHESES = 256;
   localparam int UNSET = -1;
-  localparam int HANDSHAKE_CYCLES = 200;
+  localparam int HANDSHAKE_CYCLES = 100;
 
   // Ports
   logic         core_clk;
@@ -74,11 +74,13 @@ module dstx_tb;
   int          run_strobe_hi [MAX_RUNS];
   int          run_edge [MAX_RUNS];
   int          run_delay [MAX_RUNS][8];
-  int unsigned word_data [8][MAX_RUNS][MAX_WORDS];
-  int          word_send [8][MAX_RUNS][MAX_WORDS];
-  int          word_commit_lo [8][MAX_RUNS][MAX_WORDS];
-  int          word_commit_hi [8][MAX_RUNS][MAX_WORDS];
-  bit          word_dropped [8][MAX_RUNS][MAX_WORDS];
+  int          run_base [8][MAX_RUNS];
+  int          pool_fill [8] = '{default: 0};
+  int unsigned word_data [8][POOL_WORDS];
+  int          word_send [8][POOL_WORDS];
+  int          word_commit_lo [8][POOL_WORDS];
+  int          word_commit_hi [8][POOL_WORDS];
+  bit          word_dropped [8][POOL_WORDS];
   int          word_count [8][MAX_RUNS];
   int          verified [8][MAX_RUNS];
   int unsigned sram_word [8][256];
@@ -128,6 +130,10 @@ module dstx_tb;
   bit             check_enable = 1'b0;
   dstx_hypothesis hypotheses [8][$];
 
+  // Overload flags of the model and the frame at which they last moved
+  logic [1:0] model_overload [8] = '{default: 2'b00};
+  int         model_overload_frame [8] = '{default: 0};
+
   // Ring model
   logic [RING_BITS-1:0] ring_bits;
   top_config_t          shadow_top;
@@ -142,6 +148,10 @@ module dstx_tb;
   logic [7:0]           read_underflow;
   logic [7:0]           read_overload_i;
   logic [7:0]           read_overload_q;
+  int                   capture_frame;
+  int                   capture_epoch;
+  logic [1:0]           capture_overload [8];
+  int                   capture_overload_frame [8];
 
   // DFE driver
   int  dfe_run = -1;
@@ -149,7 +159,11 @@ module dstx_tb;
   int  dfe_limit [8] = '{default: 0};
   int  dfe_from [8] = '{default: 0};
   int  dfe_until [8] = '{default: 0};
+  int  dfe_burst_end [8] = '{default: 0};
+  bit  dfe_three_of_four [8] = '{default: 1'b0};
   bit  dfe_blocks = 1'b0;
+  logic [7:0] dfe_block_mask = 8'hff;
+  logic [7:0] dfe_contract_mask = 8'hff;
   int  dfe_block_start = 0;
   int  dfe_block_stop = 0;
   int  dfe_block_length = 64;
@@ -167,6 +181,7 @@ module dstx_tb;
   int  dfe_arm_from [8] = '{default: 0};
   int  dfe_arm_until [8] = '{default: 0};
   real tone_amplitude = 12000.0;
+  int  dfe_pattern [8] = '{default: 0};
   int  commit_tail [8][3];
 
   // Vectors of the reference model
@@ -179,6 +194,7 @@ module dstx_tb;
   int           vector_mismatches = 0;
   tile_config_t coef_update_set;
   logic [31:0]  coef_update_input [160];
+  logic [31:0]  overload_input [216];
 
   // Design
   dstx_top dut (
@@ -255,13 +271,13 @@ module dstx_tb;
   function automatic void fold_run(int run, int stop_lo, int stop_hi);
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < word_count[k][run]; i++) begin
-        if (word_dropped[k][run][i]) begin
+        if (word_dropped[k][run_base[k][run] + i]) begin
           continue;
         end
-        if (word_commit_hi[k][run][i] < stop_lo) begin
-          sram_word[k][i % 256] = word_data[k][run][i];
+        if (word_commit_hi[k][run_base[k][run] + i] < stop_lo) begin
+          sram_word[k][i % 256] = word_data[k][run_base[k][run] + i];
           sram_valid[k][i % 256] = 1'b1;
-        end else if (word_commit_lo[k][run][i] <= stop_hi + PIPE_MAX) begin
+        end else if (word_commit_lo[k][run_base[k][run] + i] <= stop_hi + PIPE_MAX) begin
           sram_valid[k][i % 256] = 1'b0;
         end
       end
@@ -289,6 +305,10 @@ module dstx_tb;
     event_may_skip[e] = may_skip;
     event_top[e] = top;
     event_run[e] = run;
+    if (latest_top.run && !top.run && active_run >= 0) begin
+      fold_run(active_run, edge_cycle + 5, edge_cycle + 8);
+    end
+    active_run = top.run ? run : -1;
     for (int k = 0; k < 8; k++) begin
       event_tile[e][k] = tiles[k];
       event_change[2 * e][k] = (top.run != latest_top.run) || (top.delay[k] != latest_top.delay[k])
@@ -320,10 +340,18 @@ module dstx_tb;
       hypotheses[k].push_back(fresh);
     end
     active_run = -1;
+    for (int k = 0; k < 8; k++) begin
+      model_overload[k] = 2'b00;
+      model_overload_frame[k] = 0;
+    end
     for (int p = 0; p < pending_count; p++) begin
+      if (pending_run[p] >= 0) begin
+        run_edge[pending_run[p]] = release_cycle;
+        run_strobe_lo[pending_run[p]] = release_cycle + 2;
+        run_strobe_hi[pending_run[p]] = release_cycle + 30;
+      end
       add_event(release_cycle, release_cycle, release_cycle + 24, pending_may_skip[p], pending_top[p], pending_tile[p],
                 pending_run[p]);
-      active_run = pending_top[p].run ? pending_run[p] : -1;
     end
     pending_count = 0;
   endfunction
@@ -381,22 +409,22 @@ module dstx_tb;
     if (index >= word_count[chain][run]) begin
       return 0;
     end
-    if (word_commit_hi[chain][run][index] < read_lo) begin
+    if (word_commit_hi[chain][run_base[chain][run] + index] < read_lo) begin
       return 1;
     end
-    if (word_commit_lo[chain][run][index] > read_hi) begin
+    if (word_commit_lo[chain][run_base[chain][run] + index] > read_hi) begin
       return 0;
     end
     return 2;
   endfunction
 
   function automatic logic [31:0] stored_word(int chain, int run, int index);
-    if (!word_dropped[chain][run][index]) begin
-      return word_data[chain][run][index];
+    if (!word_dropped[chain][run_base[chain][run] + index]) begin
+      return word_data[chain][run_base[chain][run] + index];
     end
     for (int older = index - 256; older >= 0; older -= 256) begin
-      if (!word_dropped[chain][run][older]) begin
-        return word_data[chain][run][older];
+      if (!word_dropped[chain][run_base[chain][run] + older]) begin
+        return word_data[chain][run_base[chain][run] + older];
       end
     end
     if (!sram_valid[chain][index % 256]) begin
@@ -609,6 +637,15 @@ module dstx_tb;
       hypotheses[chain] = list;
       return;
     end
+    if (kept[0].tile.overload[0] != model_overload[chain][0] || kept[0].tile.overload[1] != model_overload[chain][1]) begin
+      model_overload[chain] = {kept[0].tile.overload[1], kept[0].tile.overload[0]};
+      model_overload_frame[chain] = frame;
+    end
+    foreach (kept[n]) begin
+      if ({kept[n].tile.overload[1], kept[n].tile.overload[0]} != model_overload[chain]) begin
+        model_overload_frame[chain] = frame;
+      end
+    end
     if (kept.size() > MAX_HYPOTHESES) begin
       fail($sformatf("bench: chain %0d holds %0d hypotheses", chain, kept.size()));
       kept = kept[0:MAX_HYPOTHESES - 1];
@@ -756,6 +793,11 @@ module dstx_tb;
       if (epoch_live) begin
         assert_cycle = edge_cycle;
         close_epoch();
+        if (active_run >= 0) begin
+          fold_run(active_run, assert_cycle - 1, assert_cycle + 8);
+          active_run = -1;
+        end
+        carry_pending();
       end
       if (check_enable && edge_cycle >= assert_cycle + RESET_GRACE && ser_data !== '0) begin
         fail($sformatf("ser_data is %h while the core reset is asserted", ser_data));
@@ -877,6 +919,43 @@ module dstx_tb;
     last_update_edge = -1000;
   endfunction
 
+  function automatic int new_run(int edge_cycle, top_config_t top);
+    int run;
+    if (run_count >= MAX_RUNS) begin
+      fail("bench: too many runs");
+      return -1;
+    end
+    run = run_count;
+    run_count++;
+    run_edge[run] = edge_cycle;
+    run_strobe_lo[run] = edge_cycle + 6;
+    run_strobe_hi[run] = edge_cycle + 11;
+    for (int k = 0; k < 8; k++) begin
+      run_delay[run][k] = top.delay[k];
+      run_base[k][run] = pool_fill[k];
+      word_count[k][run] = 0;
+      verified[k][run] = 0;
+    end
+    return run;
+  endfunction
+
+  // Updates whose handshake a core reset may have cut are pending after it.
+  // One that had started a run starts a new one, with no words yet.
+  function automatic void carry_pending();
+    int run;
+    for (int e = 0; e < event_count; e++) begin
+      if (event_cycle[e] < assert_cycle - HANDSHAKE_CYCLES || pending_count >= 8) begin
+        continue;
+      end
+      run = event_top[e].run ? new_run(assert_cycle, event_top[e]) : -1;
+      pending_top[pending_count] = event_top[e];
+      pending_tile[pending_count] = event_tile[e];
+      pending_run[pending_count] = run;
+      pending_may_skip[pending_count] = 1'b1;
+      pending_count++;
+    end
+  endfunction
+
   // An update the core takes: an event of this epoch, or pending after a core reset
   function automatic void take_update();
     top_config_t previous;
@@ -892,19 +971,8 @@ module dstx_tb;
     end
     run = -1;
     if (shadow_top.run && !previous.run) begin
-      if (run_count >= MAX_RUNS) begin
-        fail("bench: too many runs");
-      end else begin
-        run = run_count;
-        run_count++;
-        run_edge[run] = edge_cycle;
-        run_strobe_lo[run] = edge_cycle + 6;
-        run_strobe_hi[run] = edge_cycle + 11;
-        for (int k = 0; k < 8; k++) begin
-          run_delay[run][k] = shadow_top.delay[k];
-          word_count[k][run] = 0;
-          verified[k][run] = 0;
-        end
+      run = new_run(edge_cycle, shadow_top);
+      if (run >= 0) begin
         last_run_id = run;
         if (dfe_armed) begin
           dfe_armed = 1'b0;
@@ -927,6 +995,8 @@ module dstx_tb;
       end
     end else if (shadow_top.run) begin
       run = last_run_id;
+    end else if (previous.run) begin
+      dfe_run = -1;
     end
     if (in_reset) begin
       if (pending_count < 8) begin
@@ -1000,7 +1070,19 @@ module dstx_tb;
     end
   end
 
+  // The run's process drives the ring right after a falling ring_clk edge.
+  // ring_aligned says it stands at one, and only that process sets it.
+  bit ring_aligned = 1'b0;
+
+  task automatic ring_align();
+    if (!ring_aligned) begin
+      @(negedge ring_clk);
+      ring_aligned = 1'b1;
+    end
+  endtask
+
   task automatic ring_cycle(input bit shift, input bit data, input bit update, input bit capture, output logic sdo);
+    ring_align();
     sdo = ring_sdo;
     ring_shift = shift;
     ring_sdi = data;
@@ -1010,6 +1092,7 @@ module dstx_tb;
     ring_shift = 1'b0;
     ring_update = 1'b0;
     ring_capture = 1'b0;
+    ring_aligned = 1'b1;
   endtask
 
   task automatic ring_idle(input int cycles);
@@ -1051,6 +1134,12 @@ module dstx_tb;
     int                   wrong;
     ring_cycle(1'b0, 1'b0, 1'b0, 1'b1, sdo);
     expected = ring_bits;
+    capture_frame = next_frame;
+    capture_epoch = epoch_number;
+    for (int k = 0; k < 8; k++) begin
+      capture_overload[k] = model_overload[k];
+      capture_overload_frame[k] = model_overload_frame[k];
+    end
     ring_transfer(next_image, readback);
     wrong = -1;
     for (int i = 0; i < RING_BITS; i++) begin
@@ -1076,6 +1165,29 @@ module dstx_tb;
     ring_update_now();
   endtask
 
+  // Overload flags against the model at the capture, for tiles whose model
+  // flags had held still for 40 frames before it and after it
+  task automatic expect_model_overload(input string what);
+    for (int k = 0; k < 8; k++) begin
+      if (capture_epoch != epoch_number || capture_frame - capture_overload_frame[k] < 40
+          || model_overload_frame[k] > capture_frame && model_overload_frame[k] - capture_frame < 40) begin
+        continue;
+      end
+      if (read_overload_i[k] !== capture_overload[k][0] || read_overload_q[k] !== capture_overload[k][1]) begin
+        fail($sformatf("%s: tile %0d overload flags read %b%b, the model holds %b%b", what, k, read_overload_q[k],
+                       read_overload_i[k], capture_overload[k][1], capture_overload[k][0]));
+      end
+    end
+  endtask
+
+  task automatic expect_buffer_flags(input string what, input logic [7:0] overflow, input logic [7:0] underflow);
+    if (read_overflow !== overflow || read_underflow !== underflow) begin
+      fail($sformatf("%s: overflow flags %b underflow %b, expected %b %b", what, read_overflow, read_underflow,
+                     overflow, underflow));
+    end
+    expect_model_overload(what);
+  endtask
+
   task automatic expect_flags(input string what, input logic [7:0] overflow, input logic [7:0] underflow,
                               input logic [7:0] overload);
     if (read_overflow !== overflow || read_underflow !== underflow || read_overload_i !== overload
@@ -1090,6 +1202,7 @@ module dstx_tb;
   // Resets
 
   task automatic core_reset_assert();
+    ring_aligned = 1'b0;
     @(negedge core_clk);
     #0.1;
     core_rst_n = 1'b0;
@@ -1097,6 +1210,7 @@ module dstx_tb;
 
   // Release just before (early = 1) or just after the coming rising edge
   task automatic core_reset_release(input bit early);
+    ring_aligned = 1'b0;
     @(negedge core_clk);
     if (early) begin
       #(core_period_ns / 2.0 - 0.1);
@@ -1118,6 +1232,7 @@ module dstx_tb;
     @(negedge ring_clk);
     #1.0;
     ring_rst_n = 1'b0;
+    ring_aligned = 1'b0;
   endtask
 
   task automatic ring_reset_release(input bit early);
@@ -1129,6 +1244,7 @@ module dstx_tb;
     end
     ring_rst_n = 1'b1;
     @(negedge ring_clk);
+    ring_aligned = 1'b1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1152,15 +1268,36 @@ module dstx_tb;
     return {value_q, value_i};
   endfunction
 
+  // A chain sends in its block windows, or in its own window: back to back
+  // up to index dfe_burst_end, then one word in four cycles (or three in four)
+  function automatic logic [31:0] next_word(int chain, int run, int index);
+    if (dfe_pattern[chain] == 1 && index < 320) begin
+      return workload_input[chain][index];
+    end
+    if (dfe_pattern[chain] == 2) begin
+      return coef_update_input[index % 160];
+    end
+    if (dfe_pattern[chain] == 3 && index < 216) begin
+      return overload_input[index];
+    end
+    return sample_word(chain, run, index);
+  endfunction
+
   function automatic bit dfe_wants(int chain, int edge_cycle);
     int position;
     if (dfe_next[chain] >= dfe_limit[chain]) begin
       return 1'b0;
     end
     if (edge_cycle >= dfe_from[chain] && edge_cycle < dfe_until[chain]) begin
-      return 1'b1;
+      if (dfe_three_of_four[chain]) begin
+        return (edge_cycle - dfe_from[chain]) % 4 != 3;
+      end
+      if (dfe_next[chain] < dfe_burst_end[chain]) begin
+        return 1'b1;
+      end
+      return edge_cycle - dfe_from[chain] >= dfe_burst_end[chain] + 4 * (dfe_next[chain] - dfe_burst_end[chain] + 1);
     end
-    if (!dfe_blocks || edge_cycle < dfe_block_start || edge_cycle >= dfe_block_stop) begin
+    if (!dfe_blocks || !dfe_block_mask[chain] || edge_cycle < dfe_block_start || edge_cycle >= dfe_block_stop) begin
       return 1'b0;
     end
     position = (edge_cycle - dfe_block_start) % dfe_block_period;
@@ -1181,12 +1318,12 @@ module dstx_tb;
     int lo;
     int hi;
     index = word_count[chain][run];
-    if (index >= MAX_WORDS) begin
+    if (run_base[chain][run] + index >= POOL_WORDS) begin
       fail("bench: too many words in one run");
       return;
     end
-    word_data[chain][run][index] = word;
-    word_send[chain][run][index] = edge_cycle;
+    word_data[chain][run_base[chain][run] + index] = word;
+    word_send[chain][run_base[chain][run] + index] = edge_cycle;
     if (index == 0) begin
       for (int j = 0; j < 3; j++) begin
         commit_tail[chain][j] = edge_cycle - 1000;
@@ -1206,26 +1343,26 @@ module dstx_tb;
       read_hi = 0;
     end
     if (index >= read_hi + 256) begin
-      word_dropped[chain][run][index] = 1'b1;
+      word_dropped[chain][run_base[chain][run] + index] = 1'b1;
     end else if (index < read_lo + 256) begin
-      word_dropped[chain][run][index] = 1'b0;
+      word_dropped[chain][run_base[chain][run] + index] = 1'b0;
     end else begin
       fail($sformatf("bench: word %0d of chain %0d is at the open edge of the 256-ahead rule", index, chain));
-      word_dropped[chain][run][index] = 1'b0;
+      word_dropped[chain][run_base[chain][run] + index] = 1'b0;
     end
 
     // staging FIFO backlog bound
     backlog = 0;
     accepted = 0;
     for (int j = index; j >= 0 && j > index - 96; j--) begin
-      if (j != index && word_dropped[chain][run][j]) begin
+      if (j != index && word_dropped[chain][run_base[chain][run] + j]) begin
         continue;
       end
-      if (j == index && word_dropped[chain][run][j]) begin
+      if (j == index && word_dropped[chain][run_base[chain][run] + j]) begin
         break;
       end
       accepted++;
-      window = edge_cycle - word_send[chain][run][j];
+      window = edge_cycle - word_send[chain][run_base[chain][run] + j];
       if (accepted - (3 * window - 3) / 4 > backlog) begin
         backlog = accepted - (3 * window - 3) / 4;
       end
@@ -1235,11 +1372,11 @@ module dstx_tb;
     end
 
     // commit window
-    if (word_dropped[chain][run][index]) begin
-      lo = (index > 0) ? word_commit_lo[chain][run][index - 1] : edge_cycle + 1;
+    if (word_dropped[chain][run_base[chain][run] + index]) begin
+      lo = (index > 0) ? word_commit_lo[chain][run_base[chain][run] + index - 1] : edge_cycle + 1;
       hi = edge_cycle + PIPE_MAX;
-      if (index > 0 && word_commit_hi[chain][run][index - 1] > hi) begin
-        hi = word_commit_hi[chain][run][index - 1];
+      if (index > 0 && word_commit_hi[chain][run_base[chain][run] + index - 1] > hi) begin
+        hi = word_commit_hi[chain][run_base[chain][run] + index - 1];
       end
       if (lo < edge_cycle + 1) begin
         lo = edge_cycle + 1;
@@ -1253,24 +1390,24 @@ module dstx_tb;
         lo = commit_tail[chain][2] + 4;
       end
       hi = edge_cycle + PIPE_MAX + (4 * backlog + 2) / 3 + 2;
-      if (index > 0 && word_commit_hi[chain][run][index - 1] > hi) begin
-        hi = word_commit_hi[chain][run][index - 1];
+      if (index > 0 && word_commit_hi[chain][run_base[chain][run] + index - 1] > hi) begin
+        hi = word_commit_hi[chain][run_base[chain][run] + index - 1];
       end
       commit_tail[chain][2] = commit_tail[chain][1];
       commit_tail[chain][1] = commit_tail[chain][0];
       commit_tail[chain][0] = lo;
     end
-    word_commit_lo[chain][run][index] = lo;
-    word_commit_hi[chain][run][index] = hi;
+    word_commit_lo[chain][run_base[chain][run] + index] = lo;
+    word_commit_hi[chain][run_base[chain][run] + index] = hi;
 
     // bus contract
-    if (dfe_contract) begin
+    if (dfe_contract && dfe_contract_mask[chain]) begin
       if (index == 0 && edge_cycle < run_edge[run] + 6) begin
         fail($sformatf("bench: chain %0d's first word comes %0d cycles after the run's ring edge", chain,
                        edge_cycle - run_edge[run]));
       end
       for (int j = index - 1; j >= 0 && j > index - 400; j--) begin
-        if (4 * (index - j + 1) > edge_cycle - word_send[chain][run][j] + 1 + 192) begin
+        if (4 * (index - j + 1) > edge_cycle - word_send[chain][run_base[chain][run] + j] + 1 + 192) begin
           fail($sformatf("bench: chain %0d breaks the n/4 + 48 rule at word %0d", chain, index));
           break;
         end
@@ -1280,6 +1417,7 @@ module dstx_tb;
       end
     end
     word_count[chain][run] = index + 1;
+    pool_fill[chain] = run_base[chain][run] + index + 1;
   endfunction
 
   always @(negedge core_clk) begin
@@ -1323,11 +1461,7 @@ module dstx_tb;
     foreach (chosen[n]) begin
       chain = chosen[n];
       if (dfe_run >= 0) begin
-        if (dfe_run == workload_run && dfe_next[chain] < 320) begin
-          word = workload_input[chain][dfe_next[chain]];
-        end else begin
-          word = sample_word(chain, dfe_run, dfe_next[chain]);
-        end
+        word = next_word(chain, dfe_run, dfe_next[chain]);
         log_word(chain, dfe_run, edge_cycle, word);
       end else begin
         word = $urandom;
@@ -1414,6 +1548,7 @@ module dstx_tb;
       $readmemh("tests/cases/overload_flags.hex", flags);
       model = new();
       for (int m = 0; m < 216; m++) begin
+        overload_input[m] = samples[m];
         nibbles = model.step_frame(samples[m][15:0], samples[m][31:16]);
         for (int j = 0; j < 4; j++) begin
           if (nibbles[4 * j +: 4] !== lanes[4 * m + j] || {2'b00, model.flag_trace[j]} !== flags[4 * m + j]) begin
@@ -1464,18 +1599,21 @@ module dstx_tb;
 
   task automatic ring_wait_ready();
     logic sdo;
+    ring_align();
     while (ring_edges + 1 < ring_ready_edge || ring_rst_n !== 1'b1) begin
       ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
     end
   endtask
 
   task automatic wait_cycles(input int cycles);
+    ring_aligned = 1'b0;
     repeat (cycles) begin
       @(negedge core_clk);
     end
   endtask
 
   task automatic wait_until_cycle(input int target);
+    ring_aligned = 1'b0;
     while (cyc < target) begin
       @(negedge core_clk);
     end
@@ -1485,6 +1623,10 @@ module dstx_tb;
   // is set by the driver and the ring model.
   task automatic dfe_clear();
     dfe_blocks = 1'b0;
+    dfe_block_mask = 8'hff;
+    dfe_contract_mask = 8'hff;
+    dfe_arm_blocks = 1'b0;
+    dfe_arm_vectors = 1'b0;
     dfe_armed = 1'b0;
     dfe_block_stop = NEVER;
     dfe_block_length = 64;
@@ -1494,6 +1636,9 @@ module dstx_tb;
       dfe_limit[k] = 0;
       dfe_from[k] = 0;
       dfe_until[k] = 0;
+      dfe_burst_end[k] = 0;
+      dfe_three_of_four[k] = 1'b0;
+      dfe_pattern[k] = 0;
       dfe_arm_from[k] = 0;
       dfe_arm_until[k] = 0;
     end
@@ -1501,6 +1646,7 @@ module dstx_tb;
 
   // Both resets from time 0, the ring's released first
   task automatic bring_up();
+    ring_aligned = 1'b0;
     repeat (6) begin
       @(negedge ring_clk);
     end
@@ -1509,6 +1655,7 @@ module dstx_tb;
     while (alignment < 0 && errors == 0) begin
       @(negedge core_clk);
     end
+    ring_aligned = 1'b0;
   endtask
 
   task automatic finish_bench();
@@ -1562,6 +1709,7 @@ module dstx_tb;
     dfe_arm_blocks = 1'b1;
     for (int k = 0; k < 8; k++) begin
       dfe_limit[k] = 320;
+      dfe_pattern[k] = 1;
     end
     dfe_armed = 1'b1;
     ring_wait_ready();
@@ -1585,7 +1733,7 @@ module dstx_tb;
     good = 0;
     for (int k = 0; k < 8; k++) begin
       for (int i = 0; i < word_count[k][workload_run]; i++) begin
-        if (word_send[k][workload_run][i] >= dfe_block_start && word_send[k][workload_run][i] < dfe_block_stop) begin
+        if (word_send[k][run_base[k][workload_run] + i] >= dfe_block_start && word_send[k][run_base[k][workload_run] + i] < dfe_block_stop) begin
           sent++;
           if (i < verified[k][workload_run]) begin
             good++;
@@ -1617,6 +1765,244 @@ module dstx_tb;
     end
   end
 
+
+  // Configuration to write, set only by the run's own process
+  top_config_t  cfg_top;
+  tile_config_t cfg_tiles [8];
+
+  task automatic cfg_reset();
+    cfg_top = top_default();
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_default();
+    end
+  endtask
+
+  function automatic tile_config_t tile_set(int a, int b, int c, int d, int offset_i, int offset_q);
+    tile_config_t tile;
+    tile = tile_default();
+    tile.coef_a = 16'(a);
+    tile.coef_b = 16'(b);
+    tile.coef_c = 16'(c);
+    tile.coef_d = 16'(d);
+    tile.offset_i = 18'(offset_i);
+    tile.offset_q = 18'(offset_q);
+    return tile;
+  endfunction
+
+  task automatic ring_write_cfg();
+    ring_wait_ready();
+    ring_write(cfg_top, cfg_tiles);
+  endtask
+
+  task automatic ring_read_cfg();
+    ring_wait_ready();
+    ring_read(ring_image(cfg_top, cfg_tiles));
+  endtask
+
+  // DR-2, SR-2 and SR-5: prefill at delays 0 and 127 over an SRAM full of
+  // old samples, late chains, a word read while in the staging FIFO, starved
+  // chains past 1024 reads, and flag_clear
+  task automatic test_start();
+    int edge_cycle;
+    bring_up();
+
+    // run A leaves 300 samples in every buffer
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 300;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1900);
+
+    // a core reset ends run A and clears the flags
+    dfe_clear();
+    core_reset_pulse(16, 1'b1);
+    wait_cycles(60);
+
+    // run B: odd chains at delay 127; chain 3's only block arrives as its
+    // reads pass, chain 5 never sends, chain 7 comes 20 samples late
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = (k % 2 == 1) ? 7'd127 : 7'd0;
+      dfe_limit[k] = 320;
+    end
+    dfe_arm_blocks = 1'b1;
+    dfe_block_mask = 8'b0101_0111;
+    dfe_limit[3] = 64;
+    dfe_arm_from[3] = 950;
+    dfe_arm_until[3] = 950 + 64;
+    dfe_burst_end[3] = 64;
+    dfe_limit[5] = 0;
+    dfe_arm_from[7] = 852;
+    dfe_arm_until[7] = NEVER / 2;
+    dfe_burst_end[7] = 64;
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+
+    // prefill passes with no flag; 3, 5 and 7 have underflowed
+    wait_until_cycle(edge_cycle + 1150);
+    cfg_top.run = 1'b0;
+    cfg_top.flag_clear = 1'b1;
+    ring_read_cfg();
+    expect_buffer_flags("run B", 8'h00, 8'b1010_1000);
+    ring_update_now();
+
+    // flags held clear, then left clear
+    cfg_top.flag_clear = 1'b0;
+    ring_idle(6);
+    ring_read_cfg();
+    expect_buffer_flags("flag_clear applied", 8'h00, 8'h00);
+    ring_update_now();
+    ring_idle(10);
+    ring_read_cfg();
+    expect_buffer_flags("flag_clear released", 8'h00, 8'h00);
+  endtask
+
+  // DR-3 and SR-1: a dropped word keeps the alignment, run falls in a burst,
+  // words sent while run is 0 are lost, and the next run starts at sample 0
+  task automatic test_restart();
+    int edge_cycle;
+    int stop_edge;
+    bring_up();
+
+    // run A: chain 2 at delay 127 gets 257 words in its prefill, so word 256
+    // is dropped and reads back as word 0
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      cfg_top.delay[k] = 7'd64;
+    end
+    cfg_top.delay[2] = 7'd127;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    dfe_block_mask = 8'b1111_1011;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_limit[2] = 257;
+    dfe_arm_from[2] = 6;
+    dfe_arm_until[2] = 406;
+    dfe_three_of_four[2] = 1'b1;
+    dfe_contract_mask[2] = 1'b0;
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+
+    // chain 2 joins the blocks once its read index has reached 100
+    wait_until_cycle(edge_cycle + 1180);
+    dfe_limit[2] = NEVER / 2;
+    dfe_block_mask[2] = 1'b1;
+    wait_until_cycle(edge_cycle + 1900);
+
+    // run falls 10 to 20 cycles into a 64-word burst on every chain but 2
+    cfg_top.run = 1'b0;
+    ring_wait_ready();
+    stop_edge = ring_edges + RING_BITS + 2;
+    fork
+      ring_read(ring_image(cfg_top, cfg_tiles));
+      begin
+        while (ring_edges < stop_edge - 20) begin
+          @(negedge ring_clk);
+        end
+        dfe_block_stop = cyc;
+        while (ring_edges < stop_edge - 1) begin
+          @(negedge ring_clk);
+        end
+        for (int k = 0; k < 8; k++) begin
+          if (k != 2) begin
+            dfe_from[k] = cyc + 2;
+            dfe_until[k] = cyc + 66;
+            dfe_burst_end[k] = NEVER / 2;
+          end
+        end
+      end
+    join
+    expect_buffer_flags("run A", 8'b0000_0100, 8'h00);
+    ring_update_now();
+    if (ring_edges != stop_edge) begin
+      fail($sformatf("bench: run fell at ring edge %0d, not %0d", ring_edges, stop_edge));
+    end
+    ring_idle(20);
+
+    // run C from sample 0 on every chain; chain 6 is disabled and its words are lost
+    dfe_clear();
+    cfg_top.run = 1'b1;
+    cfg_top.delay = '0;
+    cfg_top.chain_enable[6] = 1'b0;
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 200;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 4 * (200 + PREFILL) + 300);
+  endtask
+
+  // DR-4: three coefficient sets in mid-traffic, each checked at its sample
+  // boundary; tiles 6 and 7 overload, tile 5 is disabled for one set
+  task automatic test_coef_update();
+    int edge_cycle;
+    check_model("overload");
+    check_model("coef_update");
+    bring_up();
+
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 30000;
+      dfe_pattern[k] = (k >= 6) ? 3 : 2;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1500);
+
+    // set X
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = coef_update_set;
+      cfg_tiles[k].coef_b = coef_update_set.coef_b + 16'(128 * k);
+    end
+    ring_read_cfg();
+    expect_buffer_flags("before set X", 8'h00, 8'h00);
+    if (read_overload_i[7:6] !== 2'b11 || read_overload_q[7:6] !== 2'b11) begin
+      fail($sformatf("tiles 6 and 7 do not show their overload: overload_i %b overload_q %b", read_overload_i,
+                     read_overload_q));
+    end
+    ring_update_now();
+
+    // set Y, tile 5 disabled, overload flags held clear
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(12288, 8192 - 512 * k, -8192, 12288, -1000, 700);
+      cfg_tiles[k].status_clear = 1'b1;
+    end
+    cfg_tiles[5].enable = 1'b0;
+    ring_read_cfg();
+    expect_buffer_flags("under set X", 8'h00, 8'h00);
+    ring_update_now();
+
+    // set Z, tile 5 back
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(15360, 0, 1024 * k, 14336, 0, 0);
+    end
+    ring_idle(6);
+    ring_read_cfg();
+    expect_buffer_flags("under set Y", 8'h00, 8'h00);
+    if (read_overload_i !== 8'h00 || read_overload_q !== 8'h00) begin
+      fail($sformatf("status_clear does not hold the overload flags clear: overload_i %b overload_q %b", read_overload_i,
+                     read_overload_q));
+    end
+    ring_update_now();
+    wait_cycles(400);
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1638,6 +2024,9 @@ module dstx_tb;
     $display("RUN %s", test_name);
     case (test_name)
       "workload": test_workload();
+      "start": test_start();
+      "restart": test_restart();
+      "coef_update": test_coef_update();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
