@@ -223,8 +223,9 @@ if {$level eq "top"} {
   verdict [expr {$row_ok && $widest <= 12.0}] channels "tiles in one row, one SRAM under each: [expr {$row_ok ? "yes" : "no"}], channels [lsort -unique $channels] um (at most 12)"
 
   # No cell in a channel or within a macro's halo
-  set halo_x [ord::microns_to_dbu [setting MACRO_ROWS_HALO_X]]
-  set halo_y [ord::microns_to_dbu [setting MACRO_ROWS_HALO_Y]]
+  lassign [setting TOP_HALO] halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
   set keepouts {}
   foreach inst [concat $tiles $srams] {
     set box [$inst getBBox]

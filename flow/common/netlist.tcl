@@ -96,3 +96,23 @@ proc crossing_receivers {by_clock} {
   }
   return $receivers
 }
+
+# Flop that drives a net through buffers and inverters alone, or NULL
+proc driving_flop {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+      return "NULL"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return "NULL"
+}

@@ -11,6 +11,8 @@
 # The flow sources this file inside a procedure, and slice_place shares these
 global block taken sites_file placed core_x0 site_width
 
+source $::env(FLOW_COMMON)/netlist.tcl
+
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_x0 [$core xMin]
@@ -33,15 +35,6 @@ proc slice_base {name} {
     regsub {_\d+_?$} $name "" base
   }
   return $base
-}
-
-proc slice_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return "NULL"
 }
 
 proc slice_is_flop {inst} {
@@ -219,26 +212,11 @@ foreach prefix $::env(SLICE_MODULATORS) column_centre {0.25 0.75} {
 # ser_data pins, so the decision bits cross the tile once, inside it
 set outputs {}
 foreach bterm [$block getBTerms] {
-  if {![string match "ser_data*" [$bterm getName]]} {
-    continue
-  }
-  set net [$bterm getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver [slice_driver $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[slice_is_flop $inst]} {
+  if {[string match "ser_data*" [$bterm getName]]} {
+    set flop [driving_flop [$bterm getNet]]
+    if {$flop ne "NULL"} {
       lassign [$bterm getFirstPinLocation] found pin_x pin_y
-      lappend outputs [list $pin_x $inst]
-      break
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-        break
-      }
+      lappend outputs [list $pin_x $flop]
     }
   }
 }

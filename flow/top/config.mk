@@ -43,8 +43,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/top/macros.tcl
 # Rows stop 6 um from every macro's side, so the 12 um channels between
 # tiles hold no rows and stay plain.
-export MACRO_ROWS_HALO_X = 6
-export MACRO_ROWS_HALO_Y = 2
+export TOP_HALO = 6 2
+export MACRO_ROWS_HALO_X = $(word 1,$(TOP_HALO))
+export MACRO_ROWS_HALO_Y = $(word 2,$(TOP_HALO))
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -52,11 +53,13 @@ export MAX_ROUTING_LAYER = M7
 export PDN_TCL = $(FLOW_ROOT)/top/pdn.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/top/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {24 25} ring_clk {26}
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 
 # Stages also follow their hooks and the views
 $(SRAM_FAST_LIB): $(SRAM_LIB)
@@ -66,4 +69,5 @@ $(SRAM_FAST_LIB): $(SRAM_LIB)
 $(STAGE_RESULTS)/1_synth.odb: $(TILE_VIEWS)/dstx_tile.lef $(TILE_VIEWS)/dstx_tile_slow.lib $(TILE_VIEWS)/dstx_tile_fast.lib $(SRAM_FAST_LIB)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE) $(FLOW_COMMON)/pins.tcl $(FLOW_ROOT)/top/geometry.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_ROOT)/top/geometry.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
