@@ -54,10 +54,10 @@ set_input_delay {*}$core_edge -max 3000 $test_ports
 set_input_delay {*}$core_edge -min 0 $test_ports
 
 # Scan chains
-# Chains 3k and 3k+1 of tile k, 24 and 25 of the top run on core_clk,
-# chain 3k+2 of tile k and 26 of the top on ring_clk.
-set core_chains {24 25}
-set ring_chains {26}
+# Chains 3k and 3k+1 of tile k, 24 to 27 of the top run on core_clk,
+# chain 3k+2 of tile k and 28 of the top on ring_clk.
+set core_chains {24 25 26 27}
+set ring_chains {28}
 for {set k 0} {$k < 8} {incr k} {
     lappend core_chains [expr {3 * $k}] [expr {3 * $k + 1}]
     lappend ring_chains [expr {3 * $k + 2}]

@@ -86,16 +86,16 @@ Top ports
      - bypasses the reset synchronizers, 0 in ``func``
    * - ``scan_in``
      - in
-     - 27
+     - 29
      - west
      - 
-     - chain 3k, 3k+1 (core) and 3k+2 (ring) of tile k; 24, 25 top core; 26 top ring
+     - chain 3k, 3k+1 (core) and 3k+2 (ring) of tile k; 24 to 27 top core; 28 top ring
    * - ``scan_out``
      - out
-     - 27
+     - 29
      - west
      - 
-     - as ``scan_in``
+     - as ``scan_in``; the tiles' chains are gated by ``scan_en``, so they read 0 while it is low
    * - ``dfe_data``
      - in
      - 128

@@ -55,7 +55,7 @@ export PDN_TCL = $(FLOW_ROOT)/top/pdn.tcl
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/top/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
-export SCAN_CHAINS = core_clk {24 25} ring_clk {26}
+export SCAN_CHAINS = core_clk {24 25 26 27} ring_clk {28}
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

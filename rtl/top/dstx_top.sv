@@ -15,9 +15,9 @@ module dstx_top (
   input  logic         scan_en,
   input  logic         test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [26:0]  scan_in,
+  input  logic [28:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [26:0]  scan_out,
+  output logic [28:0]  scan_out,
   input  logic [127:0] dfe_data,
   input  logic [11:0]  dfe_tag,
   input  logic [3:0]   dfe_valid,
@@ -201,6 +201,8 @@ module dstx_top (
   // tiles
   logic [CHAINS-1:0] tile_ring_sdi;
   logic [CHAINS-1:0] tile_ring_sdo;
+  logic [3*CHAINS-1:0] tile_scan_in;
+  logic [3*CHAINS-1:0] tile_scan_out;
 
   assign tile_ring_sdi = {tile_ring_sdo[CHAINS-2:0], top_ring_sdo};
   assign ring_sdo = tile_ring_sdo[CHAINS-1];
@@ -218,12 +220,17 @@ module dstx_top (
     .ring_update  (ring_update),
     .ring_capture (ring_capture),
     .scan_en      (scan_en),
-    .scan_in      (scan_in[3*CHAINS-1:0]),
-    .scan_out     (scan_out[3*CHAINS-1:0]),
+    .scan_in      (tile_scan_in),
+    .scan_out     (tile_scan_out),
     .ser_data     (tile_ser_data)
   );
 
+  // The tiles' chains pass only while scan_en is high, so in functional
+  // mode their ports are constant and carry no path across the top.
+  assign tile_scan_in = scan_in[3*CHAINS-1:0] & {3*CHAINS{scan_en}};
+  assign scan_out[3*CHAINS-1:0] = tile_scan_out & {3*CHAINS{scan_en}};
+
   // The top's own chains are stitched after placement.
-  assign scan_out[26:3*CHAINS] = '0;
+  assign scan_out[28:3*CHAINS] = '0;
 
 endmodule
