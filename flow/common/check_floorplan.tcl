@@ -49,11 +49,9 @@ set die_height [um [$die dy]]
 if {$level eq "tile"} {
   set top_layer M6
   set supply_layer M6
-  set chain_count 3
 } else {
   set top_layer M7
   set supply_layer M9
-  set chain_count 3
 }
 set tech [[ord::get_db] getTech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
@@ -315,11 +313,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-if {$level eq "tile"} {
-  set own_chains {0 1 2}
-} else {
-  set own_chains {24 25 26}
-}
+set own_chains [concat {*}[dict values [setting SCAN_CHAINS]]]
 set on_chain [dict create]
 set chain_lines {}
 set chains_ok 1
@@ -375,7 +369,43 @@ foreach line $chain_lines {
   puts "                    $line"
 }
 
-# The tiles' chains pass through them: scan_in[3k+j] to tile k's scan_in[j]
+# The tiles' chains pass through them: scan_in[3k+j] to tile k's
+# scan_in[j], through the gates that hold them while scan_en is low
+proc gated_loads {net} {
+  set found {}
+  set frontier [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [dict exists $seen $inst]} {
+          continue
+        }
+        dict set seen $inst 1
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          lappend found [list block "[$inst getName]/[[$iterm getMTerm] getName]"]
+        } elseif {![$master isSequential]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
 if {$level eq "top"} {
   set through_ok 1
   for {set k 0} {$k < 8} {incr k} {
@@ -383,12 +413,12 @@ if {$level eq "top"} {
     for {set j 0} {$j < 3} {incr j} {
       set port_index [expr {3 * $k + $j}]
       set reached 0
-      foreach load [scan_next [[$block findBTerm "scan_in\[$port_index\]"] getNet]] {
+      foreach load [gated_loads [[$block findBTerm "scan_in\[$port_index\]"] getNet]] {
         if {[lindex $load 1] eq "[$tile getName]/scan_in\[$j\]"} {
           incr reached
         }
       }
-      foreach load [scan_next [[$tile findITerm "scan_out\[$j\]"] getNet]] {
+      foreach load [gated_loads [[$tile findITerm "scan_out\[$j\]"] getNet]] {
         if {[lindex $load 1] eq "scan_out\[$port_index\]"} {
           incr reached
         }

@@ -12,6 +12,7 @@ HERE = Path(__file__).resolve().parent
 CHAINS = 8
 SLOTS = 4
 TILE_CHAINS = 3
+TOP_CHAINS = 5
 
 
 def bits(name, width):
@@ -46,7 +47,7 @@ def top_pins():
     rows += [("west", "ring", pin) for pin in ["ring_clk", "ring_rst_n", "ring_sdi", "ring_shift",
                                                 "ring_update", "ring_capture", "ring_sdo"]]
     scan = []
-    for chain in range(CHAINS * TILE_CHAINS + 3):
+    for chain in range(CHAINS * TILE_CHAINS + TOP_CHAINS):
         scan += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
     rows += [("west", "scan", pin) for pin in scan]
     return rows
