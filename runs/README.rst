@@ -100,6 +100,27 @@ cell area in um2, without macros.
      - not routed
      - 4772
      - `place_first.rst`_
+   * - tile, regions, mixer registers and repair
+     - dstx_tile
+     - detailed placement
+     - +53.6
+     - 0
+     - -1.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 2494
+     - `place_regions.rst`_
+   * - top, regions and repair
+     - dstx_top
+     - detailed placement
+     - -10.3
+     - -10.3
+     - +1.0 (ideal clocks)
+     - not routed
+     - not routed
+     - 4780
+     - `place_regions.rst`_
 
 .. _synth_first.rst: synth_first.rst
 .. _place_first.rst: place_first.rst
+.. _place_regions.rst: place_regions.rst
