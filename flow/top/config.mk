@@ -67,7 +67,7 @@ $(SRAM_FAST_LIB): $(SRAM_LIB)
 	sed 's/^library *( *fakeram7_256x32 *)/library (fakeram7_256x32_fast)/' $< > $@
 
 $(STAGE_RESULTS)/1_synth.odb: $(TILE_VIEWS)/dstx_tile.lef $(TILE_VIEWS)/dstx_tile_slow.lib $(TILE_VIEWS)/dstx_tile_fast.lib $(SRAM_FAST_LIB)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE) $(FLOW_COMMON)/pins.tcl $(FLOW_ROOT)/top/geometry.tcl
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE) $(FLOW_COMMON)/pins.tcl $(FLOW_ROOT)/top/geometry.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_ROOT)/top/geometry.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_COMMON)/netlist.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
