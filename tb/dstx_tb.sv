@@ -43,8 +43,8 @@ module dstx_tb;
   logic         ring_capture;
   logic         scan_en;
   logic         test_mode;
-  logic [26:0]  scan_in;
-  logic [26:0]  scan_out;
+  logic [28:0]  scan_in;
+  logic [28:0]  scan_out;
   logic [127:0] dfe_data;
   logic [11:0]  dfe_tag;
   logic [3:0]   dfe_valid;
@@ -105,6 +105,7 @@ module dstx_tb;
 
   // Updates that the next epoch must or may apply after its release
   int           pending_count = 0;
+  int           pending_origin_age = 0;
   top_config_t  pending_top [8];
   tile_config_t pending_tile [8][8];
   bit           pending_may_skip [8];
@@ -294,6 +295,7 @@ module dstx_tb;
   function automatic void add_event(int edge_cycle, int apply_lo, int apply_hi, bit may_skip, top_config_t top,
                                     tile_config_t tiles [8], int run);
     int e;
+    bit open_before;
     if (event_count >= MAX_EVENTS) begin
       fail("bench: too many ring updates in one epoch");
       return;
@@ -309,11 +311,16 @@ module dstx_tb;
       fold_run(active_run, edge_cycle + 5, edge_cycle + 8);
     end
     active_run = top.run ? run : -1;
+    // after an update that may not have been applied, every later one may change something
+    open_before = 1'b0;
+    for (int earlier = 0; earlier < e; earlier++) begin
+      open_before |= event_may_skip[earlier];
+    end
     for (int k = 0; k < 8; k++) begin
       event_tile[e][k] = tiles[k];
       event_change[2 * e][k] = (top.run != latest_top.run) || (top.delay[k] != latest_top.delay[k])
-                               || (top.chain_enable[k] != latest_top.chain_enable[k]);
-      event_change[2 * e + 1][k] = (tiles[k] != latest_tile[k]);
+                               || (top.chain_enable[k] != latest_top.chain_enable[k]) || open_before;
+      event_change[2 * e + 1][k] = (tiles[k] != latest_tile[k]) || open_before;
       latest_tile[k] = tiles[k];
     end
     event_framed[2 * e] = 1'b0;
@@ -757,6 +764,27 @@ module dstx_tb;
         t0_hi = high;
       end
     end
+    // what became of an update pending across the reset that opened this epoch
+    if (event_count > 0 && event_cycle[0] == release_cycle && event_change[1][0]) begin
+      chain_any = 1'b0;
+      seen_any = 1'b0;
+      for (int n = 0; n < hypotheses[0].size(); n++) begin
+        if (hypotheses[0][n].choice.size() > 1 && hypotheses[0][n].choice[1] != UNSET) begin
+          if (hypotheses[0][n].choice_lo[1] == -NEVER || hypotheses[0][n].choice[1] == NEVER) begin
+            seen_any = 1'b1;
+          end else begin
+            chain_any = 1'b1;
+          end
+        end
+      end
+      if (chain_any && !seen_any) begin
+        $display("PENDING an update %0d cycles before the core reset was applied after it", pending_origin_age);
+      end else if (!chain_any) begin
+        $display("PENDING an update %0d cycles before the core reset was not applied after it", pending_origin_age);
+      end else begin
+        $display("PENDING an update %0d cycles before the core reset may or may not have been applied", pending_origin_age);
+      end
+    end
     if (t0_lo > t0_hi) begin
       fail($sformatf("the buffers' strobe 0 does not follow ring_update by 2 cycles after a 3 to 5 cycle apply (frame 0 at %0d..%0d)",
                      t0_lo, t0_hi));
@@ -948,6 +976,7 @@ module dstx_tb;
         continue;
       end
       run = event_top[e].run ? new_run(assert_cycle, event_top[e]) : -1;
+      pending_origin_age = assert_cycle - event_cycle[e];
       pending_top[pending_count] = event_top[e];
       pending_tile[pending_count] = event_tile[e];
       pending_run[pending_count] = run;
@@ -1004,6 +1033,7 @@ module dstx_tb;
         pending_tile[pending_count] = shadow_tile;
         pending_run[pending_count] = run;
         pending_may_skip[pending_count] = (core_rst_n === 1'b1) || (cyc < assert_cycle + 8);
+        pending_origin_age = assert_cycle - cyc;
         pending_count++;
       end
     end else begin
@@ -1767,8 +1797,9 @@ module dstx_tb;
 
 
   // Configuration to write, set only by the run's own process
-  top_config_t  cfg_top;
-  tile_config_t cfg_tiles [8];
+  top_config_t          cfg_top;
+  tile_config_t         cfg_tiles [8];
+  logic [RING_BITS-1:0] expected_bits;
 
   task automatic cfg_reset();
     cfg_top = top_default();
@@ -2003,6 +2034,258 @@ module dstx_tb;
     wait_cycles(400);
   endtask
 
+  // Core reset across an update's handshake: asserted o edges after the ring
+  // edge, held 16 cycles, then a probe update that must be taken
+  task automatic core_reset_sweep_point(input int offset);
+    logic sdo;
+    core_reset_pulse(16, 1'b1);
+    wait_cycles(60);
+    ring_align();
+    while (ring_edges + 1 - last_update_edge < 8) begin
+      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
+    end
+    fork
+      ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
+      begin
+        @(posedge ring_clk);
+        repeat (offset) begin
+          @(posedge core_clk);
+        end
+        #0.2;
+        core_rst_n = 1'b0;
+        repeat (16) begin
+          @(posedge core_clk);
+        end
+        @(negedge core_clk);
+        #(core_period_ns / 2.0 - 0.1);
+        core_rst_n = 1'b1;
+      end
+    join
+    ring_aligned = 1'b0;
+    wait_cycles(40);
+    ring_update_now();
+    ring_idle(8);
+  endtask
+
+  // DR-5, DR-6 and DR-7 for the core reset
+  task automatic test_core_reset();
+    int edge_cycle;
+    int offsets [22];
+    logic sdo;
+    offsets = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 16, 24, 32, 48, 64, 80, 100, 130, 160};
+    bring_up();
+
+    // run A under set A
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = 7'(9 * k);
+      cfg_tiles[k] = tile_set(15000 - 300 * k, 1200, -900 + 100 * k, 15500, 200 * k - 700, 300 - 50 * k);
+    end
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1200);
+
+    // the shortest core reset in mid-traffic, after one update, with a word
+    // on every slot in the first cycle after it; the core returns to the
+    // defaults and run 0
+    dfe_clear();
+    dfe_restart_run = -1;
+    dfe_restart = 1'b1;
+    core_reset_assert();
+    repeat (15) begin
+      @(negedge core_clk);
+    end
+    for (int k = 0; k < 4; k++) begin
+      dfe_limit[k] = 1;
+      dfe_from[k] = cyc + 1;
+      dfe_until[k] = cyc + 2;
+    end
+    #(core_period_ns / 2.0 - 0.1);
+    core_rst_n = 1'b1;
+    wait_cycles(300);
+
+    // run B under set B, then the same after two updates, released just after an edge
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(13000 + 200 * k, -2000, 2500, 14000, -400, 900);
+    end
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1200);
+    dfe_clear();
+    dfe_restart_run = -1;
+    dfe_restart = 1'b1;
+    core_reset_pulse(16, 1'b0);
+    wait_cycles(300);
+
+    // set X (offsets, run 0) is taken while the core reset is held, and
+    // applied after it
+    cfg_top.run = 1'b0;
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(16384, 0, 0, 16384, 30000 - 5000 * k, 4000 * k - 20000);
+    end
+    ring_wait_ready();
+    ring_transfer(ring_image(cfg_top, cfg_tiles), expected_bits);
+    core_reset_assert();
+    wait_cycles(20);
+    ring_update_now();
+    wait_cycles(20);
+    core_reset_release(1'b1);
+    wait_cycles(300);
+
+    // the shortest core reset at every cycle of an update's handshake
+    foreach (offsets[n]) begin
+      core_reset_sweep_point(offsets[n]);
+    end
+
+    // both resets together at their shortest, released on different edges,
+    // then a run from sample 0
+    ring_align();
+    #1.0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_aligned = 1'b0;
+    repeat (4) begin
+      @(negedge ring_clk);
+    end
+    core_reset_release(1'b1);
+    ring_reset_release(1'b0);
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 200;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 4 * (200 + PREFILL) + 300);
+  endtask
+
+  task automatic ring_reset_pulse(input int cycles, input bit early);
+    ring_reset_assert();
+    repeat (cycles - 1) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_release(early);
+  endtask
+
+  // Shifts on every edge after a ring reset before the first one taken, so a
+  // ring that took any of them would be one place off
+  task automatic ring_early_shifts();
+    logic sdo;
+    while (ring_edges + 1 < ring_ready_edge) begin
+      ring_cycle(1'b1, 1'b1, 1'b0, 1'b0, sdo);
+    end
+  endtask
+
+  // DR-6 and DR-7 for the ring reset, a busy update, and a ring reset across
+  // an update's handshake
+  task automatic test_ring_reset();
+    int   edge_cycle;
+    int   update_edge;
+    logic sdo;
+    bring_up();
+
+    // run A under set A, with data throughout
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = 7'(127 - 16 * k);
+      cfg_tiles[k] = tile_set(14000, 1000 * k - 3000, 500, 15000, 100, -100);
+    end
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    ring_idle(40);
+
+    // the shortest ring reset after one update, released just before an
+    // edge; the core keeps set A, and the first shift is on the stated edge
+    ring_reset_pulse(4, 1'b1);
+    ring_early_shifts();
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(16000, -500, 700 * k, 15800, -2000, 2000);
+    end
+    ring_write(cfg_top, cfg_tiles);
+    ring_idle(40);
+
+    // after two updates, released just after an edge
+    ring_reset_pulse(4, 1'b0);
+    ring_early_shifts();
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(12000, 3000, -3000, 12000, 5000, 0);
+    end
+    ring_write(cfg_top, cfg_tiles);
+
+    // an update two edges later, over shift bits one place on, is ignored
+    ring_cycle(1'b1, 1'b0, 1'b0, 1'b0, sdo);
+    ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
+    ring_idle(8);
+
+    // the capture reads set C; set D is written and a ring reset comes two
+    // core cycles after its update edge, so the core may or may not take it
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(15000, 0, 0, 15000, -6000, 6000);
+    end
+    ring_read_cfg();
+    expect_buffer_flags("ring reset run", 8'h00, 8'h00);
+    while (ring_edges + 1 - last_update_edge < 8) begin
+      ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
+    end
+    fork
+      ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
+      begin
+        @(posedge ring_clk);
+        repeat (2) begin
+          @(posedge core_clk);
+        end
+        #0.2;
+        ring_rst_n = 1'b0;
+      end
+    join
+    ring_aligned = 1'b0;
+    repeat (3) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_release(1'b1);
+    ring_idle(10);
+
+    // set E must be taken; a ring reset two ring cycles after its update leaves it
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(16384, 2000, -2000, 16384, 0, 7000);
+    end
+    ring_write_cfg();
+    update_edge = last_update_edge;
+    ring_idle(1);
+    ring_reset_pulse(4, 1'b1);
+    ring_idle(10);
+
+    // set F must be taken
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(16384, 0, 0, 16384, 8000, -8000);
+    end
+    ring_write_cfg();
+    ring_idle(20);
+    dfe_block_stop = 0;
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2027,6 +2310,8 @@ module dstx_tb;
       "start": test_start();
       "restart": test_restart();
       "coef_update": test_coef_update();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
