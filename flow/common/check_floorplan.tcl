@@ -287,7 +287,7 @@ proc scan_next {net} {
           lappend found [list flop $inst]
         } elseif {[$master isBlock]} {
           lappend found [list block "[$inst getName]/[[$iterm getMTerm] getName]"]
-        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }

@@ -109,7 +109,7 @@ proc driving_flop {net} {
     if {[$master isSequential] && ![$master isBlock]} {
       return $inst
     }
-    if {![regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
       return "NULL"
     }
     set net [[$inst findITerm A] getNet]
