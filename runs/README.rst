@@ -120,7 +120,28 @@ cell area in um2, without macros.
      - not routed
      - 4780
      - `place_regions.rst`_
+   * - tile, HB1_TAPS 31
+     - dstx_tile
+     - detailed placement
+     - +67.6
+     - 0
+     - -1.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 2813
+     - `place_taps31.rst`_
+   * - top, four core chains
+     - dstx_top
+     - detailed placement
+     - +58.9
+     - 0
+     - +3.3 (ideal clocks)
+     - not routed
+     - not routed
+     - 4742
+     - `place_taps31.rst`_
 
 .. _synth_first.rst: synth_first.rst
 .. _place_first.rst: place_first.rst
 .. _place_regions.rst: place_regions.rst
+.. _place_taps31.rst: place_taps31.rst
