@@ -130,6 +130,7 @@ module dstx_tb;
   bit             chain_failed [8] = '{default: 1'b0};
   bit             check_enable = 1'b0;
   dstx_hypothesis hypotheses [8][$];
+  int             most_hypotheses = 1;
 
   // Overload flags of the model and the frame at which they last moved
   logic [1:0] model_overload [8] = '{default: 2'b00};
@@ -294,8 +295,10 @@ module dstx_tb;
 
   function automatic void add_event(int edge_cycle, int apply_lo, int apply_hi, bit may_skip, top_config_t top,
                                     tile_config_t tiles [8], int run);
-    int e;
-    bit open_before;
+    int           e;
+    bit           surely_applied;
+    top_config_t  before_top;
+    tile_config_t before_tile;
     if (event_count >= MAX_EVENTS) begin
       fail("bench: too many ring updates in one epoch");
       return;
@@ -311,16 +314,26 @@ module dstx_tb;
       fold_run(active_run, edge_cycle + 5, edge_cycle + 8);
     end
     active_run = top.run ? run : -1;
-    // after an update that may not have been applied, every later one may change something
-    open_before = 1'b0;
-    for (int earlier = 0; earlier < e; earlier++) begin
-      open_before |= event_may_skip[earlier];
-    end
+    // An update changes a chain if it differs from any configuration that may
+    // be in force before it: the latest update surely applied, and every
+    // later one that may have been skipped.
     for (int k = 0; k < 8; k++) begin
       event_tile[e][k] = tiles[k];
-      event_change[2 * e][k] = (top.run != latest_top.run) || (top.delay[k] != latest_top.delay[k])
-                               || (top.chain_enable[k] != latest_top.chain_enable[k]) || open_before;
-      event_change[2 * e + 1][k] = (tiles[k] != latest_tile[k]) || open_before;
+      event_change[2 * e][k] = 1'b0;
+      event_change[2 * e + 1][k] = 1'b0;
+      surely_applied = 1'b0;
+      for (int earlier = e - 1; earlier >= -1 && !surely_applied; earlier--) begin
+        before_top = (earlier >= 0) ? event_top[earlier] : top_default();
+        before_tile = (earlier >= 0) ? event_tile[earlier][k] : tile_default();
+        surely_applied = (earlier < 0) || !event_may_skip[earlier];
+        if (top.run != before_top.run || top.delay[k] != before_top.delay[k]
+            || top.chain_enable[k] != before_top.chain_enable[k]) begin
+          event_change[2 * e][k] = 1'b1;
+        end
+        if (tiles[k] != before_tile) begin
+          event_change[2 * e + 1][k] = 1'b1;
+        end
+      end
       latest_tile[k] = tiles[k];
     end
     event_framed[2 * e] = 1'b0;
@@ -373,11 +386,23 @@ module dstx_tb;
     origin = release_cycle + alignment;
     start_lo = origin - ((LATENCY >= 0) ? LATENCY : MAX_LATENCY);
     start_hi = (LATENCY >= 0) ? start_lo : origin;
+
+    // once earlier updates have placed frame 0 or the tile's boundary, the
+    // window holds only the candidates that fit them
     if (sub % 2 == 0) begin
+      if (t0_lo <= t0_hi && t0_hi - t0_lo < MAX_LATENCY) begin
+        start_lo = release_cycle + t0_lo;
+        start_hi = release_cycle + t0_hi;
+      end
       event_frame_lo[sub] = ceil_div(event_apply_lo[e] + 2 - start_hi, 4);
       event_frame_hi[sub] = floor_div(event_apply_hi[e] + 6 - start_lo, 4);
     end else begin
-      event_frame_lo[sub] = ceil_div(event_apply_lo[e] + 1 - origin, 4);
+      start_hi = origin;
+      if (boundary_lo <= boundary_hi && boundary_hi - boundary_lo < MAX_LATENCY) begin
+        start_lo = release_cycle + boundary_lo;
+        start_hi = release_cycle + boundary_hi;
+      end
+      event_frame_lo[sub] = ceil_div(event_apply_lo[e] + 1 - start_hi, 4);
       event_frame_hi[sub] = floor_div(event_apply_hi[e] + 4 - start_lo, 4);
     end
     if (event_frame_lo[sub] < 0) begin
@@ -653,6 +678,9 @@ module dstx_tb;
         model_overload_frame[chain] = frame;
       end
     end
+    if (kept.size() > most_hypotheses) begin
+      most_hypotheses = kept.size();
+    end
     if (kept.size() > MAX_HYPOTHESES) begin
       fail($sformatf("bench: chain %0d holds %0d hypotheses", chain, kept.size()));
       kept = kept[0:MAX_HYPOTHESES - 1];
@@ -830,7 +858,7 @@ module dstx_tb;
       if (check_enable && edge_cycle >= assert_cycle + RESET_GRACE && ser_data !== '0) begin
         fail($sformatf("ser_data is %h while the core reset is asserted", ser_data));
       end
-      if (ser_data !== '0 && edge_cycle - assert_cycle + 1 > reset_lag_max) begin
+      if (ser_data !== '0 && epoch_number > 0 && edge_cycle - assert_cycle + 1 > reset_lag_max) begin
         reset_lag_max = edge_cycle - assert_cycle + 1;
       end
     end else begin
@@ -1147,6 +1175,15 @@ module dstx_tb;
       ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
     end
     ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
+  endtask
+
+  // Shift only the image's last bits, so the ring's older bits move down by that many
+  task automatic ring_write_partial(input logic [RING_BITS-1:0] image, input int bits);
+    logic sdo;
+    for (int i = RING_BITS - bits; i < RING_BITS; i++) begin
+      ring_cycle(1'b1, image[i], 1'b0, 1'b0, sdo);
+    end
+    ring_update_now();
   endtask
 
   task automatic ring_write(input top_config_t top, input tile_config_t tiles [8]);
@@ -1702,8 +1739,12 @@ module dstx_tb;
         fail($sformatf("L = %0d does not fit the observed buffer timing", LATENCY));
       end
     end
-    $display("RING %0d updates taken, %0d ignored while busy; DFE %0d words, %0d discarded", updates_taken,
-             updates_ignored, dfe_words, dfe_discarded);
+    $display("RING %0d updates taken, %0d ignored while busy; DFE %0d words, %0d discarded; at most %0d hypotheses a chain",
+             updates_taken, updates_ignored, dfe_words, dfe_discarded, most_hypotheses);
+    if (reset_lag_max > 0) begin
+      $display("RESET ser_data read 0 by the %0d%s edge that sampled the core reset asserted", reset_lag_max + 1,
+               (reset_lag_max + 1 == 2) ? "nd" : (reset_lag_max + 1 == 3) ? "rd" : "th");
+    end
     $display("FIGURE cycles %0d", cyc);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -2217,16 +2258,16 @@ module dstx_tb;
     ring_idle(40);
 
     // the shortest ring reset after one update, released just before an
-    // edge; the core keeps set A, and the first shift is on the stated edge
+    // edge; the core keeps set A. A partial write of 104 bits then moves
+    // every tile's reset bits into the next tile, so one shift taken too
+    // early would turn tiles 1 to 7 off.
     ring_reset_pulse(4, 1'b1);
     ring_early_shifts();
-    for (int k = 0; k < 8; k++) begin
-      cfg_tiles[k] = tile_set(16000, -500, 700 * k, 15800, -2000, 2000);
-    end
-    ring_write(cfg_top, cfg_tiles);
+    ring_write_partial(ring_image(cfg_top, cfg_tiles), TILE_BITS);
     ring_idle(40);
 
-    // after two updates, released just after an edge
+    // after two updates, released just after an edge, and a whole write
+    // from the stated edge
     ring_reset_pulse(4, 1'b0);
     ring_early_shifts();
     for (int k = 0; k < 8; k++) begin
@@ -2326,7 +2367,7 @@ module dstx_tb;
   // Watchdog
   initial begin
     real limit_us;
-    limit_us = 3000.0;
+    limit_us = 200.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     fail("watchdog: the run did not finish in time");
