@@ -1946,7 +1946,7 @@ module dstx_tb;
     // is dropped and reads back as word 0
     cfg_reset();
     cfg_top.run = 1'b1;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       cfg_top.delay[k] = 7'd64;
     end
     cfg_top.delay[2] = 7'd127;
@@ -2014,6 +2014,10 @@ module dstx_tb;
     ring_write_cfg();
     edge_cycle = run_edge[last_run_id];
     wait_until_cycle(edge_cycle + 4 * (200 + PREFILL) + 300);
+
+    // every enabled chain has read past its data; the disabled one sets no flag
+    ring_read_cfg();
+    expect_buffer_flags("run C", 8'b0000_0100, 8'b1011_1111);
   endtask
 
   // DR-4: three coefficient sets in mid-traffic, each checked at its sample
