@@ -1,0 +1,24 @@
+# Logic netlist of a saved stage, for the equivalence check
+
+# Taps, fill, decaps and other cells of a physical LEF class have no logic
+# view in the libraries, so they are left out of the netlist.
+read_db $::env(ODB_FILE)
+set block [ord::get_db_block]
+
+set physical_masters {}
+set physical_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set kind [$master getType]
+  if {$kind in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match "ENDCAP*" $kind] || [string match "COVER*" $kind]} {
+    dict set physical_masters [$master getName] $kind
+    incr physical_count
+  }
+}
+
+dict for {name kind} $physical_masters {
+  puts "Left out: $name ($kind)"
+}
+puts "Left out $physical_count physical cells of [dict size $physical_masters] masters"
+
+write_verilog -remove_cells [dict keys $physical_masters] $::env(NETLIST_FILE)
