@@ -32,3 +32,46 @@ $(TILE_PLACED_EQUIV): $(PLACED_NETLIST) tools/eqcheck_tile_placed.yaml $(TILE_RT
 	echo "eqcheck exit $$status after $$(( $$(date +%s) - start )) s"; \
 	grep "Verdict" eqcheck.log | tail -1; \
 	test $$status -eq 0 && grep "Verdict" eqcheck.log | tail -1 > pass
+
+# Top-level bench in poppy
+# Every plusargs entry of design.json's bench is one run, with the first
+# clock's period added last, as the sign-off command runs the bench. A run
+# passes when poppy exits 0 and the bench's last line is BENCH PASS.
+POPPY ?= poppy
+POPPY_SEED ?= 1
+POPPY_JOBS ?= 6
+SIM_OUT := build/poppy
+KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_DESIGN ?= design.json
+
+bench_of = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(BENCH_DESIGN) $(1))
+BENCH_TOP := $(call bench_of,top)
+BENCH_FILES := $(call bench_of,files)
+BENCH_INC := $(call bench_of,inc)
+BENCH_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(BENCH_DESIGN))
+BENCH_RUN_COUNT := $(shell python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(BENCH_DESIGN))
+BENCH_RESULTS := $(foreach run,$(shell seq 1 $(BENCH_RUN_COUNT)),$(SIM_OUT)/run$(run).result)
+
+$(SIM_OUT)/files.f: $(BENCH_DESIGN) tools/verify.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) sim/fakeram7_256x32.sv "-v $(KIT_CELL_MODELS)" $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_FILES) > $@
+
+$(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
+	@args="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["plusargs"][int(sys.argv[2]) - 1])' $(BENCH_DESIGN) $*)"; \
+	start=$$(date +%s); \
+	$(POPPY) sim -f $(SIM_OUT)/files.f --top $(BENCH_TOP) --seed $(POPPY_SEED) --threads 1 $$args +period_ns=$(BENCH_PERIOD) > $(SIM_OUT)/run$*.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=FAIL; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_OUT)/run$*.log)" = "BENCH PASS" ]; then verdict=PASS; fi; \
+	echo "$$verdict $$args: exit $$status, $$seconds s, $(SIM_OUT)/run$*.log" | tee $@; \
+	test $$verdict = PASS
+
+.PHONY: bench-poppy
+bench-poppy: $(SIM_OUT)/files.f
+	rm -f $(SIM_OUT)/run*.result $(SIM_OUT)/run*.log
+	-$(MAKE) --no-print-directory -k -j $(POPPY_JOBS) $(BENCH_RESULTS)
+	@echo "poppy bench, seed $(POPPY_SEED):"; cat $(BENCH_RESULTS) 2>/dev/null; \
+	passed=$$(cat $(BENCH_RESULTS) 2>/dev/null | grep -c "^PASS"); \
+	echo "$$passed passed, $$(( $(BENCH_RUN_COUNT) - passed )) failed"; \
+	test $(BENCH_RUN_COUNT) -gt 0 && test $$passed -eq $(BENCH_RUN_COUNT)
