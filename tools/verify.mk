@@ -75,3 +75,24 @@ bench-poppy: $(SIM_OUT)/files.f
 	passed=$$(cat $(BENCH_RESULTS) 2>/dev/null | grep -c "^PASS"); \
 	echo "$$passed passed, $$(( $(BENCH_RUN_COUNT) - passed )) failed"; \
 	test $(BENCH_RUN_COUNT) -gt 0 && test $$passed -eq $(BENCH_RUN_COUNT)
+
+# Four-state reset check of the top
+# tests/reset_x_tb.sv starts dstx_top from X, applies both resets at their
+# shortest and checks that no control output or state is X afterwards.
+# RESET_X_REPLACE names a patched copy of one RTL file, which takes the
+# place of the file of the same name, for a trial of the check itself.
+RESET_X_OUT ?= build/reset_x
+RESET_X_REPLACE ?=
+RESET_X_RTL = $(foreach file,$(TOP_RTL),$(if $(filter $(notdir $(file)),$(notdir $(RESET_X_REPLACE))),$(RESET_X_REPLACE),$(file)))
+RESET_X_RESULT = $(RESET_X_OUT)/pass
+
+$(RESET_X_RESULT): $(RESET_X_RTL) sim/fakeram7_256x32.sv tests/reset_x_tb.sv tools/verify.mk
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(RESET_X_RTL) sim/fakeram7_256x32.sv "-v $(KIT_CELL_MODELS)" tests/reset_x_tb.sv > $(RESET_X_OUT)/files.f
+	@start=$$(date +%s); \
+	$(POPPY) sim -f $(RESET_X_OUT)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(RESET_X_OUT)/reset_x.log 2>&1; \
+	status=$$?; \
+	echo "poppy exit $$status after $$(( $$(date +%s) - start )) s, $(RESET_X_OUT)/reset_x.log"; \
+	grep -E "^(RESET|PORT|X|FAULT) " $(RESET_X_OUT)/reset_x.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(RESET_X_OUT)/reset_x.log)" = "RESET X PASS" && tail -n 1 $(RESET_X_OUT)/reset_x.log > $@
