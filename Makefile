@@ -5,7 +5,7 @@ include tools/flow.mk
 include flow/flow.mk
 include tools/verify.mk
 
-.PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed
+.PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
 synth-tile: build/dstx_tile/synth/synth.v
 
@@ -16,3 +16,5 @@ synth-top: build/dstx_top/synth/synth.v
 equiv-tile: $(TILE_EQUIV)
 
 equiv-tile-placed: $(TILE_PLACED_EQUIV)
+
+reset-x: $(RESET_X_RESULT)
