@@ -140,8 +140,19 @@ cell area in um2, without macros.
      - not routed
      - 4742
      - `place_taps31.rst`_
+   * - tile, HB1_TAPS 31, placed netlist against the RTL
+     - dstx_tile
+     - detailed placement, proved equal to the RTL
+     - +67.6
+     - 0
+     - -1.5 (ideal clocks)
+     - not routed
+     - not routed
+     - 2813
+     - `equiv_placed.rst`_
 
 .. _synth_first.rst: synth_first.rst
 .. _place_first.rst: place_first.rst
 .. _place_regions.rst: place_regions.rst
 .. _place_taps31.rst: place_taps31.rst
+.. _equiv_placed.rst: equiv_placed.rst
