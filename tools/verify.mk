@@ -69,6 +69,7 @@ $(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
 
 .PHONY: bench-poppy
 bench-poppy: $(SIM_OUT)/files.f
+	@test -n "$(BENCH_RUN_COUNT)" || { echo "no run list in $(BENCH_DESIGN)"; exit 1; }
 	rm -f $(SIM_OUT)/run*.result $(SIM_OUT)/run*.log
 	-$(MAKE) --no-print-directory -k -j $(POPPY_JOBS) $(BENCH_RESULTS)
 	@echo "poppy bench, seed $(POPPY_SEED):"; cat $(BENCH_RESULTS) 2>/dev/null; \
