@@ -57,9 +57,10 @@ $(TOP_OUT)/synth.v: tools/synth.tcl constraints/dstx_top_func.sdc $(TOP_RTL)
 # eqcheck takes no path through a link and no input in its own folder,
 # so it runs in the real build folder with its inputs in in/.
 TILE_EQ = $(realpath $(TILE_OUT))/eq
-TILE_EQUIV := $(TILE_OUT)/eq/eqcheck.log
+TILE_EQUIV := $(TILE_OUT)/eq/pass
 
 $(TILE_EQUIV): $(TILE_OUT)/synth.v tools/eqcheck_tile.yaml
+	test -d "$(realpath $(TILE_OUT))"
 	rm -rf $(TILE_EQ)
 	mkdir -p $(TILE_EQ)/in
 	$(GATESYN) ref --top dstx_tile $(addprefix --lib ,$(SS_LIBS)) --findings $(TILE_EQ)/in/findings.txt -o $(TILE_EQ)/in/ref.v $(TILE_RTL) > $(TILE_EQ)/ref.log 2>&1
@@ -68,4 +69,5 @@ $(TILE_EQUIV): $(TILE_OUT)/synth.v tools/eqcheck_tile.yaml
 	cp -r $(LOOP_OUT)/stages $(TILE_EQ)/in/loop_stages
 	sed 's|@LIBS@|$(SS_LIST)|' tools/eqcheck_tile.yaml > $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || { tail -5 eqcheck.log; exit 1; }
-	tail -1 $@
+	tail -1 $(TILE_EQ)/eqcheck.log
+	touch $@

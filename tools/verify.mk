@@ -67,8 +67,8 @@ $(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
 	echo "$$verdict $$args: exit $$status, $$seconds s, $(SIM_OUT)/run$*.log" | tee $@; \
 	test $$verdict = PASS
 
-.PHONY: bench-poppy
-bench-poppy: $(SIM_OUT)/files.f
+.PHONY: bench-four-state
+bench-four-state: $(SIM_OUT)/files.f
 	@test -n "$(BENCH_RUN_COUNT)" || { echo "no run list in $(BENCH_DESIGN)"; exit 1; }
 	rm -f $(SIM_OUT)/run*.result $(SIM_OUT)/run*.log
 	-$(MAKE) --no-print-directory -k -j $(POPPY_JOBS) $(BENCH_RESULTS)
