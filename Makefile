@@ -18,3 +18,39 @@ equiv-tile: $(TILE_EQUIV)
 equiv-tile-placed: $(TILE_PLACED_EQUIV)
 
 reset-x: $(RESET_X_RESULT)
+
+# Continuous integration
+# Every step fails the target on its own failure; the sign-off runs each
+# get their own output folder, since a run empties its folder first.
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_OUT := build/ci
+PLACED_TILE_DEF := build/tile/results/asap7/dstx_tile/base/3_place.def
+PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
+
+.PHONY: ci lock model-test bench-tile bench-top mutants-tile mutants-top early-tile early-top
+
+ci: lock model-test bench-top bench-tile bench-four-state reset-x place-tile check-floorplan-tile \
+	equiv-tile-placed early-tile place-top check-floorplan-top early-top mutants-top mutants-tile
+
+lock:
+	$(SIGNOFF) lock
+
+model-test:
+	mkdir -p $(CI_OUT)
+	python3 model/gen_coefs.py $(CI_OUT)/dstx_coef_pkg.sv
+	cmp $(CI_OUT)/dstx_coef_pkg.sv rtl/dstx_coef_pkg.sv
+	python3 model/gen_vectors.py --check
+	python3 -m pytest -q tests
+
+bench-%:
+	$(SIGNOFF) run signoff/dstx_$*.toml --only lock,design,bench --out $(CI_OUT)/$*_bench -j $(SIGNOFF_JOBS)
+
+mutants-%:
+	$(SIGNOFF) run signoff/dstx_$*.toml --only mutants --out $(CI_OUT)/$*_mutants -j $(SIGNOFF_JOBS)
+
+early-tile: place-tile
+	$(SIGNOFF) run signoff/dstx_tile.toml --early $(PLACED_TILE_DEF) --out $(CI_OUT)/tile_early -j $(SIGNOFF_JOBS)
+
+early-top: place-top
+	$(SIGNOFF) run signoff/dstx_top.toml --early $(PLACED_TOP_DEF) --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
