@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/flow.mk
 include flow/flow.mk
 include tools/verify.mk
+include tools/checks.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
@@ -18,6 +19,14 @@ equiv-tile: $(TILE_EQUIV)
 equiv-tile-placed: $(TILE_PLACED_EQUIV)
 
 reset-x: $(RESET_X_RESULT)
+
+.PHONY: scan-shift vt-share latency
+
+scan-shift: $(SCAN_SHIFT_RESULTS)
+
+vt-share: $(VT_SHARE_RESULTS)
+
+latency: $(LATENCY_RESULT)
 
 # Continuous integration
 # Every step fails the target on its own failure; the sign-off runs each
