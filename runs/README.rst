@@ -151,8 +151,16 @@ cell area in um2, without macros.
      - 2813
      - `equiv_placed.rst`_
 
+Checks of the placed levels and of the RTL have records of their own:
+every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
+the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
+cycles on all eight chains (`latency.rst`_).
+
 .. _synth_first.rst: synth_first.rst
 .. _place_first.rst: place_first.rst
 .. _place_regions.rst: place_regions.rst
 .. _place_taps31.rst: place_taps31.rst
 .. _equiv_placed.rst: equiv_placed.rst
+.. _scan_shift.rst: scan_shift.rst
+.. _vt_share.rst: vt_share.rst
+.. _latency.rst: latency.rst
