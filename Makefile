@@ -39,8 +39,9 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 .PHONY: ci lock model-test bench-tile bench-top mutants-tile mutants-top early-tile early-top
 
-ci: lock model-test bench-top bench-tile bench-four-state reset-x place-tile check-floorplan-tile \
-	equiv-tile-placed early-tile place-top check-floorplan-top early-top mutants-top mutants-tile
+ci: lock model-test bench-top bench-tile bench-four-state reset-x latency place-tile check-floorplan-tile \
+	equiv-tile-placed early-tile place-top check-floorplan-top early-top scan-shift vt-share \
+	mutants-top mutants-tile
 
 lock:
 	$(SIGNOFF) lock

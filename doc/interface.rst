@@ -429,3 +429,13 @@ shadow of arbitrary content.
 
 ``ser_data`` is 0 while the core reset is asserted and until the first
 sample reaches the output register.
+
+Latency
+=======
+
+L, the number of ``core_clk`` edges from the edge at which a chain's SRAM
+takes the phase 0 read of frame m to the edge after which ``ser_data``
+shows the model's output for cycle 4m, is 24 on every chain. Of these, 22
+lie in the tile, from the edge that samples ``dfe_valid`` high, and the
+top adds the read data register, the tile's feed and its own output
+register.
