@@ -52,3 +52,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/place_repair.tcl
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST_FLOORPLAN_TCL) $(PIN_ORDER_FILE) $(FLOW_COMMON)/pins.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_COMMON)/netlist.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+
+# Clock tree, routing and finishing
+include $(FLOW_ROOT)/tile/route.mk
