@@ -1,13 +1,30 @@
 # Slice report: every scripted register on its site, and the loop's setup
 
-source $::env(SCRIPTS_DIR)/load.tcl
 set stage [expr {[info exists ::env(SLICE_STAGE)] ? $::env(SLICE_STAGE) : "3_place"}]
-load_design $stage.odb $stage.sdc
-if {[string match "3_*" $stage]} {
-  estimate_parasitics -placement
-} else {
+set spef $::env(RESULTS_DIR)/$stage.spef
+if {[file exists $spef]} {
+  # Routed: the slow corner alone, the functional SDC behind the tree
+  # and the extracted wires, read again after the SDC for its loads
+  set ::env(CORNERS) slow
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SLICE_SDC)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -global_routing
+  read_spef $spef
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $stage.odb $stage.sdc
+  if {[string match "3_*" $stage]} {
+    estimate_parasitics -placement
+  } else {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+  }
 }
 
 set block [ord::get_db_block]
@@ -40,13 +57,13 @@ set loop_slack "none"
 if {[llength $loop_pins] > 0} {
   set ends [find_timing_paths -scenes slow -path_delay max -to $loop_pins -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] > 0} {
-    set loop_slack [get_property [lindex $ends 0] slack]
+    set loop_slack [format %.1f [get_property [lindex $ends 0] slack]]
   }
 }
 
 set place_ok [expr {$missing == 0 && $worst <= $limit && [llength $rows] > 0}]
 set setup_ok [expr {$loop_slack ne "none" && $loop_slack >= 0}]
-set report [open $::env(REPORTS_DIR)/slice.rpt w]
+set report [open $::env(REPORTS_DIR)/[expr {$stage eq "3_place" ? "slice.rpt" : "slice_$stage.rpt"}] w]
 puts $report "Slice report on $stage: [llength $rows] registers, worst distance [format %.3f $worst] um (limit $limit um), $missing missing"
 puts $report "Loop setup at the slow corner: worst slack $loop_slack ps"
 puts $report "Placement [expr {$place_ok ? "PASS" : "FAIL"}], loop setup [expr {$setup_ok ? "PASS" : "FAIL"}]"
@@ -57,3 +74,9 @@ foreach row $rows {
 }
 close $report
 puts "Slice report on $stage: [llength $rows] registers, worst [format %.3f $worst] um, loop slack $loop_slack ps, placement [expr {$place_ok ? "PASS" : "FAIL"}], loop setup [expr {$setup_ok ? "PASS" : "FAIL"}]"
+
+# The routed report is the one that the requirement asks for, so a miss
+# there stops the build
+if {$stage ne "3_place" && !($place_ok && $setup_ok)} {
+  exit 1
+}
