@@ -50,6 +50,10 @@ $(eval $(call flow_inputs,$(TOP_RESULTS),$(TOP_NETLIST),$(TOP_SDC)))
 
 TILE_VIEW_FILES := $(TILE_RESULTS)/dstx_tile.lef $(foreach corner,slow typical fast,$(TILE_RESULTS)/dstx_tile_$(corner).lib)
 
+# The views follow the tile's latest stage: the routed tile once its
+# final database is newer than the placement, else the placed tile.
+TILE_VIEW_STAGE := $(shell test $(TILE_RESULTS)/6_final.odb -nt $(TILE_RESULTS)/3_place.odb && echo 6_final || echo 3_place)
+
 .PHONY: place-tile place-top place-tile-reports place-top-reports tile-views
 place-tile: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
 	$(ORFS_TILE) place
@@ -61,13 +65,45 @@ place-tile-reports:
 	head -3 $(TILE_WORK)/reports/asap7/dstx_tile/base/place_timing.rpt
 	head -3 $(TILE_WORK)/reports/asap7/dstx_tile/base/slice.rpt
 
-# Views of the placed tile for the top, one corner a session
+# Views of the tile for the top, one corner a session
 tile-views: $(TILE_VIEW_FILES)
 
-$(TILE_RESULTS)/dstx_tile_%.lib: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl
-	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* ABSTRACT_CORNER=$* > /dev/null
+$(TILE_RESULTS)/dstx_tile_%.lib: $(TILE_RESULTS)/$(TILE_VIEW_STAGE).odb flow/tile/abstract.tcl
+	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
+	  ABSTRACT_STAGE=$(TILE_VIEW_STAGE) ABSTRACT_CORNER=$* > /dev/null
 
 $(TILE_RESULTS)/dstx_tile.lef: $(TILE_RESULTS)/dstx_tile_slow.lib
+
+# Clock tree, routing, fill and GDS of the tile, then a DEF beside each
+# stage's database, the routed reports and the views. The flow restarts
+# at the first stage whose inputs or settings changed.
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/dstx_tile/base
+ROUTE_STAGES := 4_cts 5_1_grt 5_2_route 5_route
+ROUTE_MODES := func shift
+ROUTE_CORNERS := slow typical fast
+CLOCK_SLEW_LIMIT ?= 60
+TILE_ROUTE_REPORTS := $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(TILE_REPORTS)/route_$(mode)_$(corner).rpt))
+
+.PHONY: route-tile route-tile-reports
+route-tile: $(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc
+	$(ORFS_TILE) finish
+	$(MAKE) --no-print-directory -f tools/flow.mk $(foreach stage,$(ROUTE_STAGES),$(TILE_RESULTS)/$(stage).def) route-tile-reports tile-views
+
+route-tile-reports: $(TILE_ROUTE_REPORTS) $(TILE_REPORTS)/slice_6_final.rpt
+	@grep -h "^6_final" $(TILE_ROUTE_REPORTS) | grep -v "over the limit"
+	@head -3 $(TILE_REPORTS)/slice_6_final.rpt
+
+# One mode at one corner a session; a clock pin over the slew limit fails
+$(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/route_report.tcl constraints/dstx_tile_func.sdc constraints/dstx_tile_shift.sdc
+	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
+	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
+	  REPORT_SDC=$(abspath constraints/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) > /dev/null \
+	  || { grep -h "over the limit" $@; rm -f $@; exit 1; }
+
+$(TILE_REPORTS)/slice_6_final.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/slice_report.tcl constraints/dstx_tile_func.sdc
+	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/slice_report.tcl) RUN_LOG_NAME_STEM=slice_report_6_final \
+	  SLICE_STAGE=6_final SLICE_SDC=$(abspath constraints/dstx_tile_func.sdc) > /dev/null \
+	  || { head -3 $@; rm -f $@; exit 1; }
 
 place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)
 	$(ORFS_TOP) place
