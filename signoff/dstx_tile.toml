@@ -4,6 +4,8 @@ design = "designs/dstx_tile.json"
 
 [files]
 synth = "build/dstx_tile/synth/synth.v"
+def = "build/tile/results/asap7/dstx_tile/base/6_final.def"
+gds = "build/tile/results/asap7/dstx_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
