@@ -7,7 +7,7 @@ PLACED_TILE ?= build/tile/results/asap7/dstx_tile/base
 PLACED_TOP ?= build/top/results/asap7/dstx_top/base
 TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(PLACED_TILE)/dstx_tile.lef
 
-.PHONY: check-floorplan-tile check-floorplan-top image-tile image-top
+.PHONY: check-floorplan-tile check-floorplan-top image-tile image-tile-routed image-top
 
 check-floorplan-tile:
 	CHECK_LEVEL=tile CHECK_CONFIG=flow/tile/config.mk CHECK_DEF=$(PLACED_TILE)/3_place.def CHECK_LEFS="$(CELL_LEFS)" \
@@ -27,6 +27,13 @@ image-tile:
 	PICTURE_WIDTH=240 PICTURE_FILE=$(abspath build/tile/placed.png) \
 	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/picture.tcl > build/tile/picture.log 2>&1
 	convert build/tile/placed.png -colors 16 PNG8:doc/images/tile_placed_$(IMAGE_NAME).png
+
+image-tile-routed:
+	mkdir -p doc/images build/tile
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS)" PICTURE_DEF=$(abspath $(PLACED_TILE)/6_final.def) \
+	PICTURE_WIDTH=240 PICTURE_FILE=$(abspath build/tile/routed.png) \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/picture.tcl > build/tile/picture_routed.log 2>&1
+	convert build/tile/routed.png -colors 16 PNG8:doc/images/tile_routed_$(IMAGE_NAME).png
 
 image-top:
 	mkdir -p doc/images build/top
