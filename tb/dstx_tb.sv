@@ -146,6 +146,7 @@ module dstx_tb;
   int                   last_run_id = -1;
   int                   updates_taken = 0;
   int                   updates_ignored = 0;
+  bit                   capture_flags_clear = 1'b0;
   logic [7:0]           read_overflow;
   logic [7:0]           read_underflow;
   logic [7:0]           read_overload_i;
@@ -1093,7 +1094,7 @@ module dstx_tb;
       ring_bits = ring_image(shadow_top, shadow_tile);
       for (int i = 0; i < RING_BITS; i++) begin
         if (status_position(i)) begin
-          ring_bits[i] = 1'bx;
+          ring_bits[i] = capture_flags_clear ? 1'b0 : 1'bx;
         end
       end
     end else if (ring_shift === 1'b1) begin
@@ -1171,7 +1172,7 @@ module dstx_tb;
 
   task automatic ring_update_now();
     logic sdo;
-    while (ring_edges + 1 - last_update_edge < 8 || ring_edges + 1 < ring_ready_edge) begin
+    while (ring_edges + 1 - last_update_edge < 8 || !ring_rst_high || ring_edges + 1 < ring_ready_edge) begin
       ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
     end
     ring_cycle(1'b0, 1'b0, 1'b1, 1'b0, sdo);
@@ -1182,6 +1183,22 @@ module dstx_tb;
     logic sdo;
     for (int i = RING_BITS - bits; i < RING_BITS; i++) begin
       ring_cycle(1'b1, image[i], 1'b0, 1'b0, sdo);
+    end
+    ring_update_now();
+  endtask
+
+  // A whole write whose outgoing bits must be the ones the bench expects
+  task automatic ring_write_checked(input top_config_t top, input tile_config_t tiles [8]);
+    logic [RING_BITS-1:0] expected;
+    logic [RING_BITS-1:0] readback;
+    ring_align();
+    expected = ring_bits;
+    ring_transfer(ring_image(top, tiles), readback);
+    for (int i = 0; i < RING_BITS; i++) begin
+      if (!$isunknown(expected[i]) && readback[i] !== expected[i]) begin
+        fail($sformatf("ring bit %0d shifted out as %b, expected %b", i, readback[i], expected[i]));
+        break;
+      end
     end
     ring_update_now();
   endtask
@@ -1667,7 +1684,7 @@ module dstx_tb;
   task automatic ring_wait_ready();
     logic sdo;
     ring_align();
-    while (ring_edges + 1 < ring_ready_edge || ring_rst_n !== 1'b1) begin
+    while (!ring_rst_high || ring_edges + 1 < ring_ready_edge || ring_rst_n !== 1'b1) begin
       ring_cycle(1'b0, 1'b0, 1'b0, 1'b0, sdo);
     end
   endtask
@@ -1733,8 +1750,10 @@ module dstx_tb;
     if (first_alignment >= 0) begin
       $display("TIMING frame 0 is read %0d..%0d cycles after the core reset release, so L is %0d..%0d",
                t0_lo, t0_hi, first_alignment - t0_hi, first_alignment - t0_lo);
-      $display("TIMING a coefficient set takes effect from the sample whose tile phase 0 lies %0d..%0d cycles after release, frame 0",
-               boundary_lo, boundary_hi);
+      if (boundary_hi - boundary_lo < MAX_LATENCY) begin
+        $display("TIMING a coefficient set is used from the first sample whose tile phase 0 follows the apply edge, with that phase 0 at %0d..%0d cycles after release plus a multiple of 4",
+                 boundary_lo, boundary_hi);
+      end
       if (LATENCY >= 0 && (first_alignment - LATENCY < t0_lo || first_alignment - LATENCY > t0_hi)) begin
         fail($sformatf("L = %0d does not fit the observed buffer timing", LATENCY));
       end
@@ -2232,7 +2251,7 @@ module dstx_tb;
   // ring that took any of them would be one place off
   task automatic ring_early_shifts();
     logic sdo;
-    while (ring_edges + 1 < ring_ready_edge) begin
+    while (!ring_rst_high || ring_edges + 1 < ring_ready_edge) begin
       ring_cycle(1'b1, 1'b1, 1'b0, 1'b0, sdo);
     end
   endtask
@@ -2265,19 +2284,24 @@ module dstx_tb;
     // edge; the core keeps set A. A partial write of 104 bits then moves
     // every tile's reset bits into the next tile, so one shift taken too
     // early would turn tiles 1 to 7 off.
+    // The first transfer taken is a capture, which must find the shadows
+    // cleared.
     ring_reset_pulse(4, 1'b1);
     ring_early_shifts();
+    capture_flags_clear = 1'b1;
+    ring_cycle(1'b0, 1'b0, 1'b0, 1'b1, sdo);
+    capture_flags_clear = 1'b0;
     ring_write_partial(ring_image(cfg_top, cfg_tiles), TILE_BITS);
     ring_idle(40);
 
-    // after two updates, released just after an edge, and a whole write
-    // from the stated edge
+    // after two updates, released just after an edge; a whole write from
+    // the stated edge shifts out the reset values
     ring_reset_pulse(4, 1'b0);
-    ring_early_shifts();
     for (int k = 0; k < 8; k++) begin
       cfg_tiles[k] = tile_set(12000, 3000, -3000, 12000, 5000, 0);
     end
-    ring_write(cfg_top, cfg_tiles);
+    ring_wait_ready();
+    ring_write_checked(cfg_top, cfg_tiles);
 
     // an update two edges later, over shift bits one place on, is ignored
     ring_cycle(1'b1, 1'b0, 1'b0, 1'b0, sdo);
