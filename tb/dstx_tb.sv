@@ -165,6 +165,10 @@ module dstx_tb;
   int  dfe_burst_end [8] = '{default: 0};
   bit  dfe_three_of_four [8] = '{default: 1'b0};
   bit  dfe_blocks = 1'b0;
+  bit  dfe_random = 1'b0;
+  int  bucket [8] = '{default: 0};
+  bit  bursting [8] = '{default: 1'b0};
+  int  burst_fill [8] = '{default: 4 * 48};
   logic [7:0] dfe_block_mask = 8'hff;
   logic [7:0] dfe_contract_mask = 8'hff;
   int  dfe_block_start = 0;
@@ -1369,6 +1373,7 @@ module dstx_tb;
 
   function automatic bit dfe_wants(int chain, int edge_cycle);
     int position;
+    int strobes;
     if (dfe_next[chain] >= dfe_limit[chain]) begin
       return 1'b0;
     end
@@ -1383,6 +1388,10 @@ module dstx_tb;
     end
     if (!dfe_blocks || !dfe_block_mask[chain] || edge_cycle < dfe_block_start || edge_cycle >= dfe_block_stop) begin
       return 1'b0;
+    end
+    if (dfe_random) begin
+      strobes = (edge_cycle < run_strobe_hi[dfe_run]) ? 0 : (edge_cycle - run_strobe_hi[dfe_run]) / 4 + 1;
+      return bursting[chain] && bucket[chain] >= 4 && dfe_next[chain] + 1 - strobes <= PREFILL;
     end
     position = (edge_cycle - dfe_block_start) % dfe_block_period;
     return position >= (chain / 4) * dfe_block_length && position < (chain / 4 + 1) * dfe_block_length;
@@ -1520,11 +1529,32 @@ module dstx_tb;
         dfe_next[k] = 0;
       end
     end
+    // Random bursts: each chain earns a quarter word a cycle up to 48 words
+    // and spends them in bursts that start at a random fill.
+    if (dfe_random && dfe_blocks && edge_cycle >= dfe_block_start) begin
+      for (int k = 0; k < 8; k++) begin
+        if (bucket[k] < 4 * 48) begin
+          bucket[k]++;
+        end
+        if (!bursting[k] && bucket[k] >= burst_fill[k]) begin
+          bursting[k] = 1'b1;
+        end
+      end
+    end
     chosen.delete();
     for (int n = 0; n < 8; n++) begin
       chain = (n + dfe_rotate) % 8;
       if (chosen.size() < 4 && dfe_wants(chain, edge_cycle)) begin
         chosen.push_back(chain);
+      end
+    end
+    if (dfe_random) begin
+      foreach (chosen[n]) begin
+        bucket[chosen[n]] -= 4;
+        if (bucket[chosen[n]] < 4) begin
+          bursting[chosen[n]] = 1'b0;
+          burst_fill[chosen[n]] = 4 * $urandom_range(48, 4);
+        end
       end
     end
     dfe_rotate = (dfe_rotate + 1) % 8;
@@ -1707,6 +1737,7 @@ module dstx_tb;
   // is set by the driver and the ring model.
   task automatic dfe_clear();
     dfe_blocks = 1'b0;
+    dfe_random = 1'b0;
     dfe_block_mask = 8'hff;
     dfe_contract_mask = 8'hff;
     dfe_arm_blocks = 1'b0;
@@ -2355,6 +2386,51 @@ module dstx_tb;
     dfe_block_stop = 0;
   endtask
 
+  // Random delays, sets and bursts within the bus contract, with one set
+  // changed in mid-traffic
+  task automatic test_random();
+    int seed;
+    int edge_cycle;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    bring_up();
+
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = 7'($urandom_range(127, 0));
+      cfg_tiles[k] = tile_set($urandom_range(16384, 8192), int'($urandom_range(8192, 0)) - 4096,
+                              int'($urandom_range(8192, 0)) - 4096, $urandom_range(16384, 8192),
+                              int'($urandom_range(8000, 0)) - 4000, int'($urandom_range(8000, 0)) - 4000);
+    end
+    $display("RANDOM seed %0d, delays %0d %0d %0d %0d %0d %0d %0d %0d", seed, cfg_top.delay[0], cfg_top.delay[1],
+             cfg_top.delay[2], cfg_top.delay[3], cfg_top.delay[4], cfg_top.delay[5], cfg_top.delay[6], cfg_top.delay[7]);
+    tone_amplitude = 9000.0;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    dfe_random = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 3000);
+
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set($urandom_range(16384, 8192), int'($urandom_range(8192, 0)) - 4096,
+                              int'($urandom_range(8192, 0)) - 4096, $urandom_range(16384, 8192),
+                              int'($urandom_range(8000, 0)) - 4000, int'($urandom_range(8000, 0)) - 4000);
+    end
+    ring_read_cfg();
+    expect_buffer_flags("random bursts", 8'h00, 8'h00);
+    ring_update_now();
+    ring_idle(60);
+    ring_read_cfg();
+    expect_buffer_flags("random bursts after the update", 8'h00, 8'h00);
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2381,6 +2457,7 @@ module dstx_tb;
       "coef_update": test_coef_update();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "random": test_random();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
