@@ -1650,8 +1650,10 @@ module dstx_tb;
           for (int j = 0; j < 4; j++) begin
             if ({1'b0, nibbles[4 * j +: 4]} !== workload_expected[k][4 * m + j]) begin
               wrong++;
-              if (wrong <= 4) fail($sformatf("model: chain %0d cycle %0d gives %h, the vector file %h", k, 4 * m + j, nibbles[4 * j +: 4],
-                             workload_expected[k][4 * m + j]));
+              if (wrong <= 4) begin
+                fail($sformatf("model: chain %0d cycle %0d gives %h, the vector file %h", k, 4 * m + j, nibbles[4 * j +: 4],
+                               workload_expected[k][4 * m + j]));
+              end
             end
           end
         end
@@ -1667,8 +1669,10 @@ module dstx_tb;
         for (int j = 0; j < 4; j++) begin
           if (nibbles[4 * j +: 4] !== lanes[4 * m + j] || {2'b00, model.flag_trace[j]} !== flags[4 * m + j]) begin
             wrong++;
-            if (wrong <= 4) fail($sformatf("model: overload cycle %0d gives %h flags %b, the vector files %h %h", 4 * m + j,
-                           nibbles[4 * j +: 4], model.flag_trace[j], lanes[4 * m + j], flags[4 * m + j]));
+            if (wrong <= 4) begin
+              fail($sformatf("model: overload cycle %0d gives %h flags %b, the vector files %h %h", 4 * m + j,
+                             nibbles[4 * j +: 4], model.flag_trace[j], lanes[4 * m + j], flags[4 * m + j]));
+            end
           end
         end
       end
@@ -1695,8 +1699,10 @@ module dstx_tb;
           for (int j = 0; j < 4; j++) begin
             if (nibbles[4 * j +: 4] !== ((boundary == 80) ? lanes[4 * m + j] : late[4 * m + j])) begin
               wrong++;
-              if (wrong <= 4) fail($sformatf("model: coefficient update from frame %0d, cycle %0d gives %h", boundary, 4 * m + j,
-                             nibbles[4 * j +: 4]));
+              if (wrong <= 4) begin
+                fail($sformatf("model: coefficient update from frame %0d, cycle %0d gives %h", boundary, 4 * m + j,
+                               nibbles[4 * j +: 4]));
+              end
             end
           end
         end
