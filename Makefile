@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/route_top.mk
 include flow/flow.mk
 include tools/verify.mk
 include tools/checks.mk

@@ -54,6 +54,7 @@ export PDN_TCL = $(FLOW_ROOT)/top/pdn.tcl
 
 # Placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/top/regions.tcl
+export TOP_WEST_OPEN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export SCAN_CHAINS = core_clk {24 25 26 27} ring_clk {28}
 export PLACE_DENSITY = 0.60
@@ -71,3 +72,6 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_ROOT)/top/geometry.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) $(FLOW_COMMON)/netlist.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+
+# Clock tree, routing and finishing
+include $(FLOW_ROOT)/top/route.mk

@@ -5,7 +5,9 @@
 # registers, the reset synchronizers and the top's ring segment stay in
 # the west region. The placer keeps other cells out of a region, so the
 # chain regions leave the band's upper 12 um to the spine and the
-# settings' distribution.
+# settings' distribution, and the west region stops TOP_WEST_OPEN short
+# of the first channel, which leaves room for the spine's first stages
+# and chain buffer 0's logic where the band meets the west region.
 
 source $::env(FLOW_COMMON)/netlist.tcl
 source $::env(FLOW_ROOT)/top/geometry.tcl
@@ -24,7 +26,8 @@ set spine_strip [ord::microns_to_dbu 12.0]
 set west_end [expr {[lindex [dict get $geometry tile0] 0] - $channel}]
 
 # Boxes
-set boxes [dict create west [list [$core xMin] [$core yMin] $west_end [$core yMax]]]
+set west_box_end [expr {$west_end - [ord::microns_to_dbu $::env(TOP_WEST_OPEN)]}]
+set boxes [dict create west [list [$core xMin] [$core yMin] $west_box_end [$core yMax]]]
 for {set k 0} {$k < 8} {incr k} {
   set sram_x [lindex [dict get $geometry sram$k] 0]
   if {$k == 0} {
