@@ -54,11 +54,12 @@ model-test:
 	python3 model/gen_vectors.py --check
 	python3 -m pytest -q tests
 
-bench-%:
-	$(SIGNOFF) run signoff/dstx_$*.toml --only lock,design,bench --out $(CI_OUT)/$*_bench -j $(SIGNOFF_JOBS)
+# Phony targets take no pattern rule, so each level is spelled out
+bench-tile bench-top:
+	$(SIGNOFF) run signoff/dstx_$(@:bench-%=%).toml --only lock,design,bench --out $(CI_OUT)/$(@:bench-%=%)_bench -j $(SIGNOFF_JOBS)
 
-mutants-%:
-	$(SIGNOFF) run signoff/dstx_$*.toml --only mutants --out $(CI_OUT)/$*_mutants -j $(SIGNOFF_JOBS)
+mutants-tile mutants-top:
+	$(SIGNOFF) run signoff/dstx_$(@:mutants-%=%).toml --only mutants --out $(CI_OUT)/$(@:mutants-%=%)_mutants -j $(SIGNOFF_JOBS)
 
 early-tile: place-tile
 	$(SIGNOFF) run signoff/dstx_tile.toml --early $(PLACED_TILE_DEF) --out $(CI_OUT)/tile_early -j $(SIGNOFF_JOBS)
