@@ -7,7 +7,7 @@ PLACED_TILE ?= build/tile/results/asap7/dstx_tile/base
 PLACED_TOP ?= build/top/results/asap7/dstx_top/base
 TOP_LEFS := $(CELL_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(PLACED_TILE)/dstx_tile.lef
 
-.PHONY: check-floorplan-tile check-floorplan-top image-tile image-tile-routed image-top
+.PHONY: check-floorplan-tile check-floorplan-top image-tile image-tile-routed image-top image-top-routed bumps-top
 
 check-floorplan-tile:
 	CHECK_LEVEL=tile CHECK_CONFIG=flow/tile/config.mk CHECK_DEF=$(PLACED_TILE)/3_place.def CHECK_LEFS="$(CELL_LEFS)" \
@@ -41,3 +41,14 @@ image-top:
 	PICTURE_WIDTH=1000 PICTURE_FILE=$(abspath build/top/placed.png) \
 	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/picture.tcl > build/top/picture.log 2>&1
 	convert build/top/placed.png -colors 16 PNG8:doc/images/top_placed_$(IMAGE_NAME).png
+
+image-top-routed:
+	mkdir -p doc/images build/top
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(abspath $(PLACED_TOP)/6_final.def) \
+	PICTURE_WIDTH=1000 PICTURE_FILE=$(abspath build/top/routed.png) \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/picture.tcl > build/top/picture_routed.log 2>&1
+	convert build/top/routed.png -colors 16 PNG8:doc/images/top_routed_$(IMAGE_NAME).png
+
+# Bump feed points for the top's drop analysis, from its routed DEF
+bumps-top:
+	python3 flow/top/bumps.py $(PLACED_TOP)/6_final.def signoff/dstx_top_bumps.toml

@@ -1,9 +1,11 @@
 # dstx_top: the implementation's side of the top's sign-off
-include = "signoff/dstx_top.limits.toml"
+include = ["signoff/dstx_top.limits.toml", "signoff/dstx_top_bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/dstx_top/synth/synth.v"
+def = "build/top/results/asap7/dstx_top/base/6_final.def"
+gds = "build/top/results/asap7/dstx_top/base/6_final.gds"
 
 [[mode]]
 name = "func"

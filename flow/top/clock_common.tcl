@@ -16,13 +16,15 @@ proc centroid {iterms} {
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
-# A placed buffer that drives a new clock net of its own name. Inside a
-# placement region it joins that region's group, because the legalizer
+# A placed buffer NAME_buffer that drives a new clock net NAME. The two
+# names differ, because a SPEF reader takes a pin of an instance that
+# shares its name with a net for a node of that net. Inside a placement
+# region the buffer joins that region's group, because the legalizer
 # keeps other cells out of a region.
 set ::clock_buffers {}
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block $master $name]
+  set inst [odb::dbInst_create $block $master ${name}_buffer]
   set x [expr {int($x)}]
   set y [expr {int($y)}]
   $inst setLocation $x $y

@@ -24,6 +24,26 @@ foreach inst [$block getInsts] {
   puts "Clock finish: [$inst getName] clk on [$net getName]"
 }
 
+# Output ports that scan_en holds constant in this mode, the tiles'
+# scan outputs, get no buffer from the flow's port buffering, so each
+# output port still driven by logic gets one here, beside its pin.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  incr port_buffers
+}
+puts "Clock finish: $port_buffers output ports buffered"
+
 # Delay trim: every group (a tile, a column's plain registers or its
 # clock gates) is held back to the latest group's mean arrival at the
 # slow corner, a stage of TOP_DELAY_BUFFER at a time, in two rounds.
@@ -72,7 +92,7 @@ estimate_parasitics -placement
 
 # Long nets across the band, such as the scan inputs of the far tiles,
 # get buffers here, because repair stops before the routes.
-repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin 20 -cap_margin 20
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin 30 -cap_margin 20
 repair_timing_helper
 detailed_placement
 check_placement
