@@ -1998,36 +1998,37 @@ module dstx_tb;
     int stop_edge;
     bring_up();
 
-    // run A: chain 2 at delay 127 gets 257 words in its prefill, so word 256
-    // is dropped and reads back as word 0
+    // run A: every chain at delay 127 gets 257 words in its prefill, so
+    // word 256 is dropped and reads back as word 0
     cfg_reset();
     cfg_top.run = 1'b1;
     for (int k = 0; k < 8; k++) begin
-      cfg_top.delay[k] = 7'd64;
+      cfg_top.delay[k] = 7'd127;
     end
-    cfg_top.delay[2] = 7'd127;
     dfe_clear();
     dfe_arm_blocks = 1'b1;
-    dfe_block_mask = 8'b1111_1011;
+    dfe_block_mask = 8'h00;
+    dfe_contract_mask = 8'h00;
     for (int k = 0; k < 8; k++) begin
-      dfe_limit[k] = NEVER / 2;
+      dfe_limit[k] = 257;
+      dfe_arm_from[k] = 6;
+      dfe_arm_until[k] = 720;
+      dfe_three_of_four[k] = 1'b1;
     end
-    dfe_limit[2] = 257;
-    dfe_arm_from[2] = 6;
-    dfe_arm_until[2] = 406;
-    dfe_three_of_four[2] = 1'b1;
-    dfe_contract_mask[2] = 1'b0;
     dfe_armed = 1'b1;
     ring_write_cfg();
     edge_cycle = run_edge[last_run_id];
 
-    // chain 2 joins the blocks once its read index has reached 100
+    // the chains join the blocks once their read index has reached 100
     wait_until_cycle(edge_cycle + 1180);
-    dfe_limit[2] = NEVER / 2;
-    dfe_block_mask[2] = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+      dfe_three_of_four[k] = 1'b0;
+    end
+    dfe_block_mask = 8'hff;
     wait_until_cycle(edge_cycle + 1900);
 
-    // run falls 10 to 20 cycles into a 64-word burst on every chain but 2
+    // run falls 10 to 20 cycles into a 64-word burst on every chain
     cfg_top.run = 1'b0;
     ring_wait_ready();
     stop_edge = ring_edges + RING_BITS + 2;
@@ -2042,15 +2043,13 @@ module dstx_tb;
           @(negedge ring_clk);
         end
         for (int k = 0; k < 8; k++) begin
-          if (k != 2) begin
-            dfe_from[k] = cyc + 2;
-            dfe_until[k] = cyc + 66;
-            dfe_burst_end[k] = NEVER / 2;
-          end
+          dfe_from[k] = cyc + 2;
+          dfe_until[k] = cyc + 66;
+          dfe_burst_end[k] = NEVER / 2;
         end
       end
     join
-    expect_buffer_flags("run A", 8'b0000_0100, 8'h00);
+    expect_buffer_flags("run A", 8'hff, 8'h00);
     ring_update_now();
     if (ring_edges != stop_edge) begin
       fail($sformatf("bench: run fell at ring edge %0d, not %0d", ring_edges, stop_edge));
@@ -2073,11 +2072,11 @@ module dstx_tb;
 
     // every enabled chain has read past its data; the disabled one sets no flag
     ring_read_cfg();
-    expect_buffer_flags("run C", 8'b0000_0100, 8'b1011_1111);
+    expect_buffer_flags("run C", 8'hff, 8'b1011_1111);
   endtask
 
-  // DR-4: three coefficient sets in mid-traffic, each checked at its sample
-  // boundary; tiles 6 and 7 overload, tile 5 is disabled for one set
+  // DR-4: four coefficient sets in mid-traffic, each checked at its sample
+  // boundary; tiles 6 and 7 overload, and every tile is disabled for one set
   task automatic test_coef_update();
     int edge_cycle;
     check_model("overload");
@@ -2110,19 +2109,20 @@ module dstx_tb;
     end
     ring_update_now();
 
-    // set Y, tile 5 disabled, overload flags held clear
+    // set Y with the even tiles disabled, overload flags held clear
     for (int k = 0; k < 8; k++) begin
       cfg_tiles[k] = tile_set(12288, 8192 - 512 * k, -8192, 12288, -1000, 700);
       cfg_tiles[k].status_clear = 1'b1;
+      cfg_tiles[k].enable = (k % 2 == 1);
     end
-    cfg_tiles[5].enable = 1'b0;
     ring_read_cfg();
     expect_buffer_flags("under set X", 8'h00, 8'h00);
     ring_update_now();
 
-    // set Z, tile 5 back
+    // set Z with the even tiles back and the odd ones disabled
     for (int k = 0; k < 8; k++) begin
       cfg_tiles[k] = tile_set(15360, 0, 1024 * k, 14336, 0, 0);
+      cfg_tiles[k].enable = (k % 2 == 0);
     end
     ring_idle(6);
     ring_read_cfg();
@@ -2131,6 +2131,14 @@ module dstx_tb;
       fail($sformatf("status_clear does not hold the overload flags clear: overload_i %b overload_q %b", read_overload_i,
                      read_overload_q));
     end
+    ring_update_now();
+
+    // set W on every tile
+    for (int k = 0; k < 8; k++) begin
+      cfg_tiles[k] = tile_set(14336 + 256 * k, -1536, 1536, 15872, 250, -250);
+    end
+    ring_read_cfg();
+    expect_buffer_flags("under set Z", 8'h00, 8'h00);
     ring_update_now();
     wait_cycles(400);
   endtask
