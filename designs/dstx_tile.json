@@ -33,7 +33,16 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "instance": "dut.u_tile[0]",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=start",
+      "+test=restart",
+      "+test=coef_update",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/dstx_model.py",

@@ -33,7 +33,7 @@ the bench run or layout run that covers it. Bench runs are named by their
      - Zeros without a flag while the read index is negative, 10-bit
        counts, underflow only after prefill, ``flag_clear`` in the top's
        segment.
-     - ``start``, ``late``
+     - ``start``
    * - DR-3
      - A second run without a core reset starts from stale counts, and a
        drop left its chain one sample ahead.
@@ -66,7 +66,7 @@ the bench run or layout run that covers it. Bench runs are named by their
      - The interface specification gives each reset's first transfer; the
        DFE input registers are released through the same stages as the
        buffers.
-     - ``ring_reset``, ``reset_sweep``
+     - ``ring_reset``, ``core_reset``
    * - DR-8
      - A linear clock trunk puts tap 7 300 ps after tap 0.
      - high
@@ -95,7 +95,7 @@ the bench run or layout run that covers it. Bench runs are named by their
      - high
      - A chain 256 samples behind is starved and feeds zeros until ``run``
        falls.
-     - ``late``
+     - ``start``
    * - SR-3
      - A DFE block of 64 words to one chain outruns the SRAM's three
        writes per frame and overflows a 4-word staging FIFO.
@@ -116,4 +116,4 @@ the bench run or layout run that covers it. Bench runs are named by their
      - high
      - The underflow check uses the committed count, which advances only
        when a word reaches the SRAM.
-     - ``late``
+     - ``start``

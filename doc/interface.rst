@@ -364,7 +364,8 @@ Meeting requests
      - Outcome
    * - DFE slots for one chain in one cycle
      - outside the contract; the lowest slot's word is taken and the
-       others are dropped with the overflow flag set
+       others are dropped with the overflow flag set, each dropped word
+       still advancing W
    * - SRAM read and write in one cycle
      - cannot happen: phase 0 reads, phases 1 to 3 write
    * - ring update while samples flow
@@ -427,8 +428,10 @@ released at the same time as ``ring_rst_n`` or later. Otherwise the core
 could see a request that the ring reset has not yet cleared and copy a
 shadow of arbitrary content.
 
-``ser_data`` is 0 while the core reset is asserted and until the first
-sample reaches the output register.
+``ser_data`` is 0 from the 6th edge after the first edge that samples
+``core_rst_n`` low until the first sample reaches the output register.
+After a release, ``ser_data`` shows the model's cycle 0 of every chain
+after edge e0+29.
 
 Latency
 =======

@@ -6,9 +6,9 @@ module dstx_tb;
 
   import dstx_tb_pkg::*;
 
-  // Alignment, set once the interface specification records it (-1 searches)
-  localparam int ALIGNMENT = -1;
-  localparam int LATENCY = -1;
+  // Alignment recorded in the interface specification (-1 searches)
+  localparam int ALIGNMENT = 29;
+  localparam int LATENCY = 24;
   localparam int MAX_LATENCY = 32;
 
   // ser_data reads 0 from the 6th edge that samples the core reset asserted
