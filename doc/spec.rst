@@ -284,7 +284,9 @@ as soon as its samples are committed.
 
 A disabled chain feeds zeros without a flag while the strobe counter
 runs on. A starved chain still counts its words in W but drops them
-without a further flag. The delays and chain enables must stay constant
+without an overflow flag, and each of its reads sets the underflow flag
+again, so the flag returns after ``flag_clear`` as long as the chain
+stays starved. The delays and chain enables must stay constant
 while ``run`` is 1, since the specification gives no timing for a change
 in mid-run.
 
