@@ -150,12 +150,33 @@ cell area in um2, without macros.
      - not routed
      - 2813
      - `equiv_placed.rst`_
+   * - tile, clock tree with scan_en timed at 1 GHz
+     - dstx_tile
+     - clock tree and repair
+     - +25.7 (estimate)
+     - 0
+     - +10.0 (estimate)
+     - not routed
+     - not routed
+     - 2879
+     - `route_first.rst`_
+   * - tile, routed
+     - dstx_tile
+     - GDS, sign-off (mutants open)
+     - +46.9
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 2890
+     - `route_first.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
 the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
 cycles on all eight chains (`latency.rst`_).
 
+.. _route_first.rst: route_first.rst
 .. _synth_first.rst: synth_first.rst
 .. _place_first.rst: place_first.rst
 .. _place_regions.rst: place_regions.rst
