@@ -114,6 +114,11 @@ same path (``g_rail[1].u_hb2.pair_q[0][13]`` to ``product_q[0][32]``).
      - 1.9%
      - 
 
+``check_setup -verbose`` is empty in both modes at every corner:
+``core_rst_n`` has the feed's budget on ``core_clk`` and ``ring_rst_n``
+the ring's on ``ring_clk``, as the synchronous inputs from the top's
+registers that they are.
+
 Both modes give the same worst hold, an SI path in the ring segment
 (``u_ring.u_overload_i_sync.stage_q[1]`` to ``u_ring.shift_q[102]``),
 and its 8.5 ps leave 2.5 ps beyond the 4 to 6 ps that flat timing at
