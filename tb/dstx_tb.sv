@@ -1076,6 +1076,10 @@ module dstx_tb;
 
   // What a ring edge does, as the interface specification states it
   function automatic void ring_take();
+    top_config_t  held_top;
+    tile_config_t held_tile [8];
+    held_top = shadow_top;
+    held_tile = shadow_tile;
     if (ring_update === 1'b1) begin
       if (ring_edges - last_update_edge >= 8) begin
         if ($isunknown(ring_bits) && !$isunknown(ring_image(image_top(ring_bits), shadow_tile))) begin
@@ -1095,7 +1099,7 @@ module dstx_tb;
       end
     end
     if (ring_capture === 1'b1) begin
-      ring_bits = ring_image(shadow_top, shadow_tile);
+      ring_bits = ring_image(held_top, held_tile);
       for (int i = 0; i < RING_BITS; i++) begin
         if (status_position(i)) begin
           ring_bits[i] = capture_flags_clear ? 1'b0 : 1'bx;
