@@ -14,6 +14,10 @@ module dstx_tb;
   // ser_data reads 0 from the 6th edge that samples the core reset asserted
   localparam int RESET_GRACE = 5;
 
+  // Synchronizer stages that test_mode bypasses
+  localparam int CORE_SYNC_STAGES = 3;
+  localparam int RING_SYNC_STAGES = 2;
+
   // Bounds the bench assumes for the DFE input path and the staging FIFO
   localparam int PIPE_MAX = 16;
   localparam int FIFO_WORDS = 20;
@@ -126,6 +130,12 @@ module dstx_tb;
   int             next_frame = 0;
   int             epoch_number = 0;
   int             reset_lag_max = 0;
+  int             reset_lag_test = 0;
+  int             epoch_bypass = 0;
+  int             assert_bypass = 0;
+  bit             tail_pending = 1'b0;
+  bit             test_alignment_shown = 1'b0;
+  logic [15:0]    frame_mask = 16'hffff;
   logic [31:0]    obs [OBS_SIZE];
   bit             chain_failed [8] = '{default: 1'b0};
   bit             check_enable = 1'b0;
@@ -268,6 +278,20 @@ module dstx_tb;
 
   function automatic int ceil_div(int value, int divisor);
     return -floor_div(-value, divisor);
+  endfunction
+
+  function automatic string mode_text(int bypass);
+    if (bypass > 0) begin
+      return " in test mode";
+    end
+    return "";
+  endfunction
+
+  function automatic string tail_text(logic [15:0] mask);
+    if (mask != 16'hffff) begin
+      return ", compared up to the core reset";
+    end
+    return "";
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -645,7 +669,7 @@ module dstx_tb;
       if (n == 0) begin
         first_expected = h.expected;
       end
-      if (h.expected !== seen) begin
+      if ((h.expected & frame_mask) !== (seen & frame_mask)) begin
         continue;
       end
       duplicate = 1'b0;
@@ -667,9 +691,10 @@ module dstx_tb;
     end
 
     if (kept.size() == 0) begin
-      fail($sformatf("chain %0d frame %0d (ser_data cycles %0d..%0d after the core reset release): expected %s, got %s",
-                     chain, frame, alignment + 4 * frame, alignment + 4 * frame + 3, nibble_text(first_expected),
-                     nibble_text(seen)));
+      fail($sformatf("chain %0d frame %0d (ser_data cycles %0d..%0d after the core reset release): expected %s, got %s%s",
+                     chain, frame, alignment - epoch_bypass + 4 * frame, alignment - epoch_bypass + 4 * frame + 3,
+                     nibble_text(first_expected), nibble_text(seen),
+                     tail_text(frame_mask)));
       chain_failed[chain] = 1'b1;
       hypotheses[chain] = list;
       return;
@@ -690,7 +715,7 @@ module dstx_tb;
       fail($sformatf("bench: chain %0d holds %0d hypotheses", chain, kept.size()));
       kept = kept[0:MAX_HYPOTHESES - 1];
     end
-    if (workload_vectors && kept[0].run_on && kept[0].run_id == workload_run) begin
+    if (workload_vectors && kept[0].run_on && kept[0].run_id == workload_run && frame_mask == 16'hffff) begin
       compare_vector(chain, frame - kept[0].run_start, seen, kept);
     end
     if (common_read >= 0 && kept[0].run_on) begin
@@ -716,6 +741,21 @@ module dstx_tb;
       end
       check_chain_frame(k, frame, lane);
     end
+  endfunction
+
+  // Frames that reach ser_data before the core reset does, the last in part
+  function automatic void check_tail(int last);
+    while (alignment + 4 * next_frame <= last) begin
+      frame_mask = '0;
+      for (int j = 0; j < 4; j++) begin
+        if (alignment + 4 * next_frame + j <= last) begin
+          frame_mask[4 * j +: 4] = 4'hf;
+        end
+      end
+      process_frame(next_frame);
+      next_frame++;
+    end
+    frame_mask = 16'hffff;
   endfunction
 
   // Resolved boundaries must fit one frame origin across all updates
@@ -850,9 +890,13 @@ module dstx_tb;
     end else
 
     if (core_rst_sampled !== 1'b1) begin
-      // in reset
+      // In reset. With test_mode the reset reaches the core registers
+      // CORE_SYNC_STAGES edges sooner, so the epoch's times are kept as if a
+      // functional reset had been sampled that much earlier.
       if (epoch_live) begin
-        assert_cycle = edge_cycle;
+        assert_bypass = (test_mode === 1'b1) ? CORE_SYNC_STAGES : 0;
+        assert_cycle = edge_cycle - assert_bypass;
+        tail_pending = (alignment >= 0 && alignment < NEVER);
         close_epoch();
         if (active_run >= 0) begin
           fold_run(active_run, assert_cycle - 1, assert_cycle + 8);
@@ -860,15 +904,27 @@ module dstx_tb;
         end
         carry_pending();
       end
-      if (check_enable && edge_cycle >= assert_cycle + RESET_GRACE && ser_data !== '0) begin
-        fail($sformatf("ser_data is %h while the core reset is asserted", ser_data));
+      if (tail_pending && edge_cycle >= assert_cycle + RESET_GRACE - 1) begin
+        tail_pending = 1'b0;
+        check_tail(edge_cycle - release_cycle);
       end
-      if (ser_data !== '0 && epoch_number > 0 && edge_cycle - assert_cycle + 1 > reset_lag_max) begin
-        reset_lag_max = edge_cycle - assert_cycle + 1;
+      if (check_enable && edge_cycle >= assert_cycle + RESET_GRACE && ser_data !== '0) begin
+        fail($sformatf("ser_data is %h after edge %0d of the core reset%s", ser_data, edge_cycle - assert_cycle - assert_bypass + 1,
+                       mode_text(assert_bypass)));
+      end
+      if (ser_data !== '0 && epoch_number > 0) begin
+        if (assert_bypass > 0 && edge_cycle - assert_cycle - assert_bypass + 1 > reset_lag_test) begin
+          reset_lag_test = edge_cycle - assert_cycle - assert_bypass + 1;
+        end
+        if (assert_bypass == 0 && edge_cycle - assert_cycle + 1 > reset_lag_max) begin
+          reset_lag_max = edge_cycle - assert_cycle + 1;
+        end
       end
     end else begin
       if (!epoch_live) begin
-        release_cycle = edge_cycle;
+        epoch_bypass = (test_mode === 1'b1) ? CORE_SYNC_STAGES : 0;
+        release_cycle = edge_cycle - epoch_bypass;
+        tail_pending = 1'b0;
         assert_cycle = NEVER;
         epoch_number++;
         open_epoch();
@@ -880,14 +936,20 @@ module dstx_tb;
           if (ser_data !== 32'hffff_ffff) begin
             fail($sformatf("ser_data leaves 0 at %h after the core reset, not on all lanes at once", ser_data));
           end
+          if (first_alignment < 0 || (epoch_bypass > 0 && !test_alignment_shown)) begin
+            $display("ALIGNMENT ser_data shows the model's cycle 0 at %0d cycles after the core reset release%s",
+                     alignment - epoch_bypass, mode_text(epoch_bypass));
+            test_alignment_shown = test_alignment_shown || epoch_bypass > 0;
+          end
           if (first_alignment < 0) begin
             first_alignment = alignment;
-            $display("ALIGNMENT ser_data shows the model's cycle 0 at %0d cycles after the core reset release", alignment);
           end else if (alignment != first_alignment) begin
-            fail($sformatf("alignment %0d after this reset differs from %0d after the first", alignment, first_alignment));
+            fail($sformatf("ser_data leaves 0 %0d cycles after this release%s, where the first release gives %0d", alignment - epoch_bypass,
+                           mode_text(epoch_bypass), first_alignment - epoch_bypass));
           end
           if (ALIGNMENT >= 0 && alignment != ALIGNMENT) begin
-            fail($sformatf("alignment %0d differs from the recorded %0d", alignment, ALIGNMENT));
+            fail($sformatf("ser_data leaves 0 %0d cycles after the release%s, the recorded alignment gives %0d", alignment - epoch_bypass,
+                           mode_text(epoch_bypass), ALIGNMENT - epoch_bypass));
           end
         end else if (since > 200) begin
           fail("ser_data stays 0 for 200 cycles after the core reset release");
@@ -1118,7 +1180,7 @@ module dstx_tb;
     end else begin
       if (!ring_rst_high) begin
         ring_rst_high = 1'b1;
-        ring_ready_edge = ring_edges + 2;
+        ring_ready_edge = ring_edges + ((test_mode === 1'b1) ? 0 : RING_SYNC_STAGES);
       end
       if (ring_edges >= ring_ready_edge) begin
         ring_take();
@@ -1804,6 +1866,10 @@ module dstx_tb;
     if (reset_lag_max > 0) begin
       $display("RESET ser_data read 0 by the %0d%s edge that sampled the core reset asserted", reset_lag_max + 1,
                (reset_lag_max + 1 == 2) ? "nd" : (reset_lag_max + 1 == 3) ? "rd" : "th");
+    end
+    if (reset_lag_test > 0) begin
+      $display("RESET in test mode, ser_data read 0 by the %0d%s edge that sampled the core reset asserted", reset_lag_test + 1,
+               (reset_lag_test + 1 == 2) ? "nd" : (reset_lag_test + 1 == 3) ? "rd" : "th");
     end
     $display("FIGURE cycles %0d", cyc);
     if (errors == 0) begin
