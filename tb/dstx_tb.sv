@@ -174,6 +174,8 @@ module dstx_tb;
   int  dfe_until [8] = '{default: 0};
   int  dfe_burst_end [8] = '{default: 0};
   bit  dfe_three_of_four [8] = '{default: 1'b0};
+  int  dfe_repeat_cycle [8] = '{default: -1};
+  int  dfe_repeat_words [8] = '{default: 0};
   bit  dfe_blocks = 1'b0;
   bit  dfe_random = 1'b0;
   int  bucket [8] = '{default: 0};
@@ -1464,8 +1466,9 @@ module dstx_tb;
   endfunction
 
   // Record a word of a run with the times at which it can be committed, and
-  // whether the 256-ahead rule drops it
-  function automatic void log_word(int chain, int run, int edge_cycle, logic [31:0] word);
+  // whether it is dropped: by the 256-ahead rule, or as a further word of its
+  // chain in one cycle
+  function automatic void log_word(int chain, int run, int edge_cycle, logic [31:0] word, bit same_cycle);
     int index;
     int strobes_lo;
     int strobes_hi;
@@ -1501,7 +1504,7 @@ module dstx_tb;
     if (read_hi < 0) begin
       read_hi = 0;
     end
-    if (index >= read_hi + 256) begin
+    if (same_cycle || index >= read_hi + 256) begin
       word_dropped[chain][run_base[chain][run] + index] = 1'b1;
     end else if (index < read_lo + 256) begin
       word_dropped[chain][run_base[chain][run] + index] = 1'b0;
@@ -1561,6 +1564,9 @@ module dstx_tb;
 
     // bus contract
     if (dfe_contract && dfe_contract_mask[chain]) begin
+      if (same_cycle) begin
+        fail($sformatf("bench: chain %0d gets two words in one cycle", chain));
+      end
       if (index == 0 && edge_cycle < run_edge[run] + 6) begin
         fail($sformatf("bench: chain %0d's first word comes %0d cycles after the run's ring edge", chain,
                        edge_cycle - run_edge[run]));
@@ -1587,6 +1593,8 @@ module dstx_tb;
     int          other;
     int          chain;
     logic [31:0] word;
+    logic [7:0]  repeated;
+    logic [7:0]  sent;
     edge_cycle = cyc + 1;
     if (dfe_restart) begin
       dfe_restart = 1'b0;
@@ -1608,9 +1616,21 @@ module dstx_tb;
       end
     end
     chosen.delete();
+
+    // Several words of one chain in one cycle, outside the bus contract
+    repeated = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (edge_cycle == dfe_repeat_cycle[k]) begin
+        repeated[k] = 1'b1;
+        for (int n = 0; n < dfe_repeat_words[k] && chosen.size() < 4; n++) begin
+          chosen.push_back(k);
+        end
+      end
+    end
+
     for (int n = 0; n < 8; n++) begin
       chain = (n + dfe_rotate) % 8;
-      if (chosen.size() < 4 && dfe_wants(chain, edge_cycle)) begin
+      if (chosen.size() < 4 && !repeated[chain] && dfe_wants(chain, edge_cycle)) begin
         chosen.push_back(chain);
       end
     end
@@ -1633,16 +1653,29 @@ module dstx_tb;
       slots[s] = slots[other];
       slots[other] = swap;
     end
+
+    // one chain's words take its slots in sample order
+    for (int n = 0; n < chosen.size(); n++) begin
+      for (int m = n + 1; m < chosen.size(); m++) begin
+        if (chosen[m] == chosen[n] && slots[m] < slots[n]) begin
+          swap = slots[m];
+          slots[m] = slots[n];
+          slots[n] = swap;
+        end
+      end
+    end
+
     for (int s = 0; s < 4; s++) begin
       dfe_valid[slots[s]] = 1'b0;
       dfe_data[32 * slots[s] +: 32] = $urandom;
       dfe_tag[3 * slots[s] +: 3] = 3'($urandom);
     end
+    sent = '0;
     foreach (chosen[n]) begin
       chain = chosen[n];
       if (dfe_run >= 0) begin
         word = next_word(chain, dfe_run, dfe_next[chain]);
-        log_word(chain, dfe_run, edge_cycle, word);
+        log_word(chain, dfe_run, edge_cycle, word, sent[chain]);
       end else begin
         word = $urandom;
         dfe_discarded++;
@@ -1650,6 +1683,7 @@ module dstx_tb;
       dfe_data[32 * slots[n] +: 32] = word;
       dfe_tag[3 * slots[n] +: 3] = 3'(chain);
       dfe_valid[slots[n]] = 1'b1;
+      sent[chain] = 1'b1;
       dfe_next[chain]++;
       dfe_words++;
     end
@@ -1825,6 +1859,8 @@ module dstx_tb;
       dfe_until[k] = 0;
       dfe_burst_end[k] = 0;
       dfe_three_of_four[k] = 1'b0;
+      dfe_repeat_cycle[k] = -1;
+      dfe_repeat_words[k] = 0;
       dfe_pattern[k] = 0;
       dfe_arm_from[k] = 0;
       dfe_arm_until[k] = 0;
