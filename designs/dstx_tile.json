@@ -41,7 +41,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2033,9 +2033,9 @@ module dstx_tb;
     ring_read(ring_image(cfg_top, cfg_tiles));
   endtask
 
-  // DR-2, SR-2 and SR-5: prefill at delays 0 and 127 over an SRAM full of
-  // old samples, late chains, a word read while in the staging FIFO, starved
-  // chains past 1024 reads, and flag_clear
+  // DR-2 and SR-5: prefill at delays 0 and 127 over an SRAM full of old
+  // samples, late chains, a word read while in the staging FIFO, and
+  // flag_clear
   task automatic test_start();
     int edge_cycle;
     bring_up();
@@ -2407,6 +2407,47 @@ module dstx_tb;
     end
   endtask
 
+  // Release the ring reset just before (early) or just after a ring edge, and
+  // the core's with it if asked. The image's last bits are shifted in from the
+  // first edge at which a shift is taken, and every edge before it drives a
+  // shift of 1. The bits that come out must be the reset values.
+  task automatic ring_release_into_write(input bit early, input bit with_core, input logic [RING_BITS-1:0] image,
+                                         input int bits);
+    logic [RING_BITS-1:0] expected;
+    int                   first;
+    int                   position;
+    logic                 sdo;
+    bit                   reported;
+    expected = reset_image();
+    ring_align();
+    first = ring_edges + (early ? 1 : 2) + ((test_mode === 1'b1) ? 0 : RING_SYNC_STAGES);
+    position = RING_BITS - bits;
+    reported = 1'b0;
+    fork
+      begin
+        #(ring_period_ns / 2.0 + (early ? -0.1 : 0.1));
+        ring_rst_n = 1'b1;
+        if (with_core) begin
+          core_rst_n = 1'b1;
+        end
+      end
+      while (position < RING_BITS) begin
+        if (ring_edges + 1 < first) begin
+          ring_cycle(1'b1, 1'b1, 1'b0, 1'b0, sdo);
+        end else begin
+          ring_cycle(1'b1, image[position], 1'b0, 1'b0, sdo);
+          if (sdo !== expected[position - RING_BITS + bits] && !reported) begin
+            fail($sformatf("ring bit %0d shifted out as %b after the ring reset, the reset value is %b",
+                           position - RING_BITS + bits, sdo, expected[position - RING_BITS + bits]));
+            reported = 1'b1;
+          end
+          position++;
+        end
+      end
+    join
+    ring_update_now();
+  endtask
+
   // DR-6 and DR-7 for the ring reset, a busy update, and a ring reset across
   // an update's handshake
   task automatic test_ring_reset();
@@ -2551,6 +2592,135 @@ module dstx_tb;
     expect_buffer_flags("random bursts after the update", 8'h00, 8'h00);
   endtask
 
+  // Test mode from power-up: each reset port acts without its synchronizer.
+  // Then functional mode again, with several words of one chain in one
+  // cycle, and SR-2: chains starved past 1024 reads, whose underflow
+  // returns after flag_clear.
+  task automatic test_test_mode();
+    int edge_cycle;
+
+    // both resets from time 0; the first write starts on the first ring edge
+    // that samples the release, and the core is released with the ring
+    test_mode = 1'b1;
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = 7'(3 * k);
+      cfg_tiles[k] = tile_set(14001 + 200 * k, 1500, 100 * k - 1200, 15000, 300, -300);
+    end
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+    end
+    dfe_armed = 1'b1;
+    ring_aligned = 1'b0;
+    repeat (6) begin
+      @(negedge ring_clk);
+    end
+    ring_release_into_write(1'b1, 1'b1, ring_image(cfg_top, cfg_tiles), RING_BITS);
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1000);
+
+    // A ring reset in mid-traffic clears the shift bits on the first edge
+    // that samples it (tile 7's coef_a bit 0 leaves ring_sdo). A write of
+    // one tile's length from the first edge after the release then moves
+    // every tile's reset bits into the next tile, so a shift lost or taken
+    // too early shows on tiles 1 to 7.
+    ring_align();
+    if (ring_sdo !== 1'b1) begin
+      fail($sformatf("ring_sdo is %b before the ring reset, tile 7's coef_a bit 0 is 1", ring_sdo));
+    end
+    ring_reset_assert();
+    @(negedge ring_clk);
+    if (ring_sdo !== 1'b0) begin
+      fail($sformatf("ring_sdo is %b after the first ring edge that samples the ring reset in test mode", ring_sdo));
+    end
+    repeat (3) begin
+      @(negedge ring_clk);
+    end
+    ring_release_into_write(1'b0, 1'b0, ring_image(cfg_top, cfg_tiles), TILE_BITS);
+    wait_cycles(700);
+
+    // a core reset in mid-traffic, then the update left in the shift bits
+    // starts run 2 after the release
+    dfe_clear();
+    dfe_restart_run = -1;
+    dfe_restart = 1'b1;
+    core_reset_pulse(16, 1'b0);
+    wait_cycles(60);
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 80;
+    end
+    dfe_armed = 1'b1;
+    ring_update_now();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 4 * (PREFILL + 21 + 80) + 100);
+
+    // both resets, and functional mode again while they are held
+    ring_align();
+    #1.0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_aligned = 1'b0;
+    repeat (2) begin
+      @(negedge ring_clk);
+    end
+    test_mode = 1'b0;
+    repeat (4) begin
+      @(negedge ring_clk);
+    end
+    ring_reset_release(1'b1);
+    core_reset_release(1'b1);
+
+    // run 3: chains 2, 5 and 6 send two, three and four words in one cycle
+    // over addresses that run 2 wrote; the lowest slot's word is taken
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      cfg_top.delay[k] = 7'(2 * k);
+    end
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    dfe_contract_mask = 8'b1001_1011;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = 96;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    dfe_repeat_cycle[2] = edge_cycle + 156;
+    dfe_repeat_words[2] = 2;
+    dfe_repeat_cycle[5] = edge_cycle + 176;
+    dfe_repeat_words[5] = 3;
+    dfe_repeat_cycle[6] = edge_cycle + 196;
+    dfe_repeat_words[6] = 4;
+
+    // every chain starves at 256 reads past its 96 words and reads on past 1024
+    wait_until_cycle(edge_cycle + 4600);
+    cfg_top.flag_clear = 1'b1;
+    ring_read_cfg();
+    expect_buffer_flags("several words of one chain in one cycle", 8'b0110_0100, 8'hff);
+    ring_update_now();
+
+    // flags held clear, then underflow returns while the chains stay starved
+    cfg_top.flag_clear = 1'b0;
+    ring_idle(6);
+    ring_read_cfg();
+    expect_buffer_flags("flag_clear applied to starved chains", 8'h00, 8'h00);
+    ring_update_now();
+
+    // words for a starved chain are counted and dropped without a flag
+    dfe_limit[0] = 96 + 8;
+    dfe_from[0] = cyc + 10;
+    dfe_until[0] = cyc + 40;
+    dfe_burst_end[0] = NEVER / 2;
+    ring_idle(10);
+    ring_read_cfg();
+    expect_buffer_flags("starved chains after flag_clear", 8'h00, 8'hff);
+  endtask
+
   initial begin
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -2578,6 +2748,7 @@ module dstx_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "random": test_random();
+      "test_mode": test_test_mode();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_bench();
