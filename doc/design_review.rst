@@ -95,7 +95,7 @@ the bench run or layout run that covers it. Bench runs are named by their
      - high
      - A chain 256 samples behind is starved and feeds zeros until ``run``
        falls.
-     - ``start``
+     - ``test_mode`` (every chain starved past 1024 reads)
    * - SR-3
      - A DFE block of 64 words to one chain outruns the SRAM's three
        writes per frame and overflows a 4-word staging FIFO.

@@ -423,6 +423,12 @@ the 6th edge. For the ring, the synchronizer has two stages and the
 first transfer is taken at the 2nd edge after the first edge that
 samples ``ring_rst_n`` high.
 
+With ``test_mode`` at 1 only the synchronizers' stages drop out of these
+counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is
+the first edge that samples ``core_rst_n`` low, is 0 from edge a0+2, and
+shows the model's cycle 0 after edge e0+26. The ring clears its shift
+bits at edge a0 and takes its first transfer at edge e0.
+
 When the two resets overlap, as at power-on, ``core_rst_n`` must be
 released at the same time as ``ring_rst_n`` or later. Otherwise the core
 could see a request that the ring reset has not yet cleared and copy a
