@@ -27,6 +27,18 @@ proc clock_buffer {name master x y input_net} {
   set inst [odb::dbInst_create $block $master ${name}_buffer]
   set x [expr {int($x)}]
   set y [expr {int($y)}]
+
+  # Clock buffers keep TOP_ROW_END_KEEP um off the ends of their row,
+  # where the rails are fed from one side only and buffers would pile up
+  # next to the macros' halos.
+  set keep [ord::microns_to_dbu $::env(TOP_ROW_END_KEEP)]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] - $keep && $x < [$box xMax] + $keep} {
+      set x [expr {max([$box xMin] + $keep, min($x, [$box xMax] - $keep - [$master getWidth]))}]
+      break
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
@@ -111,6 +123,10 @@ proc build_clock_tree {clock rows_under} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set tree_y [expr {[lindex [dict get $geometry tile0] 1] - $rows_under * $row_height}]
 
+  # The trunk and the west branch run eight rows under the tree, so that
+  # the tree's west half has no clock wire of its own beside it.
+  set trunk_y [expr {$tree_y - 8 * $row_height}]
+
   # Port and tiles
   set port [$block findBTerm $clock]
   set clock_net [$port getNet]
@@ -164,8 +180,9 @@ proc build_clock_tree {clock rows_under} {
   set segments [expr {int(ceil(double($root_x - $trunk_start) / [ord::microns_to_dbu $::env(TOP_TRUNK_STEP)]))}]
   for {set i 0} {$i < $segments} {incr i} {
     set x [expr {$trunk_start + $i * ($root_x - $trunk_start) / $segments}]
-    set net [clock_buffer ${clock}_trunk_$i $clock_master $x $tree_y $net]
+    set net [clock_buffer ${clock}_trunk_$i $clock_master $x $trunk_y $net]
   }
+  set trunk_net $net
   set root_net [clock_buffer ${clock}_root $clock_master $root_x $tree_y $net]
 
   # Binary tree: each level halves the taps, down to one buffer a tap
@@ -195,16 +212,17 @@ proc build_clock_tree {clock rows_under} {
     incr depth
   }
 
-  # West branch: as many buffers as the tree has levels, from the root
-  # to the centre of the west region's sinks
+  # West branch: beside the root, on the trunk's last net, so that the
+  # root drives the two halves of the tree alone, then as many buffers
+  # as the tree has levels to the centre of the west region's sinks
   set west_sinks [concat {*}[lmap key [dict keys $groups "west *"] {dict get $groups $key}]]
   if {[llength $west_sinks] > 0} {
     lassign [centroid $west_sinks] west_x west_y
-    set levels [expr {int(round(log([llength $taps]) / log(2)))}]
-    set net $root_net
+    set levels [expr {int(round(log([llength $taps]) / log(2))) + 1}]
+    set net $trunk_net
     for {set i 1} {$i <= $levels} {incr i} {
       set x [expr {$root_x + ($west_x - $root_x) * $i / $levels}]
-      set y [expr {$i == $levels ? $west_y : $tree_y}]
+      set y [expr {$i == $levels ? $west_y : $trunk_y}]
       set net [clock_buffer ${clock}_west_$i $clock_master $x $y $net]
     }
     dict set tap_nets west $net

@@ -59,7 +59,7 @@ puts [format "Top grid: tile supply pairs every %.3f um, M8 straps of %.1f um fr
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid top -layers {M1 M2}
@@ -71,8 +71,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name tiles -macro -cells dstx_tile -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.114
 
-# SRAMs: M5 straps across their M4 rails, joined up to M8
+# SRAMs: wide M5 straps across their M4 rails, joined up to M8 by
+# stacks whose cuts spread along the strap's width, so they carry the
+# SRAM's current and still leave M6 over the SRAM to the band's
+# east-west wires
 define_pdn_grid -name srams -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 4.0 -offset 0.6
+add_pdn_stripe -grid srams -layer M5 -width 0.504 -spacing 0.216 -pitch 2.7 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.114 -max_rows 2

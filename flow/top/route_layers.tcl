@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment M6-M6 0.0
 # rows' crowded lower layers. Leaf trees and delay chains route freely.
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^(core_clk|ring_clk)_(entry|trunk|root|branch|tap|west)_} [$net getName]]} {
+  if {[regexp {^(core_clk|ring_clk)_(entry|trunk|root|branch|tap|west)(_|$)} [$net getName]]} {
     lappend trunk_nets [$net getName]
   }
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
+
 puts "Route layers: [llength $trunk_nets] trunk and tree nets on M6 and M7"
