@@ -6,6 +6,7 @@ include tools/route_top.mk
 include flow/flow.mk
 include tools/verify.mk
 include tools/checks.mk
+include tools/flat.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
