@@ -170,11 +170,33 @@ cell area in um2, without macros.
      - 0
      - 2890
      - `route_first.rst`_
+   * - top with all eight tiles, flat
+     - dstx_top and 8 x dstx_tile
+     - flat timing of both routed levels from their sign-off netlists and parasitics
+     - +46.9
+     - 0
+     - +8.7
+     - n/a
+     - n/a
+     - n/a
+     - `flat_timing.rst`_
+   * - top with all eight tiles, flat, tile SPEF times 3
+     - dstx_top and 8 x dstx_tile
+     - flat timing on a bad input, failing as it must
+     - -254.3
+     - -320408.8
+     - +24.8 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - `flat_timing.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
 the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
-cycles on all eight chains (`latency.rst`_).
+cycles on all eight chains (`latency.rst`_). Flat timing of the top with
+all eight tiles passes in both modes at every corner
+(`flat_timing.rst`_).
 
 .. _route_first.rst: route_first.rst
 .. _synth_first.rst: synth_first.rst
@@ -185,3 +207,4 @@ cycles on all eight chains (`latency.rst`_).
 .. _scan_shift.rst: scan_shift.rst
 .. _vt_share.rst: vt_share.rst
 .. _latency.rst: latency.rst
+.. _flat_timing.rst: flat_timing.rst
