@@ -190,6 +190,16 @@ cell area in um2, without macros.
      - n/a
      - n/a
      - `flat_timing.rst`_
+   * - tile, full sign-off
+     - dstx_tile
+     - GDS, SIGNOFF PASS
+     - +46.9
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 2864
+     - `signoff_tile.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -208,3 +218,4 @@ all eight tiles passes in both modes at every corner
 .. _vt_share.rst: vt_share.rst
 .. _latency.rst: latency.rst
 .. _flat_timing.rst: flat_timing.rst
+.. _signoff_tile.rst: signoff_tile.rst
