@@ -69,9 +69,10 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 
 FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_OUT)/$(mode)_$(corner).rpt))
 
-# Sessions run one after another, so the check keeps to FLAT_THREADS.
+# Sessions and extractions run one after another, even under make -j,
+# so the check keeps to FLAT_THREADS.
 .PHONY: flat-timing
-.NOTPARALLEL: flat-timing
+.NOTPARALLEL: flat-timing flat-timing-scaled-tile $(FLAT_REPORTS)
 flat-timing: flat-inputs $(FLAT_REPORTS)
 	@grep -h "^PASS \|^FAIL " $(FLAT_REPORTS)
 	@! grep -q "^FAIL " $(FLAT_REPORTS)
