@@ -111,3 +111,16 @@ $(LATENCY_RESULT): $(LATENCY_RTL) sim/fakeram7_256x32.sv tests/latency_tb.sv tes
 	python3 tests/latency_check.py $(LATENCY_OUT)/latency.log --limit $(LATENCY_LIMIT) > $(LATENCY_OUT)/verdict.txt; \
 	status=$$?; cat $(LATENCY_OUT)/verdict.txt; \
 	test $$status -eq 0 && tail -n 1 $(LATENCY_OUT)/verdict.txt > $@
+
+# The same shift through the routed levels, clock trees and hold buffers in
+$(SCAN_NETLISTS)/dstx_tile_routed.v: $(TILE_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+$(SCAN_NETLISTS)/dstx_top_routed.v: $(TOP_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+$(SCAN_NETLISTS)/%_routed.v:
+	mkdir -p $(@D)
+	ODB_FILE=$(abspath $(firstword $^)) NETLIST_FILE=$(abspath $@) \
+	$(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_netlist.tcl > $(@D)/$*_routed.log 2>&1 || { tail -5 $(@D)/$*_routed.log; exit 1; }
+
+.PHONY: scan-shift-routed
+scan-shift-routed: $(SCAN_NETLISTS)/dstx_tile_routed.v $(SCAN_NETLISTS)/dstx_top_routed.v
+	$(MAKE) --no-print-directory scan-shift SCAN_OUT=build/scan_shift_routed \
+	  SCAN_TILE_NETLIST=$(SCAN_NETLISTS)/dstx_tile_routed.v SCAN_TOP_NETLIST=$(SCAN_NETLISTS)/dstx_top_routed.v
