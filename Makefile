@@ -67,3 +67,21 @@ early-tile: place-tile
 
 early-top: place-top
 	$(SIGNOFF) run signoff/dstx_top.toml --early $(PLACED_TOP_DEF) --out $(CI_OUT)/top_early -j $(SIGNOFF_JOBS)
+
+# Sign-off of both levels from a clean checkout
+# The tile signs off first, since the top's run reads the tile's. Run it
+# as 'make -k signoff' to reach every check past a failing one.
+.PHONY: signoff signoff-tile signoff-top signoff-checks
+
+signoff: signoff-tile signoff-top signoff-checks
+
+signoff-tile: route-tile
+	$(SIGNOFF) run signoff/dstx_tile.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: route-top signoff-tile
+	$(SIGNOFF) run signoff/dstx_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-checks: route-tile route-top
+	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top
+	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final VT_OUT=build/vt_share_routed
+	$(MAKE) --no-print-directory flat-timing
