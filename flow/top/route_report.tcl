@@ -63,6 +63,16 @@ foreach clock {core_clk ring_clk} {
     lappend highs $high
     puts $report [format "  %s %-12s %5d registers, arrival %.1f to %.1f ps" $clock [lrange $group 1 2] $count $low $high]
   }
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dstx_tile"} {
+      lappend taps [list [top_chain_index $inst] [get_property [get_pins "[$inst getName]/$clock"] arrival_max_rise]]
+    }
+  }
+  set taps [lsort -integer -index 0 $taps]
+  set tap_times [lmap tap $taps {lindex $tap 1}]
+  line [format "%s %s %s clock %s: taps %s ps, mismatch %.1f ps" $stage $mode $report_corner $clock \
+    [join [lmap time $tap_times {format %.1f $time}] " "] [expr {[tcl::mathfunc::max {*}$tap_times] - [tcl::mathfunc::min {*}$tap_times]}]]
   line [format "%s %s %s clock %s: group arrivals %.1f to %.1f ps, spread %.1f ps" $stage $mode $report_corner $clock \
     [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]]
 }
