@@ -57,7 +57,7 @@ model-test:
 
 # Phony targets take no pattern rule, so each level is spelled out
 bench-tile bench-top:
-	$(SIGNOFF) run signoff/dstx_$(@:bench-%=%).toml --only lock,design,bench --out $(CI_OUT)/$(@:bench-%=%)_bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dstx_$(@:bench-%=%).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(@:bench-%=%)_bench -j $(SIGNOFF_JOBS)
 
 mutants-tile mutants-top:
 	$(SIGNOFF) run signoff/dstx_$(@:mutants-%=%).toml --only mutants --out $(CI_OUT)/$(@:mutants-%=%)_mutants -j $(SIGNOFF_JOBS)
