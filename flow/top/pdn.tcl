@@ -67,9 +67,13 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114 -max_rows 2
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Tiles: M9 straps cross their M6 pins and join them through stacked vias
+# Tiles: M7 straps over each tile cross its M6 pins and the M8 straps.
+# Stacks from M6 straight to M9 drew M7 pads as wide as an M9 strap,
+# over M7's widest, and their V6 cuts ignored the cut pitch.
 define_pdn_grid -name tiles -macro -cells dstx_tile -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_connect -grid tiles -layers {M6 M9} -cut_pitch 0.114
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8} -cut_pitch 0.114
 
 # SRAMs: wide M5 straps across their M4 rails, joined up to M8 by
 # stacks whose cuts spread along the strap's width, so they carry the
