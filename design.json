@@ -4,6 +4,7 @@
     "rtl/dstx_coef_pkg.sv",
     "rtl/common/dstx_clock_gate.sv",
     "rtl/common/dstx_sync.sv",
+    "rtl/common/dstx_reset_bypass.sv",
     "rtl/tile/dstx_iq_correct.sv",
     "rtl/tile/dstx_halfband.sv",
     "rtl/tile/dstx_dsm.sv",

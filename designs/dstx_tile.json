@@ -20,6 +20,7 @@
   "bench": {
     "top": "dstx_tb",
     "files": [
+      "rtl/common/dstx_reset_bypass.sv",
       "rtl/top/dstx_reset_sync.sv",
       "rtl/top/dstx_sram_256x32.sv",
       "rtl/top/dstx_staging_fifo.sv",

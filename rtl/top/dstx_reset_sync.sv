@@ -20,6 +20,11 @@ module dstx_reset_sync #(
     .q   (synchronized_n)
   );
 
-  assign rst_n = test_mode ? port_rst_n : synchronized_n;
+  dstx_reset_bypass u_bypass (
+    .synchronized_n (synchronized_n),
+    .port_rst_n     (port_rst_n),
+    .test_mode      (test_mode),
+    .rst_n          (rst_n)
+  );
 
 endmodule
