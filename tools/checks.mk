@@ -101,7 +101,7 @@ LATENCY_RESULT = $(LATENCY_OUT)/pass
 $(LATENCY_RESULT): $(LATENCY_RTL) sim/fakeram7_256x32.sv tests/latency_tb.sv tests/latency_check.py model/dstx_model.py tools/checks.mk
 	rm -f $@
 	mkdir -p $(@D)
-	printf '%s\n' $(LATENCY_RTL) sim/fakeram7_256x32.sv "-v $(KIT_CELL_MODELS)" tests/latency_tb.sv > $(LATENCY_OUT)/files.f
+	printf '%s\n' $(LATENCY_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) tests/latency_tb.sv > $(LATENCY_OUT)/files.f
 	@start=$$(date +%s); \
 	$(POPPY) sim -f $(LATENCY_OUT)/files.f --top latency_tb --seed $(POPPY_SEED) --threads 1 > $(LATENCY_OUT)/latency.log 2>&1; \
 	status=$$?; \

@@ -50,10 +50,10 @@ if {$taps ne "-"} {
 }
 read_rtl -top $top {*}$sources
 
-# The reset bypass multiplexers stay cells of their own, so that case
+# The reset bypasses keep their kit gates as written, so that case
 # analysis on test_mode cuts the raw reset ports in functional mode.
 if {$top eq "dstx_top"} {
-    set_dont_touch [get_nets {u_core_reset_sync.rst_n u_ring_reset_sync.rst_n}]
+    set_dont_touch [get_cells {u_core_reset_sync.u_bypass u_ring_reset_sync.u_bypass}]
 }
 
 read_sdc -read_dir /opt/signoff $sdc

@@ -41,7 +41,8 @@ POPPY ?= poppy
 POPPY_SEED ?= 1
 POPPY_JOBS ?= 6
 SIM_OUT := build/poppy
-KIT_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_CELL_MODELS := $(KIT_CELL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(KIT_CELL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v $(KIT_CELL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 BENCH_DESIGN ?= design.json
 
 bench_of = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; print(" ".join(value) if isinstance(value, list) else value)' $(BENCH_DESIGN) $(1))
@@ -54,7 +55,7 @@ BENCH_RESULTS := $(foreach run,$(shell seq 1 $(BENCH_RUN_COUNT)),$(SIM_OUT)/run$
 
 $(SIM_OUT)/files.f: $(BENCH_DESIGN) tools/verify.mk
 	mkdir -p $(@D)
-	printf '%s\n' $(TOP_RTL) sim/fakeram7_256x32.sv "-v $(KIT_CELL_MODELS)" $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_FILES) > $@
+	printf '%s\n' $(TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_FILES) > $@
 
 $(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
 	@args="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["plusargs"][int(sys.argv[2]) - 1])' $(BENCH_DESIGN) $*)"; \
@@ -90,7 +91,7 @@ RESET_X_RESULT = $(RESET_X_OUT)/pass
 $(RESET_X_RESULT): $(RESET_X_RTL) sim/fakeram7_256x32.sv tests/reset_x_tb.sv tools/verify.mk
 	rm -f $@
 	mkdir -p $(@D)
-	printf '%s\n' $(RESET_X_RTL) sim/fakeram7_256x32.sv "-v $(KIT_CELL_MODELS)" tests/reset_x_tb.sv > $(RESET_X_OUT)/files.f
+	printf '%s\n' $(RESET_X_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) tests/reset_x_tb.sv > $(RESET_X_OUT)/files.f
 	@start=$$(date +%s); \
 	$(POPPY) sim -f $(RESET_X_OUT)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(RESET_X_OUT)/reset_x.log 2>&1; \
 	status=$$?; \
