@@ -39,3 +39,12 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
 
 puts [format "Top outline: die %.3f x %.3f um (%.2f:1), tiles %.3f x %.3f um, west region %.3f um wide with its channel" \
   $die_width $die_height [expr {$die_width / $die_height}] $tile_width $tile_height $west]
+
+# Reset bypasses
+# Repair must not remap their gates, since a rebuilt multiplexer can give
+# the raw reset port a path that case analysis on test_mode does not cut.
+set bypass_gates [get_cells -quiet {u_core_reset_sync.u_bypass.* u_ring_reset_sync.u_bypass.*}]
+if {[llength $bypass_gates] != 8} {
+  error "reset bypass: [llength $bypass_gates] kit gates found, 8 expected"
+}
+set_dont_touch $bypass_gates
