@@ -39,12 +39,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port is sampled only by its synchronizer, three stages for core_clk and two for ring_clk"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronizers in scan shift, so each reset port drives the reset nets directly"
-
 # Crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
