@@ -92,7 +92,7 @@ estimate_parasitics -placement
 
 # Long nets across the band, such as the scan inputs of the far tiles,
 # get buffers here, because repair stops before the routes.
-repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin 30 -cap_margin 20
+repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH) -slew_margin 40 -cap_margin 30
 repair_timing_helper
 detailed_placement
 check_placement

@@ -7,8 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The tiles' M6 supply pins come in VDD and VSS pairs at a fixed pitch.
-# The M8 straps lie in the gaps between the pairs, one net a gap in
-# turn, so the stacked vias from M6 to M9 never meet an M8 strap.
+# The M8 straps take the same pitch and lie in the gaps between the
+# pairs, one net a gap in turn, so each M7 strap over a tile meets an M8
+# strap of its net every two pairs.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set tile ""
