@@ -24,25 +24,33 @@ foreach inst [$block getInsts] {
   puts "Clock finish: [$inst getName] clk on [$net getName]"
 }
 
-# Output ports that scan_en holds constant in this mode, the tiles'
-# scan outputs, get no buffer from the flow's port buffering, so each
-# output port still driven by logic gets one here, beside its pin.
+# Every port meets a buffer first. The flow's port buffering passes by
+# the output ports that scan_en holds constant in this mode (the tiles'
+# scan outputs) and the reset inputs, whose bypass gates stay as
+# written, so each port still joined straight to logic gets one here,
+# beside its pin. Clock ports have their entry buffers.
 set port_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || [$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {core_clk ring_clk}} {
     continue
   }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {([$bterm getIoType] eq "OUTPUT") == [$iterm isOutputSignal] && ![string match "BUF*" [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
     continue
   }
   set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net [$net getName] -buffer_name port_buffer -net_name port_net \
-    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    -location $location
   incr port_buffers
 }
-puts "Clock finish: $port_buffers output ports buffered"
+puts "Clock finish: $port_buffers ports buffered"
 
 # Delay trim: every group (a tile, a column's plain registers or its
 # clock gates) is held back to the latest group's mean arrival at the
