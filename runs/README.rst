@@ -200,6 +200,16 @@ cell area in um2, without macros.
      - 0
      - 2864
      - `signoff_tile.rst`_
+   * - top, full sign-off
+     - dstx_top and 8 x dstx_tile
+     - GDS, SIGNOFF FAIL on two port buffers only
+     - +60.4
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 5012
+     - `signoff_top.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -219,3 +229,4 @@ all eight tiles passes in both modes at every corner
 .. _latency.rst: latency.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _signoff_tile.rst: signoff_tile.rst
+.. _signoff_top.rst: signoff_top.rst
