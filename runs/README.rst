@@ -200,7 +200,7 @@ cell area in um2, without macros.
      - 0
      - 2864
      - `signoff_tile.rst`_
-   * - top, full sign-off
+   * - top, full sign-off with the reset ports buffered
      - dstx_top and 8 x dstx_tile
      - GDS, SIGNOFF FAIL on two port buffers only
      - +60.4
@@ -210,13 +210,44 @@ cell area in um2, without macros.
      - 0
      - 5012
      - `signoff_top.rst`_
+   * - top, own clock tree, repair on global routes
+     - dstx_top
+     - GDS
+     - +85.6
+     - 0
+     - met (flow report)
+     - 59, then 1,500 with the repair's buffers
+     - 0
+     - not recorded
+     - `route_top.rst`_
+   * - top, repair behind the tree alone
+     - dstx_top
+     - GDS
+     - -23.4
+     - -35.4
+     - -12.2 (FF)
+     - 59
+     - 0
+     - not recorded
+     - `route_top.rst`_
+   * - top, full sign-off with the reset ports buffered
+     - dstx_top
+     - GDS, SIGNOFF PASS
+     - +37.5
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - 5003
+     - `route_top.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
 the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
 cycles on all eight chains (`latency.rst`_). Flat timing of the top with
 all eight tiles passes in both modes at every corner
-(`flat_timing.rst`_).
+(`flat_timing.rst`_). The skew across the hierarchy of the routed top is
+53.7 ps on ``core_clk`` and 42.1 ps on ``ring_clk`` (`route_top.rst`_).
 
 .. _route_first.rst: route_first.rst
 .. _synth_first.rst: synth_first.rst
@@ -229,4 +260,5 @@ all eight tiles passes in both modes at every corner
 .. _latency.rst: latency.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _signoff_tile.rst: signoff_tile.rst
+.. _route_top.rst: route_top.rst
 .. _signoff_top.rst: signoff_top.rst

@@ -16,16 +16,16 @@ dstx_tile,timed_endpoints,14480
 dstx_tile,wire_length_um,62557.8
 dstx_top,bench_cycles,55730
 dstx_top,bench_dfe_words_per_cycle,2
-dstx_top,cell_area_um2,4999.99
+dstx_top,cell_area_um2,5003.46
 dstx_top,core_area_um2,86300.2
 dstx_top,die_area_um2,87896.5
 dstx_top,excepted_endpoints,668
 dstx_top,exceptions,16
-dstx_top,hold_slack_ns,0.008649
+dstx_top,hold_slack_ns,0.003923
 dstx_top,max_delays_ns,4.01725
 dstx_top,period_ns,1.01725
-dstx_top,power_mw,70.6466
-dstx_top,setup_slack_ns,0.060438
+dstx_top,power_mw,70.6732
+dstx_top,setup_slack_ns,0.037474
 dstx_top,synth_cells,20549
 dstx_top,timed_endpoints,38924
-dstx_top,wire_length_um,455502
+dstx_top,wire_length_um,463486
