@@ -200,7 +200,7 @@ cell area in um2, without macros.
      - 0
      - 2864
      - `signoff_tile.rst`_
-   * - top, full sign-off with the reset ports buffered
+   * - top, full sign-off
      - dstx_top and 8 x dstx_tile
      - GDS, SIGNOFF FAIL on two port buffers only
      - +60.4
