@@ -75,13 +75,16 @@ early-top: place-top
 
 signoff: signoff-tile signoff-top signoff-checks
 
+# SIGNOFF_FLAGS=--release runs the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff-tile: route-tile
-	$(SIGNOFF) run signoff/dstx_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dstx_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: route-top signoff-tile
-	$(SIGNOFF) run signoff/dstx_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dstx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-checks: route-tile route-top
-	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top
+	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top track-usage-top
 	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final VT_OUT=build/vt_share_routed
 	$(MAKE) --no-print-directory flat-timing

@@ -10,9 +10,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 600 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
-# Scan shift is on, so every scan flop takes its scan input and every
-# clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is a free input here, timed under the shift port budget, since
+# the tester drives it against the 10 ns shift clock: its assertion
+# must reach every scan flop and clock gate before the first shift
+# edge, and its release before the capture edge. Functional paths are
+# then timed at 10 ns too, which the functional mode covers at 1 ns.
 
 # On-chip variation
 set_timing_derate -early 0.95
@@ -54,6 +56,16 @@ set_input_delay {*}$ring_edge -max 4500 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_edge -min 0 [get_ports {scan_in[2]}]
 set_output_delay {*}$ring_edge -max 4500 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[2]}]
+
+# scan_en reaches the flops and clock gates of both clocks, so it is
+# timed against each: the same budget from the ring clock's mean
+# arrival, and neither launch is timed into the other clock's registers,
+# where the crossing bound below would apply.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 4500 -add_delay $scan_enable
+set_input_delay {*}$ring_edge -min 0 -add_delay $scan_enable
+set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
 
 # Crossings between ring_clk and core_clk
 # No chain mixes the clocks, so only functional crossings remain, and

@@ -10,9 +10,12 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 600 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
-# Scan shift is on and the reset synchronizers are bypassed, so every
-# scan flop takes its scan input and every clock gate is held open.
-set_case_analysis 1 [get_ports scan_en]
+# The reset synchronizers are bypassed. scan_en is a free input here,
+# timed under the shift port budget, since the tester drives it against
+# the 10 ns shift clock: its assertion must reach every scan flop and
+# clock gate, the tiles' included, before the first shift edge, and its
+# release before the capture edge. Functional paths are then timed at
+# 10 ns too, which the functional mode covers at 1 ns.
 set_case_analysis 1 [get_ports test_mode]
 
 # On-chip variation
@@ -84,6 +87,16 @@ set_max_delay 3000 -ignore_clock_latency -from $reset_ports
 
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from $reset_ports
+
+# scan_en reaches the flops and clock gates of both clocks, so it is
+# timed against each: the same budget from the ring clock's mean
+# arrival, and neither launch is timed into the other clock's registers,
+# where the crossing bound below would apply.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$ring_edge -max 3000 -add_delay $scan_enable
+set_input_delay {*}$ring_edge -min 0 -add_delay $scan_enable
+set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
+set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
 
 # Crossings between ring_clk and core_clk
 # No chain mixes the clocks, so only functional crossings remain, and

@@ -52,3 +52,11 @@ image-top-routed:
 # Bump feed points for the top's drop analysis, from its routed DEF
 bumps-top:
 	python3 flow/top/bumps.py $(PLACED_TOP)/6_final.def signoff/dstx_top_bumps.toml
+
+# Routing tracks used in the SRAM band and over the SRAMs, per layer
+TRACK_USAGE_REPORT ?= build/top/track_usage.rpt
+.PHONY: track-usage-top
+track-usage-top:
+	mkdir -p $(dir $(TRACK_USAGE_REPORT))
+	python3 flow/top/track_usage.py --def $(PLACED_TOP)/6_final.def --tech-lef $(KIT_LEF)/asap7_tech_1x_201209.lef \
+	  --macro-lef $(KIT_LEF)/fakeram7_256x32.lef --macro-lef $(PLACED_TILE)/dstx_tile.lef --report $(TRACK_USAGE_REPORT)

@@ -34,3 +34,8 @@ name = "ring_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.6]
+
+# Outline at the specified 58% utilization of the frozen RTL (50.9 x 99.9 um), with 1% for the row and site grid.
+[[goal]]
+figure = "die_area_um2"
+max = 5140

@@ -66,3 +66,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_dfe_words_per_cycle"   # words that reach the outputs bit-exactly, per cycle of the workload's sending window
 min = 2.0
+
+# Outline of eight tiles, seven 12 um channels, the SRAM band and the west region at 4:1 (593.0 x 148.2 um), with 1% for the grid.
+[[goal]]
+figure = "die_area_um2"
+max = 88800

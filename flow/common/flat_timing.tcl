@@ -182,6 +182,21 @@ foreach {check delay} {setup max hold min} {
   }
 }
 
+# Paths from scan_en, which only the shift mode times
+if {$mode eq "shift"} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      line "$mode $corner scan_en $check: no path timed"
+      incr failed
+      continue
+    }
+    set path [lindex $paths 0]
+    line [format "%s %s scan_en %s: worst slack %.1f ps at %s (%s)" $mode $corner $check [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [level_of [get_full_name [get_property $path endpoint]]]]
+  }
+}
+
 # Paths through the tiles' ports
 # The worst path through each port of each tile is found on its own,
 # and the list keeps the worst bit of the worst tile for each port, so

@@ -12,16 +12,31 @@ set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : 
 read_db $::env(RESULTS_DIR)/$stage.odb
 
 # The views come from the SDC without its driving cells, because the
-# clock port's driver would count into every arc of the model.
+# clock port's driver would count into every arc of the model, and
+# without the flow's multicycle on scan_en, which stands for the 10 ns
+# shift clock and would shift the arcs of scan_en by nine periods: the
+# top times scan_en against the shift clock itself. A command that the
+# SDC writer continues over several lines is read whole.
 set source [open $::env(RESULTS_DIR)/$stage.sdc r]
 set target [open $::env(RESULTS_DIR)/abstract_$view_corner.sdc w]
+set command ""
+set dropped 0
 while {[gets $source line] >= 0} {
-  if {![string match "set_driving_cell*" $line]} {
-    puts $target $line
+  append command $line "\n"
+  if {[string index $line end] eq "\\"} {
+    continue
   }
+  if {[string match "set_driving_cell*" $command] || [string match "set_multicycle_path*scan_en*" $command]} {
+    incr dropped
+  } else {
+    puts -nonewline $target $command
+  }
+  set command ""
 }
+puts -nonewline $target $command
 close $source
 close $target
+puts "Abstract: $dropped commands left out of the view's SDC"
 read_sdc $::env(RESULTS_DIR)/abstract_$view_corner.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {

@@ -2,7 +2,7 @@
 # (included by config.mk)
 
 # Clock tree: own trunk, tree, taps and delay chains, then the leaf trees
-export FLOW_SDC = $(PROJECT_ROOT)/constraints/dstx_top_func.sdc
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/dstx_top_flow.sdc
 export PRE_CTS_TCL = $(FLOW_ROOT)/top/clock_tree.tcl
 export TOP_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_DELAY_BUFFER = BUFx4f_ASAP7_75t_L

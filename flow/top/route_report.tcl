@@ -43,6 +43,20 @@ foreach {check delay} {setup max hold min} {
     $stage $mode $report_corner $check [expr {$worst eq "none" ? $worst : [format %.1f $worst]}] $total [llength $ends]]
 }
 
+# Paths from scan_en, which only the shift mode times
+if {$mode eq "shift"} {
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths -from [get_ports scan_en] -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      line "$stage $mode $report_corner scan_en $check: no path timed"
+      continue
+    }
+    set path [lindex $paths 0]
+    line [format "%s %s %s scan_en %s: worst slack %.1f ps at %s" $stage $mode $report_corner $check \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
 # Clock groups by their late arrival at the loaded corner, a tile's
 # group at its clock pin plus its insertion delay at that corner
 set block [ord::get_db_block]
