@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had only
 the requirements and the plan, and a second reading of the plan later
-added five cases (SR-1 to SR-5). Each row gives the failing case, its
+added five cases (SR-1 to SR-5). A reading of the landed design at
+closure added six more (CR-1 to CR-6). Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -117,3 +118,48 @@ the bench run or layout run that covers it. Bench runs are named by their
      - The underflow check uses the committed count, which advances only
        when a word reaches the SRAM.
      - ``start``
+   * - CR-1
+     - ``scan_en`` is never timed. Both sign-off modes held it constant
+       and the flow put a false path on it, so its tree to some 37,000
+       scan-enable and clock-gate test pins was sized for slew alone, and
+       a slow tree would corrupt the first shift or capture edge.
+     - medium
+     - In ``shift`` it is a free input under the 3 ns shift port budget,
+       timed against both clocks. The flows of both levels time it as in
+       ``shift`` and repair its tree, and the tile's views carry its arcs.
+     - routed reports of both levels, flat timing, sign-off in ``shift``
+       (`release.rst <../runs/release.rst>`_)
+   * - CR-2
+     - Flat timing had not run on the final top, and hold inside a tile
+       is usually a few ps worse when timed flat.
+     - medium
+     - Flat timing runs in every ``make signoff`` on the layouts just
+       signed off, in both modes at SS, TT and FF.
+     - flat timing (`release.rst <../runs/release.rst>`_)
+   * - CR-3
+     - The README claimed both levels signed off while an own check had
+       not run on the final layouts, and the pending list was empty.
+     - medium
+     - Each own check that has not passed on the final layouts stands in
+       the pending list under its key with its figure, until one clean
+       ``make signoff`` passes.
+     - the clean rebuild (`release.rst <../runs/release.rst>`_)
+   * - CR-4
+     - The README's layout picture pointed to a file that did not exist.
+     - low
+     - The picture is made by the picture target from the clean rebuild.
+     - the clean rebuild
+   * - CR-5
+     - The top's routing kept no stated reserve, and the band's M6 over
+       the SRAMs had been the tightest place.
+     - low
+     - The used share of every layer's tracks in the band and over the
+       SRAMs is measured on the routed top, and a band layer over 90%
+       fails the check.
+     - track usage (`release.rst <../runs/release.rst>`_)
+   * - CR-6
+     - A clock-gate enable stuck at 1 survived the mutants.
+     - low
+     - The bench counts each clock gate's enabled cycles over a window of
+       the workload and compares them with its stage's sample rate.
+     - ``workload``, mutants at both levels

@@ -77,7 +77,8 @@ Top ports
      - 1
      - west
      - 
-     - scan shift enable, 0 in ``func``
+     - scan shift enable, 0 in ``func``; in ``shift`` it changes no
+       earlier than an edge of either clock and settles within 3 ns of it
    * - ``test_mode``
      - in
      - 1

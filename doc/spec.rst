@@ -38,7 +38,9 @@ Clocks and modes
 Setup uncertainty is 25 ps on ``core_clk`` and 0.6 ns on ``ring_clk``,
 hold uncertainty 10 ps on both. Timing is signed off at SS (0.63 V,
 100 C) with 5% OCV, and hold also at FF. In ``shift`` both clocks run at
-10 ns, and ``scan_en`` and ``test_mode`` are 1. In ``func`` both are 0.
+10 ns, ``test_mode`` is 1, and ``scan_en`` is an input timed against both
+clocks under the 3 ns shift port budget, because the tester drives it
+between shift and capture edges. In ``func`` both are 0.
 
 Every path is single-cycle. Stages that run at a fraction of the clock
 rate are clock-gated by their sample enables instead of being given
@@ -366,4 +368,10 @@ tile, with each buffer's logic in the gap west of its SRAM.
      - eight tiles and a west region
 
 Sizes are derived from the first synthesis and recorded in the run
-records.
+records. The plan estimated about 26,000 cells for the tile and 14,000
+for the top's own logic. The estimate is corrected to the synthesized
+counts: 19,761 tile cells at ``HB1_TAPS`` 31, the longest allowed filter,
+and about 20,500 top cells, of which the 20-word staging FIFOs take
+6,720 flops. The outlines follow from these counts at the utilization
+above: the tile is at most 5,140 um2 (50.9 x 99.9 um) and the top at most
+88,800 um2 (593.0 x 148.2 um).
