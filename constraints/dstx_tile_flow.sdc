@@ -27,7 +27,7 @@ set_input_delay {*}$ring_edge -min 0 -add_delay $scan_enable
 set_multicycle_path -setup 10 -from $scan_enable -to [get_clocks core_clk]
 set_multicycle_path -hold 9 -from $scan_enable -to [get_clocks core_clk]
 
-# Each launch of scan_en is timed into its own clock's registers only,
-# as in the shift mode's SDC.
-set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
+# A launch against one clock that reaches the other clock's registers
+# is bounded by the shift period, as in the shift mode's SDC.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]

@@ -89,14 +89,15 @@ set_max_delay 3000 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # scan_en reaches the flops and clock gates of both clocks, so it is
-# timed against each: the same budget from the ring clock's mean
-# arrival, and neither launch is timed into the other clock's registers,
-# where the crossing bound below would apply.
+# timed against each with the same budget. A launch against one clock
+# that reaches the other clock's registers is bounded by the shift
+# period, as its own clock's launch is, and not by the crossing bound
+# below, which is meant for the functional crossings.
 set scan_enable [get_ports scan_en]
 set_input_delay {*}$ring_edge -max 3000 -add_delay $scan_enable
 set_input_delay {*}$ring_edge -min 0 -add_delay $scan_enable
-set_false_path -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
-set_false_path -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
 
 # Crossings between ring_clk and core_clk
 # No chain mixes the clocks, so only functional crossings remain, and
