@@ -7,6 +7,7 @@ include flow/flow.mk
 include tools/verify.mk
 include tools/checks.mk
 include tools/flat.mk
+include tools/views.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
@@ -88,3 +89,4 @@ signoff-checks: route-tile route-top
 	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top track-usage-top
 	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final VT_OUT=build/vt_share_routed
 	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory views views-check

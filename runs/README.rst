@@ -248,6 +248,8 @@ cycles on all eight chains (`latency.rst`_). Flat timing of the top with
 all eight tiles passes in both modes at every corner
 (`flat_timing.rst`_). The skew across the hierarchy of the routed top is
 53.7 ps on ``core_clk`` and 42.1 ps on ``ring_clk`` (`route_top.rst`_).
+The hand-off views and their check against each other were developed on
+the layouts in progress (`views.rst`_).
 
 .. _route_first.rst: route_first.rst
 .. _synth_first.rst: synth_first.rst
@@ -262,3 +264,4 @@ all eight tiles passes in both modes at every corner
 .. _signoff_tile.rst: signoff_tile.rst
 .. _route_top.rst: route_top.rst
 .. _signoff_top.rst: signoff_top.rst
+.. _views.rst: views.rst
