@@ -162,4 +162,5 @@ the bench run or layout run that covers it. Bench runs are named by their
      - low
      - The bench counts each clock gate's enabled cycles over a window of
        the workload and compares them with its stage's sample rate.
-     - ``workload``, mutants at both levels
+     - ``workload`` with ``+gate_rates``, mutants at both levels
+       (`bench_gates.rst <../runs/bench_gates.rst>`_)

@@ -244,7 +244,8 @@ cell area in um2, without macros.
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
 the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
-cycles on all eight chains (`latency.rst`_). Flat timing of the top with
+cycles on all eight chains (`latency.rst`_). Every clock gate opens at
+its stage's rate in the workload (`bench_gates.rst`_). Flat timing of the top with
 all eight tiles passes in both modes at every corner
 (`flat_timing.rst`_). The skew across the hierarchy of the routed top is
 53.7 ps on ``core_clk`` and 42.1 ps on ``ring_clk`` (`route_top.rst`_).
@@ -260,6 +261,7 @@ the layouts in progress (`views.rst`_).
 .. _scan_shift.rst: scan_shift.rst
 .. _vt_share.rst: vt_share.rst
 .. _latency.rst: latency.rst
+.. _bench_gates.rst: bench_gates.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _signoff_tile.rst: signoff_tile.rst
 .. _route_top.rst: route_top.rst

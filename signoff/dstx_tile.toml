@@ -61,6 +61,26 @@ load_ff = 4.0
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The workload's clock gate rate check binds a pulse counter into every gate
+# cell. The main bench keeps to the ports, so this run is a bench of its own,
+# on the same top as the main bench.
+[[extra_bench]]
+top = "dstx_tb"
+files = [
+  "rtl/common/dstx_reset_bypass.sv",
+  "rtl/top/dstx_reset_sync.sv",
+  "rtl/top/dstx_sram_256x32.sv",
+  "rtl/top/dstx_staging_fifo.sv",
+  "rtl/top/dstx_chain_buffer.sv",
+  "rtl/top/dstx_top_ring.sv",
+  "rtl/top/dstx_top.sv",
+  "tb/dstx_tb_pkg.sv",
+  "tb/dstx_gate_monitor.sv",
+  "tb/dstx_gate_bind.sv",
+  "tb/dstx_tb.sv"
+]
+plusargs = ["+test=workload +gate_rates"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

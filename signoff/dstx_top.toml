@@ -19,6 +19,13 @@ sdc = ["constraints/dstx_top_shift.sdc"]
 name = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.sv"]
 
+# The workload's clock gate rate check binds a pulse counter into every gate
+# cell. The main bench keeps to the ports, so this run is a bench of its own.
+[[extra_bench]]
+top = "dstx_tb"
+files = ["tb/dstx_tb_pkg.sv", "tb/dstx_gate_monitor.sv", "tb/dstx_gate_bind.sv", "tb/dstx_tb.sv"]
+plusargs = ["+test=workload +gate_rates"]
+
 # Views of the tile from its own layout run
 [[macro]]
 name = "dstx_tile"

@@ -148,6 +148,7 @@ module dstx_tb;
 
   // Ring model
   logic [RING_BITS-1:0] ring_bits;
+  int                   ring_shift_edges = 0;
   top_config_t          shadow_top;
   tile_config_t         shadow_tile [8];
   int                   last_update_edge = -1000;
@@ -1177,6 +1178,9 @@ module dstx_tb;
   always @(posedge ring_clk) begin
     ring_edges = ring_edges + 1;
     ring_edge_cycle = cyc;
+    if (ring_shift === 1'b1 || ring_capture === 1'b1) begin
+      ring_shift_edges = ring_shift_edges + 1;
+    end
     if (ring_rst_n !== 1'b1) begin
       ring_rst_high = 1'b0;
     end else begin
@@ -1917,6 +1921,121 @@ module dstx_tb;
     $finish;
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Clock gate rates
+
+  // A tile has 24 gates: feed, two results, five HB1 and four HB2 stages per
+  // rail and three in the ring. The top adds 20 per staging FIFO and three
+  // in its ring.
+  localparam int GATES = 8 * 24 + 8 * 20 + 3;
+  localparam int FIFO_ENTRIES = 20;
+
+  bit gate_rates;
+  int gate_start [$];
+  int gate_start_cycle;
+  int gate_start_shifts;
+  int gate_start_updates;
+
+  function automatic int text_index(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit has_text(string text, string part);
+    return text_index(text, part) >= 0;
+  endfunction
+
+  function automatic int number_after(string text, string part);
+    string rest;
+    rest = text.substr(text_index(text, part) + part.len(), text.len() - 1);
+    return rest.atoi();
+  endfunction
+
+  function automatic void gate_window_open();
+    gate_start = gate_pulses;
+    gate_start_cycle = cyc;
+    gate_start_shifts = ring_shift_edges;
+    gate_start_updates = updates_taken;
+  endfunction
+
+  // Each gate must open at the rate of the stage behind it. A stage that
+  // takes r inputs a frame opens r N / 4 times in N cycles, give or take one
+  // for where the window starts in the frame. A FIFO entry takes every 20th
+  // accepted word of its chain, again within one. Ring gates open exactly
+  // once per shift or capture edge, and once per update taken on each side
+  // of the handshake, because the window holds no reset.
+  function automatic void gate_window_check(int run);
+    int    cycles;
+    int    shifts;
+    int    updates;
+    int    accepted [8];
+    int    pulses;
+    real   expected;
+    real   tolerance;
+    string name;
+    string stage;
+
+    cycles = cyc - gate_start_cycle;
+    shifts = ring_shift_edges - gate_start_shifts;
+    updates = updates_taken - gate_start_updates;
+    for (int k = 0; k < 8; k++) begin
+      accepted[k] = 0;
+      for (int i = 0; i < word_count[k][run]; i++) begin
+        if (!word_dropped[k][run_base[k][run] + i]) begin
+          accepted[k]++;
+        end
+      end
+    end
+
+    if (gate_names.size() != GATES || gate_start.size() != GATES) begin
+      fail($sformatf("gates: %0d clock gates seen, %0d expected", gate_names.size(), GATES));
+      return;
+    end
+
+    for (int g = 0; g < GATES; g++) begin
+      name = gate_names[g];
+      pulses = gate_pulses[g] - gate_start[g];
+      tolerance = 1.0;
+      if (has_text(name, "gen_entry[")) begin
+        expected = real'(accepted[number_after(name, "gen_chain[")]) / real'(FIFO_ENTRIES);
+        stage = "staging FIFO entry";
+      end else if (has_text(name, "u_shift_gate")) begin
+        expected = real'(shifts);
+        tolerance = 0.0;
+        stage = "ring shift bits";
+      end else if (has_text(name, "u_shadow_gate")) begin
+        expected = real'(updates);
+        tolerance = 0.0;
+        stage = "ring shadow";
+      end else if (has_text(name, "u_working_gate")) begin
+        expected = real'(updates);
+        tolerance = 0.0;
+        stage = "working registers";
+      end else if (has_text(name, "u_hb2")) begin
+        expected = real'(cycles) / 2.0;
+        stage = "HB2";
+      end else if (has_text(name, "u_hb1")) begin
+        expected = real'(cycles) / 4.0;
+        stage = "HB1";
+      end else if (has_text(name, "u_feed_gate") || has_text(name, "u_result_i_gate") || has_text(name, "u_result_q_gate")) begin
+        expected = real'(cycles) / 4.0;
+        stage = "IQ correction";
+      end else begin
+        fail($sformatf("gates: no stage known for %s", name));
+        continue;
+      end
+      if (real'(pulses) < expected - tolerance || real'(pulses) > expected + tolerance) begin
+        fail($sformatf("gates: %s opened %0d times in %0d cycles, the %s expects %0.2f within %0.0f",
+                       name, pulses, cycles, stage, expected, tolerance));
+      end
+    end
+    $display("GATES %0d clock gates over %0d cycles with %0d ring shifts and %0d updates", GATES, cycles, shifts, updates);
+  endfunction
+
   // Eight chains at two words a cycle in 64-word blocks, 320 samples each
   task automatic test_workload();
     top_config_t  top;
@@ -1929,6 +2048,10 @@ module dstx_tb;
     load_workload_vectors();
     check_model("workload");
     bring_up();
+    gate_rates = $test$plusargs("gate_rates");
+    if (gate_rates) begin
+      gate_window_open();
+    end
 
     top = top_default();
     for (int k = 0; k < 8; k++) begin
@@ -1952,6 +2075,9 @@ module dstx_tb;
 
     // flags while every chain still has samples to read
     wait_until_cycle(dfe_block_stop + 100);
+    if (gate_rates) begin
+      gate_window_check(workload_run);
+    end
     top.run = 1'b0;
     ring_read(ring_image(top, tiles));
     expect_flags("workload", 8'h00, 8'h00, 8'h00);
@@ -2740,6 +2866,9 @@ module dstx_tb;
       test_name = "workload";
     end
     $display("RUN %s", test_name);
+    if ($test$plusargs("gate_rates") && test_name != "workload") begin
+      fail("gate rates are counted in the workload run only");
+    end
     case (test_name)
       "workload": test_workload();
       "start": test_start();

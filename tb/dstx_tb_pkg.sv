@@ -51,6 +51,20 @@ package dstx_tb_pkg;
     return value;
   endfunction
 
+  // Clock gates and their pulses, kept by the monitor in each gate cell
+  string gate_names [$];
+  int    gate_pulses [$];
+
+  function automatic int gate_register(string name);
+    gate_names.push_back(name);
+    gate_pulses.push_back(0);
+    return gate_names.size() - 1;
+  endfunction
+
+  function automatic void gate_pulse(int index);
+    gate_pulses[index]++;
+  endfunction
+
   function automatic longint sat18(longint value);
     if (value > 131071) begin
       return 131071;
