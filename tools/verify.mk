@@ -57,6 +57,26 @@ $(SIM_OUT)/files.f: $(BENCH_DESIGN) tools/verify.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(addprefix +incdir+,$(BENCH_INC)) $(BENCH_FILES) > $@
 
+# The clock gate rate run: the workload with a pulse counter bound into
+# every gate cell, as the sign-off configurations' extra bench runs it
+GATE_FILES := $(filter-out tb/dstx_tb.sv,$(BENCH_FILES)) tb/dstx_gate_monitor.sv tb/dstx_gate_bind.sv tb/dstx_tb.sv
+GATE_ARGS := +test=workload +gate_rates
+BENCH_RESULTS += $(SIM_OUT)/gates.result
+
+$(SIM_OUT)/gates.f: $(BENCH_DESIGN) tools/verify.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(addprefix +incdir+,$(BENCH_INC)) $(GATE_FILES) > $@
+
+$(SIM_OUT)/gates.result: $(SIM_OUT)/gates.f
+	@start=$$(date +%s); \
+	$(POPPY) sim -f $(SIM_OUT)/gates.f --top $(BENCH_TOP) --seed $(POPPY_SEED) --threads 1 $(GATE_ARGS) +period_ns=$(BENCH_PERIOD) > $(SIM_OUT)/gates.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=FAIL; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(SIM_OUT)/gates.log)" = "BENCH PASS" ]; then verdict=PASS; fi; \
+	echo "$$verdict $(GATE_ARGS): exit $$status, $$seconds s, $(SIM_OUT)/gates.log" | tee $@; \
+	test $$verdict = PASS
+
 $(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
 	@args="$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["plusargs"][int(sys.argv[2]) - 1])' $(BENCH_DESIGN) $*)"; \
 	start=$$(date +%s); \
@@ -69,14 +89,14 @@ $(SIM_OUT)/run%.result: $(SIM_OUT)/files.f
 	test $$verdict = PASS
 
 .PHONY: bench-four-state
-bench-four-state: $(SIM_OUT)/files.f
+bench-four-state: $(SIM_OUT)/files.f $(SIM_OUT)/gates.f
 	@test -n "$(BENCH_RUN_COUNT)" || { echo "no run list in $(BENCH_DESIGN)"; exit 1; }
-	rm -f $(SIM_OUT)/run*.result $(SIM_OUT)/run*.log
+	rm -f $(SIM_OUT)/run*.result $(SIM_OUT)/run*.log $(SIM_OUT)/gates.result $(SIM_OUT)/gates.log
 	-$(MAKE) --no-print-directory -k -j $(POPPY_JOBS) $(BENCH_RESULTS)
 	@echo "poppy bench, seed $(POPPY_SEED):"; cat $(BENCH_RESULTS) 2>/dev/null; \
 	passed=$$(cat $(BENCH_RESULTS) 2>/dev/null | grep -c "^PASS"); \
-	echo "$$passed passed, $$(( $(BENCH_RUN_COUNT) - passed )) failed"; \
-	test $(BENCH_RUN_COUNT) -gt 0 && test $$passed -eq $(BENCH_RUN_COUNT)
+	echo "$$passed passed, $$(( $(words $(BENCH_RESULTS)) - passed )) failed"; \
+	test $(BENCH_RUN_COUNT) -gt 0 && test $$passed -eq $(words $(BENCH_RESULTS))
 
 # Four-state reset check of the top
 # tests/reset_x_tb.sv starts dstx_top from X, applies both resets at their
