@@ -85,8 +85,14 @@ signoff-tile: route-tile
 signoff-top: route-top signoff-tile
 	$(SIGNOFF) run signoff/dstx_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-checks: route-tile route-top
-	$(MAKE) --no-print-directory check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top track-usage-top
+# Each own check is a target of its own, so that 'make -k' reaches
+# every one past a failing one.
+signoff-checks: check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top \
+	track-usage-top vt-share-routed flat-timing views views-check
+
+check-floorplan-tile: $(PLACED_TILE_DEF)
+check-floorplan-top: $(PLACED_TOP_DEF)
+
+.PHONY: vt-share-routed
+vt-share-routed:
 	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final VT_OUT=build/vt_share_routed
-	$(MAKE) --no-print-directory flat-timing
-	$(MAKE) --no-print-directory views views-check
