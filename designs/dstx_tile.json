@@ -41,6 +41,7 @@
       "+test=coef_update",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=status_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=test_mode"

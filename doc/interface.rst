@@ -405,7 +405,8 @@ Resets
        request pending across the reset is applied after it
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - shift bits, shadows, ring-side handshake, status synchronizers
+     - shift bits, shadows, ring-side handshake, the tiles' status
+       synchronizers
      - a shift, update or capture is taken from the second ``ring_clk``
        edge after the first edge that samples ``ring_rst_n`` high; the
        core's working registers are unchanged
@@ -423,6 +424,15 @@ register 5 edges after it is first sampled, and ``ser_data`` is 0 from
 the 6th edge. For the ring, the synchronizer has two stages and the
 first transfer is taken at the 2nd edge after the first edge that
 samples ``ring_rst_n`` high.
+
+The tiles' status synchronizers leave reset with the rest of the ring
+side, so a capture at edge e0+2 or e0+3 reads their flags as 0 and a
+capture from edge e0+4 on reads a flag that is still set in the core.
+The top's synchronizers of the buffer flags and of the acknowledge have
+no ring reset, because the flags and the acknowledge belong to the core
+side. A capture after a ring reset alone reads the buffer flags as the
+core holds them, and the acknowledge is low within two ``ring_clk``
+edges of the request's reset, well before the next update may come.
 
 With ``test_mode`` at 1 only the synchronizers' stages drop out of these
 counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is

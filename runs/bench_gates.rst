@@ -150,12 +150,116 @@ with a proof of 26 s. In this run the same proof stopped undecided after
 Survivor 100 removes the ring reset from tile 0's status synchronizer
 for the Q overload flag. It is not out of reach. A capture on the first
 or second ring edge after a ring reset, while tile 0's Q overload flag is
-set, reads 0 in the design and 1 with the mutant. No run sets an overload
+set, reads 0 in the design and 1 with the mutant. No run set an overload
 on tile 0 (``coef_update`` overloads tiles 6 and 7), and the bench reads
-an overload flag only after it has held still for 40 frames. A run that
-overloads tile 0, resets the ring and captures on the first edge that
-the interface specification allows would catch it. It is not written
-yet.
+an overload flag only after it has held still for 40 frames. The run
+``status_reset`` now catches it (`Status after a ring reset`_).
+
+Status after a ring reset
+=========================
+
+The overload and buffer flags are sticky in ``core_clk`` and reach the
+ring through two-stage synchronizers. In the specification a ring reset
+clears those synchronizers and leaves the flags in the core as they are,
+so a capture right after the reset reads 0 even where a flag is set. Mutant 100 keeps
+tile 0's Q synchronizer out of the reset, and its capture reads the flag
+instead.
+
+We added the run ``+test=status_reset``. It feeds the overload vector to
+all eight chains at the default coefficients, so both modulators of every
+tile clamp. At 1,000 cycles after the ring edge that starts the run, the
+bench checks that its model holds both flags of every tile. It then
+applies the shortest ring reset (4 ring cycles) in mid-traffic and
+captures on the 2nd edge after the first edge that samples the release,
+the first edge at which the interface specification allows a transfer.
+The whole ring is then shifted out. Every status bit must read 0, and
+every config bit the reset shadow. Data keeps flowing, so no buffer flag is
+set. The run takes 37,263 core cycles, against 55,730 for the shortest
+other run, and adds about 2 s to the bench.
+
+The interface specification lists the status synchronizers among what a
+ring reset clears, but does not say on which edge they leave reset, nor
+what a capture reads while a flag stays set. The run assumes that they
+leave reset with the rest of the ring side, so a capture reads 0 on edges
+e0+2 and e0+3 and the flag from e0+4. Trials on copies of the bench in
+the build folder agree: a capture at e0+3 passed, and one at e0+4 failed
+with every overload bit at 1, which also shows that the flags are still
+set in the core when the run reads 0.
+
+.. code-block:: text
+
+   ERROR 37973.3 ns: capture after the ring reset: flags overflow 00000000 underflow 00000000 overload_i 11111111 overload_q 11111111, expected 00000000 00000000 00000000 00000000
+   BENCH FAIL: 1 errors
+
+In the tile's mutant check, mutant 100 now fails this run:
+
+.. code-block:: text
+
+   RUN status_reset
+   ERROR 37933.3 ns: capture after the ring reset: flags overflow 00000000 underflow 00000000 overload_i 00000000 overload_q 11111111, expected 00000000 00000000 00000000 00000000
+   BENCH FAIL: 1 errors
+
+With chain 0 fed the ordinary tone instead of the overload vector, the
+run stops at its own check of the model before the reset:
+
+.. code-block:: text
+
+   ERROR 19501.8 ns: bench: tile 0's model holds overload 00 before the ring reset
+
+A fourth trial let every chain underflow before the ring reset, and the
+capture at e0+2 read ``underflow`` as 11111111. The top's status
+synchronizers have no ring reset in the RTL, so a ring reset does not
+clear the buffer flags' stages, although the specification's reset table
+does not limit that clearing to the tiles. The run keeps the buffer flags
+clear for this reason, and the difference is left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run signoff/dstx_top.toml --only lock,design,bench,coverage``
+     - SIGNOFF PARTIAL, lock, design, bench (14 of 14 items) and coverage
+       pass, ``bench_dfe_words_per_cycle=2``, simulation 29.3 s
+   * - ``signoff run signoff/dstx_tile.toml --only lock,design,bench,coverage``
+     - SIGNOFF PARTIAL, lock, design, bench (14 of 14 items) and coverage
+       pass, ``bench_dfe_words_per_cycle=2``, simulation 36.4 s
+   * - the four-state bench of design.json's ten runs and the gate run
+     - 11 passed, 0 failed
+   * - ``signoff run signoff/dstx_tile.toml --only mutants``
+     - PASS, 2 of 2 items
+   * - ``signoff run signoff/dstx_top.toml --only mutants``
+     - PASS, 2 of 2 items
+
+The draw is unchanged. Before is the mutant run of the previous section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Before
+     - After
+   * - tile, all
+     - 30 of 30 caught
+     - 30 of 30 caught
+   * - tile, control
+     - 15 of 20 caught, survivors 100, 101, 103, 104, 111
+     - 16 of 20 caught, 100 by ``status_reset``, survivors 101, 103, 104,
+       111
+   * - top, all
+     - 30 of 30 caught
+     - 30 of 30 caught
+   * - top, control
+     - 19 of 20 caught, 111 set aside, survivor 104
+     - 19 of 20 caught, 111 set aside, survivor 104
+
+The remaining survivors are those of the previous section, for the same
+reasons. Tile mutants 101, 103 and 111 leave a half-band delay tap
+uncleared that the zeros of a reset or disable of the specified length
+clear anyway. Tile mutant 104 removes the frame strobe chain's core reset,
+which a 16-cycle reset empties since no strobe enters it. Top mutant 104
+changes only an SRAM read that no output uses while chain 7 is disabled
+or starved.
 
 Not checked
 ===========

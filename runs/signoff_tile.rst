@@ -60,8 +60,9 @@ specified minimum length or a disable, and the frame counter is reloaded
 by the frame strobe, so a run that tells these mutants apart would need a
 reset shorter than the specification allows. They stay listed here as
 weaknesses of the bench. The clock gate rate run that came later catches
-mutant 99, which this run had set aside, and leaves these five
-(`bench_gates.rst`_).
+mutant 99, which this run had set aside. The status synchronizer's reset
+is not out of reach after all, and the later run ``status_reset`` catches
+it, which leaves the other four (`bench_gates.rst`_).
 
 .. _route_first.rst: route_first.rst
 .. _bench_gates.rst: bench_gates.rst

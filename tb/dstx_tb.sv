@@ -2673,6 +2673,41 @@ module dstx_tb;
     dfe_block_stop = 0;
   endtask
 
+  // A ring reset in mid-traffic clears the status synchronizers while the
+  // overload flags stay set in the core, so the first capture reads them as 0
+  task automatic test_status_reset();
+    int edge_cycle;
+    check_model("overload");
+    bring_up();
+
+    // every tile overloads both rails
+    cfg_reset();
+    cfg_top.run = 1'b1;
+    dfe_clear();
+    dfe_arm_blocks = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      dfe_limit[k] = NEVER / 2;
+      dfe_pattern[k] = 3;
+    end
+    dfe_armed = 1'b1;
+    ring_write_cfg();
+    edge_cycle = run_edge[last_run_id];
+    wait_until_cycle(edge_cycle + 1000);
+    for (int k = 0; k < 8; k++) begin
+      if (model_overload[k] !== 2'b11) begin
+        fail($sformatf("bench: tile %0d's model holds overload %b before the ring reset", k, model_overload[k]));
+      end
+    end
+
+    // the shortest ring reset, then a capture on the first edge that takes one
+    ring_reset_pulse(4, 1'b1);
+    ring_wait_ready();
+    capture_flags_clear = 1'b1;
+    ring_read(ring_image(cfg_top, cfg_tiles));
+    capture_flags_clear = 1'b0;
+    expect_flags("capture after the ring reset", 8'h00, 8'h00, 8'h00);
+  endtask
+
   // Random delays, sets and bursts within the bus contract, with one set
   // changed in mid-traffic
   task automatic test_random();
@@ -2876,6 +2911,7 @@ module dstx_tb;
       "coef_update": test_coef_update();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
+      "status_reset": test_status_reset();
       "random": test_random();
       "test_mode": test_test_mode();
       default: fail($sformatf("no run named %s", test_name));
