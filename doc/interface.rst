@@ -431,8 +431,10 @@ capture from edge e0+4 on reads a flag that is still set in the core.
 The top's synchronizers of the buffer flags and of the acknowledge have
 no ring reset, because the flags and the acknowledge belong to the core
 side. A capture after a ring reset alone reads the buffer flags as the
-core holds them, and the acknowledge is low within two ``ring_clk``
-edges of the request's reset, well before the next update may come.
+core holds them. The request is held low for the whole ring reset, so
+the core drops the acknowledge within three ``core_clk`` cycles and its
+synchronizer reads low two ``ring_clk`` edges later, before the ring
+leaves reset.
 
 With ``test_mode`` at 1 only the synchronizers' stages drop out of these
 counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is
