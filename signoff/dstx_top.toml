@@ -46,6 +46,14 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset port is sampled only by its synchronizer, three stages for core_clk and two for ring_clk"
 
+# In shift, test_mode bypasses the synchronizers, and with scan_en free
+# a capture edge takes the raw reset ports too
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "with test_mode at 1 the tester drives both resets as test inputs, steady around every capture edge, past the bypassed synchronizers to the top's and the tiles' reset pins; the shift SDC bounds each by the 3 ns port budget"
+
 # Crossings between ring_clk and core_clk
 [[crossing]]
 scheme = "synchroniser"
