@@ -88,16 +88,14 @@ set_max_delay 3000 -ignore_clock_latency -from $reset_ports
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from $reset_ports
 
-# scan_en reaches the flops and clock gates of both clocks, so it is
-# timed against each with the same budget. A launch against one clock
-# that reaches the other clock's registers is bounded by the shift
-# period, as its own clock's launch is, and not by the crossing bound
-# below, which is meant for the functional crossings.
+# scan_en reaches the flops and clock gates of both clocks. The tester
+# drives it against core_clk, and its paths into ring_clk registers are
+# bounded by the shift period instead of the crossing bound below. Its
+# earliest change is also taken from the ring clock's edge, so that hold
+# is checked at the ring_clk registers too.
 set scan_enable [get_ports scan_en]
-set_input_delay {*}$ring_edge -max 3000 -add_delay $scan_enable
 set_input_delay {*}$ring_edge -min 0 -add_delay $scan_enable
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -through $scan_enable -to [get_clocks ring_clk]
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency -from $scan_enable -to [get_clocks ring_clk]
 
 # Crossings between ring_clk and core_clk
 # No chain mixes the clocks, so only functional crossings remain, and

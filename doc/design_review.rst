@@ -125,8 +125,9 @@ the bench run or layout run that covers it. Bench runs are named by their
        a slow tree would corrupt the first shift or capture edge.
      - medium
      - In ``shift`` it is a free input under the 3 ns shift port budget,
-       timed against both clocks. The flows of both levels time it as in
-       ``shift`` and repair its tree, and the tile's views carry its arcs.
+       with hold checked at the registers of both clocks. The flows of
+       both levels time it as in ``shift`` and repair its tree, and the
+       tile's views carry its arcs.
      - routed reports of both levels, flat timing, sign-off in ``shift``
        (`release.rst <../runs/release.rst>`_)
    * - CR-2

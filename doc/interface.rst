@@ -77,8 +77,9 @@ Top ports
      - 1
      - west
      - 
-     - scan shift enable, 0 in ``func``; in ``shift`` it changes no
-       earlier than an edge of either clock and settles within 3 ns of it
+     - scan shift enable, 0 in ``func``; in ``shift`` it settles within
+       3 ns of a ``core_clk`` edge and changes no earlier than an edge of
+       either clock
    * - ``test_mode``
      - in
      - 1

@@ -38,9 +38,10 @@ Clocks and modes
 Setup uncertainty is 25 ps on ``core_clk`` and 0.6 ns on ``ring_clk``,
 hold uncertainty 10 ps on both. Timing is signed off at SS (0.63 V,
 100 C) with 5% OCV, and hold also at FF. In ``shift`` both clocks run at
-10 ns, ``test_mode`` is 1, and ``scan_en`` is an input timed against both
-clocks under the 3 ns shift port budget, because the tester drives it
-between shift and capture edges. In ``func`` both are 0.
+10 ns, ``test_mode`` is 1, and ``scan_en`` is an input timed under the
+3 ns shift port budget from ``core_clk``, with hold at the registers of
+both clocks, because the tester drives it between shift and capture
+edges. In ``func`` both are 0.
 
 Every path is single-cycle. Stages that run at a fraction of the clock
 rate are clock-gated by their sample enables instead of being given
