@@ -74,7 +74,7 @@ early-top: place-top
 # as 'make -k signoff' to reach every check past a failing one.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-signoff: signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-checks signoff-views
 
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
@@ -88,7 +88,14 @@ signoff-top: route-top signoff-tile
 # Each own check is a target of its own, so that 'make -k' reaches
 # every one past a failing one.
 signoff-checks: check-floorplan-tile check-floorplan-top reset-x latency scan-shift-routed skew-top \
-	track-usage-top vt-share-routed flat-timing views views-check
+	track-usage-top vt-share-routed
+
+# Flat timing and the views read the sign-off runs' folders, which make
+# looks up when it reads the rules, so they run in a make of their own
+# once both sign-off runs are there.
+.PHONY: signoff-views
+signoff-views:
+	$(MAKE) --no-print-directory -k flat-timing views views-check
 
 check-floorplan-tile: $(PLACED_TILE_DEF)
 check-floorplan-top: $(PLACED_TOP_DEF)

@@ -1,31 +1,31 @@
 name,figure,value
 dstx_tile,bench_cycles,55730
 dstx_tile,bench_dfe_words_per_cycle,2
-dstx_tile,cell_area_um2,2863.88
+dstx_tile,cell_area_um2,2863.23
 dstx_tile,core_area_um2,4766
 dstx_tile,die_area_um2,5087.11
-dstx_tile,excepted_endpoints,832
+dstx_tile,excepted_endpoints,8321
 dstx_tile,exceptions,10
-dstx_tile,hold_slack_ns,0.008535
-dstx_tile,max_delays_ns,1.01725
+dstx_tile,hold_slack_ns,0.008227
+dstx_tile,max_delays_ns,11.0173
 dstx_tile,period_ns,1.01725
-dstx_tile,power_mw,3.5457
-dstx_tile,setup_slack_ns,0.046877
+dstx_tile,power_mw,3.54565
+dstx_tile,setup_slack_ns,0.060098
 dstx_tile,synth_cells,19761
-dstx_tile,timed_endpoints,14480
-dstx_tile,wire_length_um,62557.8
+dstx_tile,timed_endpoints,18117
+dstx_tile,wire_length_um,62185.4
 dstx_top,bench_cycles,55730
 dstx_top,bench_dfe_words_per_cycle,2
-dstx_top,cell_area_um2,5003.46
+dstx_top,cell_area_um2,5053.09
 dstx_top,core_area_um2,86300.2
 dstx_top,die_area_um2,87896.5
-dstx_top,excepted_endpoints,668
+dstx_top,excepted_endpoints,19921
 dstx_top,exceptions,16
-dstx_top,hold_slack_ns,0.003923
-dstx_top,max_delays_ns,4.01725
+dstx_top,hold_slack_ns,0.009324
+dstx_top,max_delays_ns,14.0173
 dstx_top,period_ns,1.01725
-dstx_top,power_mw,70.6732
-dstx_top,setup_slack_ns,0.037474
+dstx_top,power_mw,70.5001
+dstx_top,setup_slack_ns,0.049036
 dstx_top,synth_cells,20549
-dstx_top,timed_endpoints,38924
-dstx_top,wire_length_um,463486
+dstx_top,timed_endpoints,48389
+dstx_top,wire_length_um,459868
