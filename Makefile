@@ -44,7 +44,7 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 ci: lock model-test bench-top bench-tile bench-four-state reset-x latency place-tile check-floorplan-tile \
 	equiv-tile-placed early-tile place-top check-floorplan-top early-top scan-shift vt-share \
-	mutants-top mutants-tile
+	mutants
 
 lock:
 	$(SIGNOFF) lock
@@ -62,6 +62,11 @@ bench-tile bench-top:
 
 mutants-tile mutants-top:
 	$(SIGNOFF) run signoff/dstx_$(@:mutants-%=%).toml --only mutants --out $(CI_OUT)/$(@:mutants-%=%)_mutants -j $(SIGNOFF_JOBS)
+
+# Both levels' mutants side by side, 7 threads each
+.PHONY: mutants
+mutants:
+	$(MAKE) --no-print-directory -j 2 mutants-top mutants-tile SIGNOFF_JOBS=7
 
 early-tile: place-tile
 	$(SIGNOFF) run signoff/dstx_tile.toml --early $(PLACED_TILE_DEF) --out $(CI_OUT)/tile_early -j $(SIGNOFF_JOBS)

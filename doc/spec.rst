@@ -197,7 +197,7 @@ formed two bits wider than their register and never clamped. Once a
 cycle, at the register input, each of n1, n2 and n3 is clamped to its
 register's range, and any clamp sets the rail's sticky overload flag.
 The modulator is stable, and never clamps, for inputs within +-0.75 of
-18-bit full scale (|u| <= 98304). The workload keeps the corrected signal
+18-bit full scale (the magnitude of u at most 98304). The workload keeps the corrected signal
 within 0.7 of full scale.
 
 Mixer

@@ -240,17 +240,49 @@ cell area in um2, without macros.
      - 0
      - 5003
      - `route_top.rst`_
+   * - both levels, scan_en timed in shift, cross launches cut
+     - dstx_tile, dstx_top
+     - GDS, routed reports; the tile's sign-off failed ``constrained``
+     - tile +45.9, top +36.6
+     - 0
+     - tile +8.5, top +10.0 (FF)
+     - 0
+     - not run
+     - not recorded
+     - `closure.rst`_
+   * - both levels, cross launches bounded through the port
+     - dstx_tile, dstx_top
+     - first clean rebuild; tile SIGNOFF FAIL on ``record`` only, top
+       ``crossings`` and ``exceptions`` failed
+     - tile +21.7, top +41.9
+     - 0
+     - tile +7.4, top +10.1 (FF)
+     - 0
+     - 0
+     - 2868 (tile)
+     - `closure.rst`_
+   * - release build, commit 2b7c73f
+     - dstx_tile, dstx_top
+     - clean rebuild, SIGNOFF PASS at both levels (recorded, then
+       release), every own check
+     - tile +60.1, top +49.0
+     - 0
+     - tile +8.2, top +9.3 (FF)
+     - 0
+     - 0
+     - tile 2863, top 5053
+     - `release.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
-the tile's cells and 0.7% of the top's (`vt_share.rst`_), and L is 24
-cycles on all eight chains (`latency.rst`_). Every clock gate opens at
-its stage's rate in the workload (`bench_gates.rst`_). Flat timing of the top with
-all eight tiles passes in both modes at every corner
-(`flat_timing.rst`_). The skew across the hierarchy of the routed top is
-53.7 ps on ``core_clk`` and 42.1 ps on ``ring_clk`` (`route_top.rst`_).
-The hand-off views and their check against each other were developed on
-the layouts in progress (`views.rst`_).
+the tile's cells and 0.7% of the top's when placed (`vt_share.rst`_),
+and L is 24 cycles on all eight chains (`latency.rst`_). Every clock gate
+opens at its stage's rate in the workload (`bench_gates.rst`_). The
+release build passed every own check on its routed levels, flat timing
+and the hand-off views' check included (`release.rst`_). Earlier runs of
+flat timing and of the views are in `flat_timing.rst`_ and
+`views.rst`_, and the timing of ``scan_en`` and the band's track usage
+in `closure.rst`_.
 
 .. _route_first.rst: route_first.rst
 .. _synth_first.rst: synth_first.rst
@@ -267,3 +299,5 @@ the layouts in progress (`views.rst`_).
 .. _route_top.rst: route_top.rst
 .. _signoff_top.rst: signoff_top.rst
 .. _views.rst: views.rst
+.. _closure.rst: closure.rst
+.. _release.rst: release.rst

@@ -1,0 +1,192 @@
+===========
+Release 1.0
+===========
+
+Release 1.0 is the first layout of both levels that one clean rebuild
+signs off in full. A fresh clone of commit ``2b7c73f``, with ``build/``
+a link to an empty folder, ran
+
+.. code-block:: text
+
+   make -k signoff SIGNOFF_FLAGS=--record
+
+which synthesized and laid out both levels from scratch, ran the
+sign-off command on the tile and then on the top with ``--record``, and
+then the own checks on the routed levels. It took 54 minutes on 8
+threads. The recorded figures were committed as ``runs/signoff.csv`` in
+``c0e395a``, with the pending list emptied, and the release runs then ran
+on the same build at that commit:
+
+.. code-block:: text
+
+   signoff run signoff/dstx_tile.toml --release -j 8
+   signoff run signoff/dstx_top.toml --release -j 8
+
+``c0e395a`` changes no input of the layouts, so its ``make signoff``
+rebuilds the same databases.
+
+Sign-off
+========
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dstx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+RELEASE_LINES
+
+.. list-table:: Figures of the recorded runs (``runs/signoff.csv``)
+   :header-rows: 1
+
+   * - Figure
+     - ``dstx_tile``
+     - ``dstx_top``
+   * - setup at SS, ``func``
+     - +60.1 ps
+     - +49.0 ps
+   * - hold at FF, ``func`` and ``shift``
+     - +8.2 ps
+     - +9.3 ps
+   * - setup at SS, ``shift``
+     - +775.8 ps
+     - +470.5 ps
+   * - synthesized cells
+     - 19,761
+     - 20,549
+   * - die area
+     - 5,087.1 um2 (goal at most 5,140)
+     - 87,896.5 um2 (goal at most 88,800)
+   * - utilization after routing
+     - 60.6%
+     - 56.4% of the free area
+   * - clock skew (sign-off's, own registers)
+     - 12.2 ps
+     - 48.0 ps
+   * - static IR drop, worst rail
+     - 0.255% (limit 0.5%)
+     - 1.245% (limit 1.5%)
+   * - power at the workload, TT
+     - 3.55 mW
+     - 70.50 mW, tiles and SRAMs included
+   * - DRC markers judged
+     - 0 on 36 of 60 windows
+     - 0 on 180 of 900 windows
+   * - mutants caught, all / control
+     - 100% / 80% (75% by the design's bench alone)
+     - 100% / 95%
+   * - line and branch coverage
+     - 98.1% / 95.7%
+     - 99.0% / 97.3%
+
+The tile's sign-off times it alone; the top's times each tile by its
+Liberty view. Paths through the SRAMs rest on its typical-only view and
+are estimates, as is the top's power, whose SRAM share is the
+specification's 1.5 mW each.
+
+Own checks
+==========
+
+Every own check passed on the layouts of this build:
+
+.. code-block:: text
+
+   PASS: 0 of the checks failed on build/tile/results/asap7/dstx_tile/base/3_place.def
+   PASS: 0 of the checks failed on build/top/results/asap7/dstx_top/base/3_place.def
+   RESET X PASS
+   LATENCY PASS L = 24 on all 8 lanes, limit 32
+   SCAN SHIFT 3 chains, 3464 edges at 10.0 ns, seed 1, 0 failing
+   SCAN SHIFT 29 chains, 4620 edges at 10.0 ns, seed 1, 0 failing
+   PASS core_clk: 9117 top registers 469.7 to 520.0 ps, 8 x 3400 tile registers 156.1 to 166.5 ps after the pin; skew 52.2 ps across the hierarchy (limit 100), 10.4 ps inside the tile (limit 80)
+   PASS ring_clk: 185 top registers 497.1 to 510.6 ps, 8 x 213 tile registers 90.2 to 99.0 ps after the pin; skew 42.7 ps across the hierarchy (limit 100), 8.8 ps inside the tile (limit 80)
+   PASS most used in the band: M2 at 27.1%; 0 layer(s) of the band over 90%
+   VT PASS SLVT share 2.3%, limit 35%   (tile)
+   VT PASS SLVT share 1.8%, limit 35%   (top)
+   Slice report on 6_final: 216 registers, worst distance 0.000 um (limit 2.0 um), 0 missing
+   PASS func slow: setup +48.9 ps, hold +33.9 ps, 0 nets without parasitics
+   PASS func typical: setup +204.9 ps, hold +19.1 ps, 0 nets without parasitics
+   PASS func fast: setup +255.1 ps, hold +9.4 ps, 0 nets without parasitics
+   PASS shift slow: setup +470.4 ps, hold +33.9 ps, 0 nets without parasitics
+   PASS shift typical: setup +604.4 ps, hold +19.1 ps, 0 nets without parasitics
+   PASS shift fast: setup +678.7 ps, hold +9.4 ps, 0 nets without parasitics
+
+The core taps of the top's tree match within 16.4 ps at SS (budget
+20 ps). Flat timing splits the worst ends by level:
+
+.. list-table:: Flat timing, worst slack in ps (``build/flat``)
+   :header-rows: 1
+
+   * - Mode, corner, check
+     - Inside the top
+     - Inside a tile
+     - Between levels
+   * - ``func`` SS setup
+     - +48.9
+     - +60.1
+     - +369.8
+   * - ``func`` SS hold
+     - +38.5
+     - +33.9
+     - +95.5
+   * - ``func`` FF hold
+     - +9.4
+     - +9.7
+     - +39.9
+   * - ``shift`` FF hold
+     - +9.4
+     - +9.7
+     - +34.6
+
+Hold inside a tile timed flat is +9.7 ps at FF, against +8.2 ps for the
+tile alone, so the tile's margin held. ``scan_en`` is timed in
+``shift``:
+
+.. list-table:: Worst ``scan_en`` paths in ``shift``, in ps
+   :header-rows: 1
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+   * - tile, routed report
+     - +4700.7
+     - +18.9
+   * - top, routed report
+     - +2178.8
+     - +55.4
+   * - flat timing
+     - +2207.9
+     - +59.1
+
+The track usage of the routed top leaves every band layer at least 72.9%
+free on average and at least 59.0% free in its most used 30 um window
+(M2); over the SRAMs M5 is 59.7%, M6 77.4% and M7 99.3% free, and M1 to
+M4 are the SRAMs' own.
+
+The hand-off views were built by ``make views`` and checked by ``make
+views-check``, which passed. Every net of both netlists is annotated.
+At each of the tile's port buses the top timed with the tile's Liberty
+gives the same worst slack as flat timing, within 3.8 ps for setup and
+1.3 ps for hold on the paths between registers (the tolerance is a fifth
+of the clock uncertainty, 5 ps for ``core_clk`` setup and 2 ps for
+hold). The ring controls that come straight from a top port differ by
+up to 31 ps and are listed but not compared, because their budgets
+count from the mean clock arrival, which flat timing takes over the
+tiles' registers too. The tile's 55 LEF pins equal its GDS labels, both
+pin tables follow the committed order, and both sign-off runs judged the
+views' own GDS, DEF, SDC, LEF and Liberty.
+
+Make signoff itself
+===================
+
+In this rebuild flat timing stopped on a missing file, because make had
+looked up the sign-off runs' parasitics when it read its rules, before
+the runs wrote them. ``make -k flat-timing views views-check`` in the
+same build then passed, as above. Since ``c0e395a`` flat timing and the
+views run in a make of their own once both sign-off runs are done.
+
+Not checked
+===========
+
+DRC covers the sampled windows only. The SRAMs are black boxes in DRC
+and LVS, and their timing is the typical view, derated by 10%. The
+clock gate rate run is an extra bench and does not count at a release,
+so at the release the tile's control mutants stand at 75% (limit 70%).
