@@ -14,9 +14,9 @@ in ``tools/views.mk`` and the targets are described in
 ``tools/README.rst``.
 
 The figures below come from a development run on the layouts that
-existed while both levels were being laid out again. They will be
-renewed on the release run, from the final sign-off runs in their
-default folders.
+existed while both levels were being laid out again. The views of the
+release build, and their check, which passed, are recorded in
+`release.rst <release.rst>`_.
 
 Inputs
 ======
