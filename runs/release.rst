@@ -28,12 +28,28 @@ rebuilds the same databases.
 Sign-off
 ========
 
+The recorded runs of ``make signoff``:
+
 .. code-block:: text
 
    SIGNOFF PASS dstx_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS dstx_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-RELEASE_LINES
+The release runs, 47 minutes for both (the tile 15, the top 32, of which
+DRC took 28 on the top's 180 sampled windows and ran beside the
+mutants):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dstx_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dstx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The views' check, run again against the release runs' folders, passed
+as well.
 
 .. list-table:: Figures of the recorded runs (``runs/signoff.csv``)
    :header-rows: 1
