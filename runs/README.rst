@@ -272,6 +272,17 @@ cell area in um2, without macros.
      - 0
      - tile 2863, top 5053
      - `release.rst`_
+   * - release, commit 8341f65
+     - dstx_tile, dstx_top
+     - one clean ``make -k signoff SIGNOFF_FLAGS=--release``, SIGNOFF PASS
+       at both levels, every own check
+     - tile +60.1, top +49.0
+     - 0
+     - tile +8.2, top +9.3 (FF)
+     - 0
+     - 0
+     - tile 2863, top 5053
+     - `release.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of

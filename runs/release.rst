@@ -190,6 +190,39 @@ tiles' registers too. The tile's 55 LEF pins equal its GDS labels, both
 pin tables follow the committed order, and both sign-off runs judged the
 views' own GDS, DEF, SDC, LEF and Liberty.
 
+One make signoff with the release bars
+======================================
+
+Once the fix below was in, a fresh clone of commit ``8341f65``, with
+``build/`` an empty folder, ran
+
+.. code-block:: text
+
+   make -k signoff SIGNOFF_FLAGS=--release
+
+in 48 minutes on 8 threads. It rebuilt the same layouts (every figure
+equal to those above), passed the release bars at both levels, and every
+own check, flat timing and the views' check passed in the same
+invocation:
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS: 0 of the checks failed on build/tile/results/asap7/dstx_tile/base/3_place.def
+   PASS: 0 of the checks failed on build/top/results/asap7/dstx_top/base/3_place.def
+   RESET X PASS
+   LATENCY PASS L = 24 on all 8 lanes, limit 32
+   SCAN SHIFT PASS   (tile, 3 chains; top, 29 chains)
+   PASS core_clk: ... skew 52.2 ps across the hierarchy (limit 100), 10.4 ps inside the tile (limit 80)
+   PASS most used in the band: M2 at 27.1%; 0 layer(s) of the band over 90%
+   VT PASS SLVT share 2.3%, limit 35%   (tile)
+   VT PASS SLVT share 1.8%, limit 35%   (top)
+   PASS func slow: setup +48.9 ps, hold +33.9 ps, 0 nets without parasitics
+   PASS func fast: setup +255.1 ps, hold +9.4 ps, 0 nets without parasitics
+   PASS shift fast: setup +678.7 ps, hold +9.4 ps, 0 nets without parasitics
+   PASS   (views check)
+
 Make signoff itself
 ===================
 
