@@ -8,6 +8,7 @@ include tools/verify.mk
 include tools/checks.mk
 include tools/flat.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
