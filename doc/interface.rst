@@ -209,10 +209,20 @@ Shift order
 On a ``ring_clk`` edge with ``ring_shift`` high, every segment shifts by
 one place toward bit 0: bit i takes bit i+1, the top bit takes the
 segment's serial input, and bit 0 drives the segment's serial output.
-The ring is ``ring_sdi``, top segment, tile 0, ..., tile 7, ``ring_sdo``,
-914 bits in all (82 in the top segment and 104 in each tile). To write the ring, software sends tile 7's bit 0 first
-and the top segment's bit 81 last. A read returns the bits in the same
-order.
+The ring is ``ring_sdi``, top segment, tile 0, ..., tile 7, ``ring_sdo``.
+In release 1.0 it has 914 bits (82 in the top segment and 104 in each
+tile). Release 1.1 adds the clip flags as bits 104 and 105 of every tile
+segment, so each tile has 106 bits and the ring 930. The top bit of a
+tile segment (103 in release 1.0, 105 in release 1.1) takes the serial
+input. To write the ring, software sends tile 7's bit 0 first and the top
+segment's bit 81 last. A read returns the bits in the same order, so bit
+b of tile k is bit (7 - k) x W + b of the stream and bit b of the top
+segment is bit 8 W + b, with W the tile segment's width (104 or 106).
+
+To read the flags, software applies ``ring_capture`` and then shifts the
+whole ring out with ``ring_shift``. A shift changes no shadow or working
+register. In release 1.1,
+``clip_i`` of tile 3 is bit 4 x 106 + 104 = 528 of the stream.
 
 Top segment (82 bits)
 ---------------------
@@ -256,8 +266,8 @@ Top segment (82 bits)
      - status
      - bit k: chain k fed zeros for a sample that was not committed
 
-Tile segment (104 bits)
------------------------
+Tile segment (104 bits in release 1.0, 106 in release 1.1)
+-----------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -306,7 +316,8 @@ Tile segment (104 bits)
      - ``status_clear``
      - 0
      - config
-     - while applied as 1, the tile's overload flags are held clear
+     - while applied as 1, the tile's overload flags are held clear, and
+       in release 1.1 its clip flags too
    * - 102
      - ``overload_i``
      - 0
@@ -317,6 +328,17 @@ Tile segment (104 bits)
      - 0
      - status
      - the Q modulator clamped a state
+   * - 104
+     - ``clip_i``
+     - 0
+     - status
+     - release 1.1: the correction or a half-band of the I rail clamped a
+       result
+   * - 105
+     - ``clip_q``
+     - 0
+     - status
+     - release 1.1: the same on the Q rail
 
 Operations on one edge
 ----------------------
@@ -426,8 +448,8 @@ the 6th edge. For the ring, the synchronizer has two stages and the
 first transfer is taken at the 2nd edge after the first edge that
 samples ``ring_rst_n`` high.
 
-The tiles' status synchronizers leave reset with the rest of the ring
-side, so a capture at edge e0+2 or e0+3 reads their flags as 0 and a
+The tiles' status synchronizers (two in release 1.0, four in release
+1.1, one per status bit) leave reset with the rest of the ring side, so a capture at edge e0+2 or e0+3 reads their flags as 0 and a
 capture from edge e0+4 on reads a flag that is still set in the core.
 The top's synchronizers of the buffer flags and of the acknowledge have
 no ring reset, because the flags and the acknowledge belong to the core
@@ -436,6 +458,12 @@ core holds them. The request is held low for the whole ring reset, so
 the core drops the acknowledge within three ``core_clk`` cycles and its
 synchronizer reads low two ``ring_clk`` edges later, before the ring
 leaves reset.
+
+In release 1.1 the ring reset loads tile bits 102 to 105 with 0, and the
+core reset clears the clip flags and the stages' clamp registers. The new
+registers sit in stages that the core reset already clears and in the
+ring's existing synchronizer chain, so the minimum reset lengths above
+hold for both releases.
 
 With ``test_mode`` at 1 only the synchronizers' stages drop out of these
 counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is

@@ -344,6 +344,98 @@ Minimum reset lengths are 16 ``core_clk`` cycles for ``core_rst_n`` and 4
 ``ring_clk`` cycles for ``ring_rst_n``. The exact first transfer after
 each release is given in the interface specification.
 
+Clip flags (release 1.1)
+========================
+
+Release 1.1 (ECO 1) adds one sticky clip flag per rail, ``clip_i`` and
+``clip_q``, so that software can tell clipping in the filters from a clean
+drive of the modulators. Release 1.0 has no clip flags, and its ring has
+914 bits. The data path, throughput, latency L and ``ser_data`` are the
+same in both releases.
+
+Clamps
+------
+
+A clamp is a result whose rounded value lies outside -131072..131071
+before saturation. A result that rounds to exactly 131071 or -131072 is
+no clamp. Each rail has four clamp points:
+
+* the correction's result of the rail (I' for ``clip_i``, Q' for ``clip_q``)
+* the HB1 odd output
+* the HB2 odd output (two per sample)
+* the HB3 odd output (four per sample)
+
+The centre outputs are delayed inputs and never clamp. Each clamp point
+registers its clamp beside the stage's output register, and the flag takes
+these bits one cycle later.
+
+Setting and clearing
+--------------------
+
+Both flags live in ``core_clk``. A flag is set by any clamp of its rail
+and stays set until it is cleared. The core reset clears it, and the
+``status_clear`` bit holds it clear, together with the overload flags, in
+the window of every frame taken with that bit at 1. The window of frame m
+is the four cycles in which frame m's HB3 outputs enter the modulators.
+Because the correction and the first two half-bands work ahead of HB3,
+the clamps that a window takes belong to different samples.
+
+.. list-table:: Clamps taken in the window of frame m
+   :header-rows: 1
+
+   * - Stage
+     - Sample judged in window m
+     - First sample reported when ``status_clear`` falls
+     - Last sample reported when ``status_clear`` rises
+   * - correction (both rails)
+     - m+3 and m+4
+     - N+3
+     - K+3
+   * - HB1
+     - m+2
+     - N+2
+     - K+1
+   * - HB2
+     - m+1
+     - N+1
+     - K
+   * - HB3
+     - m
+     - N
+     - K-1
+
+Here N is the first frame taken with ``status_clear`` at 0 after a clear,
+and K is the first frame taken with it at 1. The correction's result of a
+sample is judged in two windows and is reported when either of them is
+open. As an example, when frame 100 is the first frame taken with
+``status_clear`` at 1, a correction clamp of sample 103 still sets the
+flag in the window of frame 99, and the window of frame 100 clears it
+again. A clamp reported this close to the start of a clear therefore
+shows for a single window only and need not be seen by a capture.
+
+With samples every frame, as the top feeds them, the flags follow this
+table exactly. A clamp register holds its value until its stage loads
+again, and HB3 runs every cycle, so a tile fed outside this schedule can
+also set a flag between frames. In a frame taken with ``enable`` at 0 the
+correction still computes, and can clamp, while the half-bands are
+flushed and do not.
+
+In the tile, the flags after the window of frame m hold from the 24th to
+the 25th ``core_clk`` edge after the start of the cycle in which the tile
+takes sample m. The tile's own ``ser_data`` then shows the model's cycle
+4m + 2. The reference model gives the flags window by window.
+
+Reset and capture
+-----------------
+
+The core reset clears the flags and every clamp register. Each flag
+crosses into ``ring_clk`` through a two-stage synchronizer, exactly like
+the overload flags, and ``ring_capture`` loads the synchronized value into
+its status bit. The ring reset clears these synchronizers and status bits
+102 to 105, and leaves the core-side flags alone, so a capture after a ring
+reset alone reads a flag that is still set in the core. The bit positions
+are given in the interface specification.
+
 Floorplan
 =========
 

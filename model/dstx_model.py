@@ -68,13 +68,23 @@ def check_coefs(coefs):
         check_signed(coefs[name], 18, name)
 
 
-def correct(i, q, coefs):
+def correct_rounded(i, q, coefs):
+    """I' and Q' rounded, before saturation."""
     check_signed(i, 16, "i")
     check_signed(q, 16, "q")
     check_coefs(coefs)
     i_sum = coefs["a"] * i + coefs["b"] * q + (coefs["offset_i"] << 12) + 2048
     q_sum = coefs["c"] * i + coefs["d"] * q + (coefs["offset_q"] << 12) + 2048
-    return sat18(i_sum >> 12), sat18(q_sum >> 12)
+    return i_sum >> 12, q_sum >> 12
+
+
+def correct(i, q, coefs):
+    i_rounded, q_rounded = correct_rounded(i, q, coefs)
+    return sat18(i_rounded), sat18(q_rounded)
+
+
+def clamps(value):
+    return not SAMPLE_MIN <= value <= SAMPLE_MAX
 
 
 # Half-band interpolator
@@ -89,6 +99,7 @@ class HalfBand:
     def reset(self):
         # history[0] is x[n], history[t] is x[n-t]
         self.history = [0] * (2 * self.pairs)
+        self.clamped = False
 
     def push(self, x):
         check_signed(x, 18, "half-band input")
@@ -98,8 +109,9 @@ class HalfBand:
         total = 0
         for j in range(1, k + 1):
             total += self.coefs[j - 1] * (self.history[k - j] + self.history[k + j - 1])
-        odd = sat18((total + (1 << 14)) >> 15)
-        return even, odd
+        rounded = (total + (1 << 14)) >> 15
+        self.clamped = clamps(rounded)
+        return even, sat18(rounded)
 
 
 # Modulator
@@ -153,6 +165,60 @@ def mix(i_bits, q_bits):
     return i0 | (q0 << 1) | ((1 - i1) << 2) | ((1 - q1) << 3)
 
 
+# Clip flags
+
+class ClipFlags:
+    """Sticky clip flags of both rails, closed one frame window at a time.
+
+    Frame m's window is the four core cycles in which its HB3 outputs enter
+    the modulators, and frame m's status_clear bit holds the flags clear in
+    it.  In that window the flags take the clamps of the correction of
+    samples m+3 and m+4, of HB1 of sample m+2, HB2 of m+1 and HB3 of m, so a
+    window closes only when sample m+4 is known.  Windows before frame 0
+    belong to no frame and never clear.
+    """
+
+    LOOKAHEAD = 4
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.clamps = []
+        self.clears = []
+        self.flags = (False, False)
+        # windows[k] holds the flags after the window of frame k - LOOKAHEAD
+        self.windows = []
+
+    def take(self, clamps, status_clear):
+        """clamps holds per rail the (correction, HB1, HB2, HB3) clamps of
+        one sample, status_clear the bit taken with it."""
+        self.clamps.append(clamps)
+        self.clears.append(bool(status_clear))
+        self.close(len(self.clamps) - 1 - self.LOOKAHEAD)
+
+    def clamped(self, sample, stage, rail):
+        return 0 <= sample < len(self.clamps) and self.clamps[sample][rail][stage]
+
+    def close(self, window):
+        if window >= 0 and self.clears[window]:
+            self.flags = (False, False)
+        else:
+            self.flags = tuple(self.flags[rail]
+                               or self.clamped(window + 4, 0, rail)
+                               or self.clamped(window + 3, 0, rail)
+                               or self.clamped(window + 2, 1, rail)
+                               or self.clamped(window + 1, 2, rail)
+                               or self.clamped(window, 3, rail)
+                               for rail in range(2))
+        self.windows.append(self.flags)
+
+    def after(self, frame):
+        """Flags after frame's window, or None while it is still open."""
+        index = frame + self.LOOKAHEAD
+        return self.windows[index] if 0 <= index < len(self.windows) else None
+
+
 # Chain
 
 class Chain:
@@ -162,7 +228,9 @@ class Chain:
     cycles 0 to 3 of that frame, with no pipeline latency.  A set_coefs()
     between two frames applies from the next frame, and enabled = False
     holds the filters and modulators cleared and the lane at 0 for whole
-    frames.
+    frames.  status_clear = True likewise holds the overload flags clear in
+    the frames taken with it and the clip flags in those frames' windows
+    (see ClipFlags).
     """
 
     def __init__(self, hb1_taps=23, coefs=None):
@@ -173,13 +241,17 @@ class Chain:
         for _ in range(2):
             self.rails.append([HalfBand(hb1_taps), HalfBand(HB2_TAPS), HalfBand(HB3_TAPS)])
         self.modulators = [Modulator(), Modulator()]
+        self.clip = ClipFlags()
         self.reset()
 
     def reset(self):
         self.coefs = dict(self.default_coefs)
         self.enabled = True
+        self.status_clear = False
         self.last_modulator_input = None
         self.last_flags = []
+        self.last_clamps = None
+        self.clip.reset()
         for stages in self.rails:
             for stage in stages:
                 stage.reset()
@@ -215,29 +287,59 @@ class Chain:
         for modulator in self.modulators:
             modulator.clear_overload()
 
+    @property
+    def clip_i(self):
+        """clip_i after the last closed window, four frames behind."""
+        return self.clip.flags[0]
+
+    @property
+    def clip_q(self):
+        return self.clip.flags[1]
+
     def interpolate(self, stages, x):
+        return self.interpolate_clamps(stages, x)[0]
+
+    def interpolate_clamps(self, stages, x):
         values = [x]
+        clamped = []
         for stage in stages:
-            values = [y for v in values for y in stage.push(v)]
-        return values
+            outputs = []
+            hit = False
+            for v in values:
+                outputs.extend(stage.push(v))
+                hit = hit or stage.clamped
+            values = outputs
+            clamped.append(hit)
+        return values, clamped
 
     def frame(self, i16, q16):
+        # A disabled frame still passes the correction, which can clamp.
+        i_rounded, q_rounded = correct_rounded(i16, q16, self.coefs)
         if not self.enabled:
             self.clear_datapath()
+            if self.status_clear:
+                self.clear_overload()
             self.last_modulator_input = None
             self.last_flags = [(self.overload_i, self.overload_q)] * 4
+            self.last_clamps = ((clamps(i_rounded), False, False, False),
+                                (clamps(q_rounded), False, False, False))
+            self.clip.take(self.last_clamps, self.status_clear)
             return [0, 0, 0, 0]
 
-        i18, q18 = correct(i16, q16, self.coefs)
-        i_rail = self.interpolate(self.rails[0], i18)
-        q_rail = self.interpolate(self.rails[1], q18)
+        i_rail, i_clamps = self.interpolate_clamps(self.rails[0], sat18(i_rounded))
+        q_rail, q_clamps = self.interpolate_clamps(self.rails[1], sat18(q_rounded))
         self.last_modulator_input = (i_rail, q_rail)
+        self.last_clamps = (tuple([clamps(i_rounded)] + i_clamps),
+                            tuple([clamps(q_rounded)] + q_clamps))
+        self.clip.take(self.last_clamps, self.status_clear)
 
         lanes = []
         self.last_flags = []
         for j in range(4):
             i_bits = self.modulators[0].step(i_rail[2 * j], i_rail[2 * j + 1])
             q_bits = self.modulators[1].step(q_rail[2 * j], q_rail[2 * j + 1])
+            if self.status_clear:
+                self.clear_overload()
             lanes.append(mix(i_bits, q_bits))
             self.last_flags.append((self.overload_i, self.overload_q))
         return lanes

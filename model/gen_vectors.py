@@ -31,6 +31,29 @@ COEF_SET = {"a": 15872, "b": -2560, "c": 2560, "d": 15872,
 COEF_GRID = 1024
 ZERO_FRAMES = 64
 
+# Gains just above 1.0 let one LSB of input decide a clamp: I = 32672
+# gives exactly 131071 and 32673 clamps, Q = -32766 gives exactly -131072
+# and -32767 clamps. Zero still maps to zero, so zero frames keep the chain
+# at its reset state.
+CLIP_SET = {"a": 16432, "b": 0, "c": 0, "d": 16385, "offset_i": 0, "offset_q": 0}
+CLIP_GAP = 24
+CLIP_CLEAR = 8
+CLIP_TAIL = 32
+# Found by a hill-climbing search with the model: each sequence clamps at
+# its stage in exactly one sample and nowhere else, on its own rail only.
+CLIP_SEGMENTS = (
+    ("I correction", 0, 0, [32767]),
+    ("I HB1", 0, 1, [26810, 23100, 6408, 30109, 9541, 17579, 10388, 20221, 14681, 17680]),
+    ("I HB2", 0, 2, [19872, 5563, 22191, 11063, 18353, 3830, 16409, 4527, 29149, 20349]),
+    ("I HB3", 0, 3, [22687, 26998, 4256, 23326, 10396, 25197, 5243, 30656, -1389, 22644]),
+    ("Q correction", 1, 0, [-32768]),
+    ("Q HB1", 1, 1, [-4733, -10196, -21294, -5028, -22514, -16626, -30772, -13000, -25150, -27039]),
+    ("Q HB2", 1, 2, [-29775, -22267, -11529, -18818, -9089, -17040, -10427, -24313, -10815, -18582]),
+    ("Q HB3", 1, 3, [-28960, -22152, -11178, -22287, -5702, -23358, -14034, -25934, -21549, -9305]),
+    ("limits", None, None, [(32672, -32766)]),
+)
+CLIP_STAGES = ("correction", "HB1", "HB2", "HB3")
+
 
 def band_limited(rng, count, peak):
     """Complex noise low-passed to 0.8 of the Nyquist band, scaled so its
@@ -157,6 +180,75 @@ def write_coef_update(folder, hb1_taps):
                   lanes, 1)
 
 
+def clip_schedule():
+    """Samples, status_clear bits and the segments' first frames."""
+    samples = []
+    clears = []
+    starts = []
+    for name, rail, stage, values in CLIP_SEGMENTS:
+        clears += [1] * CLIP_CLEAR + [0] * (CLIP_GAP - CLIP_CLEAR)
+        samples += [(0, 0)] * CLIP_GAP
+        starts.append(len(samples))
+        for value in values:
+            if rail is None:
+                samples.append(value)
+            else:
+                samples.append((value, 0) if rail == 0 else (0, value))
+            clears.append(0)
+        samples += [(0, 0)] * CLIP_TAIL
+        clears += [0] * CLIP_TAIL
+    return samples, clears, starts
+
+
+def write_clip(folder, hb1_taps):
+    samples, clears, starts = clip_schedule()
+    chain = model.Chain(hb1_taps, CLIP_SET)
+    lanes = []
+    events = []
+    # The last windows also take the clamps of four zero frames after the file.
+    for frame, ((i, q), clear) in enumerate(zip(samples + [(0, 0)] * 4, clears + [0] * 4)):
+        chain.status_clear = bool(clear)
+        frame_lanes = chain.frame(i, q)
+        if frame < len(samples):
+            lanes += frame_lanes
+        for rail in range(2):
+            for stage, hit in enumerate(chain.last_clamps[rail]):
+                if hit:
+                    events.append((frame, rail, stage))
+    flags = [chain.clip.after(frame) for frame in range(len(samples))]
+
+    notes = []
+    for (name, rail, stage, values), start in zip(CLIP_SEGMENTS, starts):
+        end = start + len(values) - 1
+        hits = [e for e in events if start <= e[0] < start + len(values) + CLIP_TAIL]
+        if rail is None:
+            if hits:
+                raise RuntimeError("clip limits segment clamps")
+            notes.append(f"frame {start}: I' = 131071 and Q' = -131072 exactly, no clamp")
+            continue
+        if [(r, s) for _, r, s in hits] != [(rail, stage)]:
+            raise RuntimeError(f"clip segment {name} clamps at {hits}")
+        sample = hits[0][0]
+        window = next(w for w in range(start - CLIP_GAP, len(flags)) if flags[w][rail])
+        span = f"frame {start}" if end == start else f"frames {start}-{end}"
+        notes.append(f"{span}: {name} clamps sample {sample}, "
+                     f"clip_{'iq'[rail]} set from frame {window}")
+
+    head = (f"HB1_TAPS {hb1_taps}; coefficients of clip_set.hex; {len(CLIP_SEGMENTS)} segments, "
+            f"each after {CLIP_GAP} zero frames whose first {CLIP_CLEAR} take status_clear 1 "
+            f"and followed by {CLIP_TAIL} zero frames")
+    write_hex(os.path.join(folder, "clip_input.hex"), [head] + notes, words(samples), 8)
+    write_hex(os.path.join(folder, "clip_expected.hex"), [head, "lane per cycle from frame 0"], lanes, 1)
+    write_hex(os.path.join(folder, "clip_clear.hex"), [head, "status_clear taken with each frame"], clears, 1)
+    write_hex(os.path.join(folder, "clip_flags.hex"),
+              [head, "flags after each frame's window: bit 0 clip_i, bit 1 clip_q"] + notes,
+              [int(i) | (int(q) << 1) for i, q in flags], 1)
+    names = ("a", "b", "c", "d", "offset_i", "offset_q")
+    write_hex(os.path.join(folder, "clip_set.hex"),
+              ["a, b, c, d (16 bits), offset_i, offset_q (18 bits)"],
+              [CLIP_SET[name] & ((1 << (16 if len(name) == 1 else 18)) - 1) for name in names], 5)
+
+
 def write_zero(folder, hb1_taps):
     lanes = run_chain([(0, 0)] * ZERO_FRAMES, hb1_taps)[0]
     write_hex(os.path.join(folder, "zero_expected.hex"),
@@ -169,6 +261,7 @@ def write_all(folder, hb1_taps):
     write_overload(folder, hb1_taps)
     write_coef_update(folder, hb1_taps)
     write_zero(folder, hb1_taps)
+    write_clip(folder, hb1_taps)
 
 
 def main():

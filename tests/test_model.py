@@ -367,6 +367,102 @@ def test_selftest():
     assert model.selftest() == 0
 
 
+# Clip flags
+
+CLIP_SET = {"a": 16432, "b": 0, "c": 0, "d": 16385, "offset_i": 0, "offset_q": 0}
+
+# Each sequence clamps at its stage in one sample and nowhere earlier.
+CLIP_CASES = [
+    (0, 0, [32673]),
+    (0, 1, [26810, 23100, 6408, 30109, 9541, 17579, 10388, 20221, 14681, 17680]),
+    (0, 2, [19872, 5563, 22191, 11063, 18353, 3830, 16409, 4527, 29149, 20349]),
+    (0, 3, [22687, 26998, 4256, 23326, 10396, 25197, 5243, 30656, -1389, 22644]),
+    (1, 0, [-32767]),
+    (1, 1, [-4733, -10196, -21294, -5028, -22514, -16626, -30772, -13000, -25150, -27039]),
+    (1, 2, [-29775, -22267, -11529, -18818, -9089, -17040, -10427, -24313, -10815, -18582]),
+    (1, 3, [-28960, -22152, -11178, -22287, -5702, -23358, -14034, -25934, -21549, -9305]),
+]
+
+# frames from a clamping sample back to the windows that judge it
+CLIP_LAGS = {0: (4, 3), 1: (2,), 2: (1,), 3: (0,)}
+
+
+def clip_run(rail, values, clears=None, lead=8, chain=None):
+    chain = chain or model.Chain(31, CLIP_SET)
+    samples = [(0, 0)] * lead + [(v, 0) if rail == 0 else (0, v) for v in values] + [(0, 0)] * 40
+    clamped = []
+    for frame, sample in enumerate(samples + [(0, 0)] * 4):
+        chain.status_clear = bool(clears and clears(frame))
+        chain.frame(*sample)
+        clamped.append(chain.last_clamps)
+    flags = [chain.clip.after(frame) for frame in range(len(samples))]
+    return clamped, flags
+
+
+@pytest.mark.parametrize("rail, stage, values", CLIP_CASES)
+def test_clip_each_stage(rail, stage, values):
+    clamped, flags = clip_run(rail, values)
+    hits = [(n, r, s) for n, rails in enumerate(clamped) for r in range(2) for s in range(4) if rails[r][s]]
+    assert len(hits) == 1 and hits[0][1:] == (rail, stage)
+    sample = hits[0][0]
+    first = sample - max(CLIP_LAGS[stage])
+    assert [f[rail] for f in flags] == [n >= first for n in range(len(flags))]
+    assert not any(f[1 - rail] for f in flags)
+
+
+def test_clip_limits_do_not_clamp():
+    assert model.correct_rounded(32672, -32766, CLIP_SET) == (131071, -131072)
+    chain = model.Chain(31, CLIP_SET)
+    chain.frame(32672, -32766)
+    assert chain.last_clamps == ((False,) * 4, (False,) * 4)
+    for taps, value in ((31, 131071), (model.HB2_TAPS, -131072), (model.HB3_TAPS, 131071)):
+        stage = model.HalfBand(taps)
+        outputs = [stage.push(value) for _ in range(20)]
+        assert outputs[-1] == (value, value) and not stage.clamped
+
+
+@pytest.mark.parametrize("rail, stage, values", CLIP_CASES)
+def test_clip_clear_timing(rail, stage, values):
+    clamped, _ = clip_run(rail, values)
+    sample = next(n for n, rails in enumerate(clamped) if rails[rail][stage])
+    first_fall = sample - min(CLIP_LAGS[stage])
+    last_rise = sample - max(CLIP_LAGS[stage])
+    for edge in range(sample - 6, sample + 7):
+        # clear until edge, then open
+        _, flags = clip_run(rail, values, clears=lambda f: f < edge)
+        assert any(f[rail] for f in flags) == (edge <= first_fall)
+        # open until edge, then clear
+        _, flags = clip_run(rail, values, clears=lambda f: f >= edge)
+        assert any(f[rail] for f in flags) == (edge > last_rise)
+        assert not flags[-1][rail]
+
+
+def test_clip_flags_follow_core_reset():
+    chain = model.Chain(31, CLIP_SET)
+    clip_run(0, [32673], chain=chain)
+    assert chain.clip_i and not chain.clip_q
+    chain.reset()
+    assert not chain.clip_i and chain.clip.windows == []
+
+
+class ClipOneWindowLate(model.ClipFlags):
+    def clamped(self, sample, stage, rail):
+        return super().clamped(sample - 1, stage, rail)
+
+
+def test_clip_timing_is_checked():
+    rail, stage, values = CLIP_CASES[2]
+    clamped, _ = clip_run(rail, values)
+    sample = next(n for n, rails in enumerate(clamped) if rails[rail][stage])
+    chain = model.Chain(31, CLIP_SET)
+    chain.clip = ClipOneWindowLate()
+    chain.reset()
+    _, flags = clip_run(rail, values, clears=lambda f: f < sample, chain=chain)
+    assert any(f[rail] for f in flags)
+    _, flags = clip_run(rail, values, clears=lambda f: f < sample)
+    assert not any(f[rail] for f in flags)
+
+
 # Committed vectors
 
 def vectors_current(generated, committed):
