@@ -14,7 +14,6 @@ read_db $::env(ECO_START_ODB)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Fill comes out first and goes back last; the router follows every edit
 remove_fillers
@@ -136,7 +135,7 @@ proc net_copies {root location} {
         set master [[$inst getMaster] getName]
         if {[regexp {^(BUF|HB)} $master]} {
           set polarity $inverted
-        } elseif {[regexp {^INV} $master]} {
+        } elseif {[regexp {^(INV|CKINV)} $master]} {
           set polarity [expr {!$inverted}]
         } else {
           continue
@@ -178,6 +177,8 @@ proc nearest_copy {root inverted location} {
 # Scan: the new flop follows an anchor flop of its own clock net. The
 # anchor's output reaches the next flop's SI directly or through buffers
 # and inverter pairs, and the new flop takes the net that fed that SI.
+# Its scan enable is the anchor's leaf of the scan_en tree, since the
+# port's own net would give the new flop no hold margin in shift.
 proc scan_successor {output {inverted 0}} {
   foreach load [$output getITerms] {
     if {![$load isInputSignal]} {
@@ -190,10 +191,10 @@ proc scan_successor {output {inverted 0}} {
       continue
     }
     set master [[[$load getInst] getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       set following [[[$load getInst] findITerm Y] getNet]
       if {$following ne "NULL"} {
-        set found [scan_successor $following [expr {[string match "INV*" $master] ? !$inverted : $inverted}]]
+        set found [scan_successor $following [expr {[string match "*INV*" $master] ? !$inverted : $inverted}]]
         if {$found ne ""} {
           return $found
         }
@@ -204,7 +205,6 @@ proc scan_successor {output {inverted 0}} {
 }
 
 proc scan_insert {flop clock_net location} {
-  global scan_enable
   set best ""
   set best_distance 1e12
   lassign $location x y
@@ -232,7 +232,7 @@ proc scan_insert {flop clock_net location} {
   }
   lassign $best anchor next_si feed
   hook $flop SI $feed
-  hook $flop SE $scan_enable
+  hook $flop SE [pin_net $anchor SE]
   hook $flop CLK $clock_net
   $next_si disconnect
   touch $feed
@@ -498,5 +498,26 @@ foreach name [lsort [dict keys $touched_nets]] {
   puts $record "net $name"
 }
 close $record
+
+# Chains as they now run, in the form of the stitch report
+foreach {index root} {0 core_clk 1 core_clk 2 ring_clk} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set out_net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set count 0
+  set last ""
+  while {1} {
+    set found [scan_successor $net]
+    if {$found eq ""} {
+      break
+    }
+    set last [[lindex $found 0] getInst]
+    incr count
+    set net [[$last findITerm QN] getNet]
+  }
+  if {$count == 0} {
+    error "ECO: chain $index was not traced"
+  }
+  puts "Scan chain $index on $root: $count flops, first -, last [$last getName]"
+}
 
 write_db $::env(ECO_RESULT_ODB)
