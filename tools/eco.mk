@@ -1,14 +1,17 @@
 # ECO 1: the patched sources and their synthesis
 
 ECO_DIR := build/eco1
+RELEASE_TILE_RESULTS := $(abspath build/tile)/results/asap7/dstx_tile/base
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 # A copy of the release's sources with every ECO patch applied
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/*) sim/fakeram7_256x32.sv
+$(ECO_SRC)/.applied: $(ECO_PATCHES) $(TOP_RTL) $(wildcard tb/* tests/*.sv) sim/fakeram7_256x32.sv
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb sim $(ECO_SRC)/
+	cp tests/*.sv tests/*.py $(ECO_SRC)/tests/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -37,7 +40,7 @@ ECO_NLDM_SS := $(wildcard $(NLDM)/asap7sc7p5t_*_SS_nldm_*.lib*)
 ORFS_ECO_TILE = $(ORFS) DESIGN_CONFIG=$(abspath flow/tile/config.mk) WORK_HOME=$(ECO_TILE_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(ECO_TILE_OUT)/synth.v) SDC_FILE=$(abspath $(TILE_SDC))
 
-$(ECO_DIR)/tile/release_netlist.tsv: $(TILE_RESULTS)/6_final.odb eco/dump_netlist.tcl
+$(ECO_DIR)/tile/release_netlist.tsv: $(RELEASE_TILE_RESULTS)/6_final.odb eco/dump_netlist.tcl
 	mkdir -p $(@D)
 	ECO_START_ODB=$(abspath $<) ECO_NETLIST_TABLE=$(abspath $@) \
 	$(PNR) -exit -no_init -threads $(FLOW_THREADS) eco/dump_netlist.tcl > $(@D)/dump_netlist.log 2>&1 || { tail -5 $(@D)/dump_netlist.log; exit 1; }
@@ -45,12 +48,12 @@ $(ECO_DIR)/tile/release_netlist.tsv: $(TILE_RESULTS)/6_final.odb eco/dump_netlis
 $(ECO_DIR)/tile/range_tests.tsv: $(ECO_DIR)/tile/release_netlist.tsv eco/find_range_tests.py
 	python3 eco/find_range_tests.py $< $@ --liberty $(ECO_NLDM_SS) | tee $(@D)/range_tests.log
 
-$(ECO_TILE_RESULTS)/6_1_fill.odb: $(ECO_DIR)/tile/range_tests.tsv $(TILE_RESULTS)/6_final.odb eco/tile_eco.tcl $(ECO_TILE_OUT)/synth.v
+$(ECO_TILE_RESULTS)/6_1_fill.odb: $(ECO_DIR)/tile/range_tests.tsv $(RELEASE_TILE_RESULTS)/6_final.odb eco/tile_eco.tcl $(ECO_TILE_OUT)/synth.v
 	mkdir -p $(@D) $(ECO_TILE_REPORTS)
 	$(ORFS_ECO_TILE) run RUN_SCRIPT=$(abspath eco/tile_eco.tcl) RUN_LOG_NAME_STEM=eco1 \
-	  ECO_START_ODB=$(TILE_RESULTS)/6_final.odb ECO_RANGE_TESTS=$(abspath $<) ECO_RESULT_ODB=$@ > /dev/null \
+	  ECO_START_ODB=$(RELEASE_TILE_RESULTS)/6_final.odb ECO_RANGE_TESTS=$(abspath $<) ECO_RESULT_ODB=$@ > /dev/null \
 	  || { tail -20 $(ECO_TILE_WORK)/logs/asap7/dstx_tile/base/eco1.log; exit 1; }
-	cp $(TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
+	cp $(RELEASE_TILE_RESULTS)/6_final.sdc $(ECO_TILE_RESULTS)/6_1_fill.sdc
 	grep "^ECO:.*cells added" $(ECO_TILE_WORK)/logs/asap7/dstx_tile/base/eco1.log
 
 .PHONY: eco-tile
@@ -77,7 +80,7 @@ $(ECO_TILE_RESULTS)/dstx_tile.lef: $(ECO_TILE_RESULTS)/dstx_tile_slow.lib
 
 .PHONY: eco-tile-views
 eco-tile-views: $(ECO_TILE_VIEWS) $(ECO_TILE_RESULTS)/6_final.def
-	cmp $(TILE_RESULTS)/dstx_tile.lef $(ECO_TILE_RESULTS)/dstx_tile.lef && echo "ECO tile LEF equals the release's"
+	cmp $(RELEASE_TILE_RESULTS)/dstx_tile.lef $(ECO_TILE_RESULTS)/dstx_tile.lef && echo "ECO tile LEF equals the release's"
 
 # The top keeps release 1.0's routed database: its GDS is merged again
 # with the ECO tile's, and its views and sign-off read the ECO tile's
@@ -96,3 +99,61 @@ $(ECO_TOP_RESULTS)/6_final.gds: $(foreach file,$(ECO_TOP_KEPT),$(TOP_RESULTS)/$(
 
 .PHONY: eco-top
 eco-top: $(ECO_TOP_RESULTS)/6_final.gds
+
+# Four-state reset check and latency of the ECO's top, with the patched
+# RTL and benches
+ECO_TOP_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+ECO_CHECKS := $(ECO_DIR)/checks
+
+$(ECO_CHECKS)/reset_x/pass: $(ECO_SRC)/.applied
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO_SRC)/tests/reset_x_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/reset_x.log 2>&1; \
+	status=$$?; \
+	grep -E "^(RESET|PORT|X|FAULT) " $(@D)/reset_x.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/reset_x.log)" = "RESET X PASS" && tail -n 1 $(@D)/reset_x.log > $@
+
+$(ECO_CHECKS)/latency/pass: $(ECO_SRC)/.applied model/dstx_model.py
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO_SRC)/tests/latency_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top latency_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/latency.log 2>&1; \
+	status=$$?; \
+	grep -E "^(LANE|FAULT) " $(@D)/latency.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/latency.log)" = "LATENCY BENCH DONE"
+	python3 tests/latency_check.py $(@D)/latency.log --limit $(LATENCY_LIMIT) > $(@D)/verdict.txt; \
+	status=$$?; cat $(@D)/verdict.txt; \
+	test $$status -eq 0 && tail -n 1 $(@D)/verdict.txt > $@
+
+.PHONY: eco-reset-x eco-latency
+eco-reset-x: $(ECO_CHECKS)/reset_x/pass
+eco-latency: $(ECO_CHECKS)/latency/pass
+
+# The release's own checks on the routed ECO tile: timing and clock slew
+# by mode and corner, the slice report, skew across the hierarchy, the
+# SLVT share and scan shift through every chain of the tile and the top.
+# The top's database is release 1.0's.
+ECO_ON_TILE = $(MAKE) --no-print-directory TILE_WORK=$(ECO_TILE_WORK)
+ECO_SCAN_NETLISTS := $(ECO_DIR)/scan_shift/netlist
+
+$(ECO_TILE_RESULTS)/slice_sites.tsv: $(RELEASE_TILE_RESULTS)/slice_sites.tsv $(ECO_TILE_RESULTS)/6_final.odb
+	cp $< $@
+
+.PHONY: eco-tile-reports eco-skew eco-vt-share eco-scan-shift eco-layout-checks
+eco-tile-reports: $(ECO_TILE_RESULTS)/slice_sites.tsv
+	$(ECO_ON_TILE) route-tile-reports
+
+eco-skew: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_ON_TILE) skew-top SKEW_OUT=$(ECO_DIR)/skew
+
+eco-vt-share: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_ON_TILE) vt-share VT_STAGE=6_final VT_OUT=$(ECO_DIR)/vt_share
+
+eco-scan-shift: $(ECO_TILE_RESULTS)/6_final.odb
+	$(ECO_ON_TILE) SCAN_NETLISTS=$(ECO_SCAN_NETLISTS) $(ECO_SCAN_NETLISTS)/dstx_tile_routed.v $(ECO_SCAN_NETLISTS)/dstx_top_routed.v
+	$(ECO_ON_TILE) scan-shift SCAN_OUT=$(ECO_DIR)/scan_shift_routed \
+	  SCAN_TILE_NETLIST=$(ECO_SCAN_NETLISTS)/dstx_tile_routed.v SCAN_TOP_NETLIST=$(ECO_SCAN_NETLISTS)/dstx_top_routed.v \
+	  TILE_STITCH_LOG=$(ECO_TILE_WORK)/logs/asap7/dstx_tile/base/eco1.log
+
+eco-layout-checks: eco-tile-reports eco-skew eco-vt-share eco-scan-shift
