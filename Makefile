@@ -61,6 +61,11 @@ model-test:
 bench-tile bench-top:
 	$(SIGNOFF) run signoff/dstx_$(@:bench-%=%).toml --only lock,design,bench,coverage --out $(CI_OUT)/$(@:bench-%=%)_bench -j $(SIGNOFF_JOBS)
 
+# ECO 1's bench on the patched RTL, at the tile, as sign-off runs it
+.PHONY: bench-eco1
+bench-eco1: eco-sources
+	$(SIGNOFF) run signoff/dstx_tile-eco1.toml --only lock,design,bench,coverage --out $(CI_OUT)/tile_eco1_bench -j $(SIGNOFF_JOBS)
+
 mutants-tile mutants-top:
 	$(SIGNOFF) run signoff/dstx_$(@:mutants-%=%).toml --only mutants --out $(CI_OUT)/$(@:mutants-%=%)_mutants -j $(SIGNOFF_JOBS)
 
@@ -80,7 +85,7 @@ early-top: place-top
 # as 'make -k signoff' to reach every check past a failing one.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-signoff: signoff-tile signoff-top signoff-checks signoff-views
+signoff: signoff-tile signoff-top signoff-checks signoff-views signoff-eco1
 
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
@@ -109,3 +114,27 @@ check-floorplan-top: $(PLACED_TOP_DEF)
 .PHONY: vt-share-routed
 vt-share-routed:
 	$(MAKE) --no-print-directory vt-share VT_STAGE=6_final VT_OUT=build/vt_share_routed
+
+# ECO 1 on release 1.0's routed levels: the tile's ECO and its sign-off,
+# then the top's with the ECO tile's views, both with the release bars,
+# the own checks on the ECO layouts and the ECO's flat timing and views
+ECO_SIGNOFF_FLAGS ?= --release
+
+.PHONY: signoff-eco1 signoff-tile-eco1 signoff-top-eco1 eco-checks eco-views
+
+signoff-eco1: signoff-tile-eco1 signoff-top-eco1 eco-checks eco-views
+
+signoff-tile-eco1: eco-tile-views eco-sources
+	$(SIGNOFF) run signoff/dstx_tile-eco1.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
+
+signoff-top-eco1: eco-top signoff-tile-eco1
+	$(SIGNOFF) run signoff/dstx_top-eco1.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
+
+eco-checks: eco-reset-x eco-latency eco-layout-checks
+
+eco-views:
+	$(MAKE) --no-print-directory -k flat-timing views views-check \
+	  FLAT_OUT=build/eco1/flat FLAT_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 FLAT_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
+	  VIEWS_OUT=build/views/eco1 VIEWS_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 VIEWS_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
+	  VIEWS_TILE_RESULTS=$(ECO_TILE_RESULTS) VIEWS_TILE_REPORTS=$(ECO_TILE_REPORTS) VIEWS_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+	  VIEWS_FLAT=build/eco1/flat

@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before any design work by reviewers who had only
 the requirements and the plan, and a second reading of the plan later
 added five cases (SR-1 to SR-5). A reading of the landed design at
-closure added six more (CR-1 to CR-6). Each row gives the failing case, its
+closure added six more (CR-1 to CR-6). ECO 1 (the clip flags of release
+1.1) had a review of its own, which added ECO-1 and ECO-2. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -165,3 +166,26 @@ the bench run or layout run that covers it. Bench runs are named by their
        the workload and compares them with its stage's sample rate.
      - ``workload`` with ``+gate_rates``, mutants at both levels
        (`bench_gates.rst <../runs/bench_gates.rst>`_)
+   * - ECO-1
+     - Copying the flags' fan-in cones from a new synthesis copies the
+       stages' adder trees as well, thousands of cells behind held
+       registers, and pushes the tile well past 58%.
+     - high
+     - Each clamp is taken from the release netlist's own range test at
+       the stage's output register, found by simulating that register's
+       input cone, and loaded into one new flop beside the stage. The
+       flags take these bits a cycle later. New logic is one gate per
+       clamp (the range test's two nets with the stage's clear) and the
+       flags' own gates.
+     - the ECO tile's goals on cells added, removed, resized and moved,
+       and its equivalence with the resynthesized patched RTL and with
+       the patched RTL (`eco1.rst <../runs/eco1.rst>`_)
+   * - ECO-2
+     - Without rewiring shift bit 103, the new bits drive nothing, a sweep
+       removes them, and the ECO tile keeps a 914-bit ring.
+     - medium
+     - The ECO script moves bit 103's serial input from ``ring_sdi`` to
+       bit 104, feeds bit 105 from ``ring_sdi``, and removes no cell.
+     - equivalence at ``ring_sdo`` in the ECO tile's sign-off, and the
+       ``clip`` run, which reads all 930 bits after a capture with known
+       flags
