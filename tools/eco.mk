@@ -24,7 +24,8 @@ ECO_TILE_OUT := $(ECO_DIR)/synth
 ECO_TILE_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TILE_RTL))
 ECO_TILE_SOURCES := $(filter-out $(ECO_SRC)/$(LOOP_MODULE),$(ECO_TILE_RTL)) $(LOOP_OUT)/synth.v
 
-$(ECO_TILE_OUT)/synth.v: $(ECO_SRC)/.applied tools/synth.tcl constraints/dstx_tile_func.sdc $(LOOP_OUT)/synth.v
+# It follows the RTL patch and the release's RTL, and not the bench's patches
+$(ECO_TILE_OUT)/synth.v: eco/clip_flags_rtl.patch $(TILE_RTL) tools/synth.tcl constraints/dstx_tile_func.sdc $(LOOP_OUT)/synth.v | $(ECO_SRC)/.applied
 	mkdir -p $(@D)
 	$(GATESYN) tools/synth.tcl dstx_tile $(@D) "$(TILE_FLAVORS)" - constraints/dstx_tile_func.sdc $(ECO_TILE_SOURCES) > $(@D)/synth.log 2>&1
 
