@@ -43,7 +43,7 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 .PHONY: ci lock model-test bench-tile bench-top mutants-tile mutants-top early-tile early-top
 
-ci: lock model-test bench-top bench-tile bench-four-state reset-x latency place-tile check-floorplan-tile \
+ci: lock model-test bench-top bench-tile bench-eco1 bench-four-state reset-x latency place-tile check-floorplan-tile \
 	equiv-tile-placed early-tile place-top check-floorplan-top early-top scan-shift vt-share \
 	mutants
 

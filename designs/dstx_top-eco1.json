@@ -63,7 +63,12 @@
       "+test=status_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=clip",
+      "+test=clip_clear",
+      "+test=clip_reset",
+      "+test=clip_reset_both +seed=1",
+      "+test=clip_reset_both +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
