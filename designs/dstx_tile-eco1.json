@@ -66,10 +66,7 @@
       "+test=random +seed=2",
       "+test=test_mode",
       "+test=clip",
-      "+test=clip_clear",
-      "+test=clip_reset",
-      "+test=clip_reset_both +seed=1",
-      "+test=clip_reset_both +seed=2"
+      "+test=clip_clear"
     ]
   },
   "spec": "doc/spec.rst",

@@ -82,6 +82,23 @@ files = [
 ]
 plusargs = ["+test=workload +gate_rates"]
 
+# The bench allows twelve runs, so the reset runs of the clip flags form a
+# bench of their own on the same top and files.
+[[extra_bench]]
+top = "dstx_tb"
+files = [
+  "build/eco1/src/rtl/common/dstx_reset_bypass.sv",
+  "build/eco1/src/rtl/top/dstx_reset_sync.sv",
+  "build/eco1/src/rtl/top/dstx_sram_256x32.sv",
+  "build/eco1/src/rtl/top/dstx_staging_fifo.sv",
+  "build/eco1/src/rtl/top/dstx_chain_buffer.sv",
+  "build/eco1/src/rtl/top/dstx_top_ring.sv",
+  "build/eco1/src/rtl/top/dstx_top.sv",
+  "build/eco1/src/tb/dstx_tb_pkg.sv",
+  "build/eco1/src/tb/dstx_tb.sv"
+]
+plusargs = ["+test=clip_reset", "+test=clip_reset_both +seed=1", "+test=clip_reset_both +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -34,6 +34,16 @@ lef = "build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile.lef"
 gds = "build/eco1/tile/results/asap7/dstx_tile/base/6_final.gds"
 lib = { slow = "build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile_slow.lib", typical = "build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile_typical.lib", fast = "build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile_fast.lib" }
 
+# The bench allows twelve runs, so the reset runs of the clip flags form a
+# bench of their own on the same top and files.
+[[extra_bench]]
+top = "dstx_tb"
+files = [
+  "build/eco1/src/tb/dstx_tb_pkg.sv",
+  "build/eco1/src/tb/dstx_tb.sv"
+]
+plusargs = ["+test=clip_reset", "+test=clip_reset_both +seed=1", "+test=clip_reset_both +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
