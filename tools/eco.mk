@@ -158,3 +158,19 @@ eco-scan-shift: $(ECO_TILE_RESULTS)/6_final.odb
 	  TILE_STITCH_LOG=$(ECO_TILE_WORK)/logs/asap7/dstx_tile/base/eco1.log
 
 eco-layout-checks: eco-tile-reports eco-skew eco-vt-share eco-scan-shift
+
+# Mutants of the ECO's new logic against the ECO's bench, in the
+# four-state simulator; a survivor or a run that cannot execute fails
+ECO_MUTANT_JOBS ?= 6
+
+$(ECO_CHECKS)/mutants/pass: $(ECO_SRC)/.applied tests/eco1_mutants.py $(wildcard tests/cases/eco1_mutants/*.patch)
+	rm -f $@
+	mkdir -p $(@D)
+	python3 tests/eco1_mutants.py --source $(ECO_SRC) --out $(@D) -j $(ECO_MUTANT_JOBS) \
+	  --sim '$(POPPY) sim -f {files} --top {top} --seed $(POPPY_SEED) --threads 1' \
+	  $(addprefix --cell-model ,$(KIT_CELL_MODELS)) > $(@D)/mutants.log 2>&1; \
+	status=$$?; grep -E "^(KILLED|SURVIVED|ERROR|ECO1)" $(@D)/mutants.log; \
+	test $$status -eq 0 && tail -n 1 $(@D)/mutants.log > $@
+
+.PHONY: eco-mutants
+eco-mutants: $(ECO_CHECKS)/mutants/pass
