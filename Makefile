@@ -130,7 +130,7 @@ signoff-tile-eco1: eco-tile-views eco-sources
 signoff-top-eco1: eco-top signoff-tile-eco1
 	$(SIGNOFF) run signoff/dstx_top-eco1.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 
-eco-checks: eco-reset-x eco-latency eco-layout-checks
+eco-checks: eco-reset-x eco-latency eco-layout-checks eco-mutants
 
 eco-views:
 	$(MAKE) --no-print-directory -k flat-timing views views-check \
