@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 15:10:04.356667258 +0000
-+++ b/tb/README.rst	2026-12-24 15:20:49.356989538 +0000
+--- a/tb/README.rst	2026-12-24 15:30:14.373909810 +0000
++++ b/tb/README.rst	2026-12-24 15:38:13.933127931 +0000
 @@ -39,11 +39,41 @@
  that fit them, so every later boundary is checked to one sample. The run
  prints where frame 0 lies and the L that this leaves.
@@ -57,7 +57,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
         every tile's bits into the next tile, so a shift taken too early
         shows on tiles 1 to 7. After the second, a whole write shifts out
         the reset values. An update two edges
-@@ -188,6 +218,36 @@
+@@ -188,6 +218,40 @@
         underflow flag returns after ``flag_clear`` while a starved chain's
         new words set no overflow.
       - 99,900
@@ -83,9 +83,13 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - Every clip flag set in mid-traffic. The shortest ring reset: the
 +       capture on the first edge that takes one reads every status bit
 +       as 0, and the next reads the flags still set in the core. The
-+       shortest core reset: a capture on the first ring edge after its
-+       release still reads them set, and the next reads them clear.
-+     - 92,900
++       traffic then becomes a square wave at a quarter of the sample
++       rate, rail Q one sample behind rail I, so that every sample
++       clamps at HB1 on one rail and the reset meets a clamp register at
++       1 in every tile. The shortest core reset: a capture on the first
++       ring edge after its release still reads the flags set, and the
++       next, with only zeros fed since the release, reads them clear.
++     - 93,500
 +   * - ``+test=clip_reset_both +seed=N``
 +     - Random delays and random clip flags, checked, then both resets
 +       together at their shortest. The first capture reads the reset
@@ -94,7 +98,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  Each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends
  it at 200 us of simulated time.
-@@ -202,7 +262,7 @@
+@@ -202,7 +266,7 @@
  therefore has a second form,
  ``+test=workload +gate_rates``, which counts the pulses of every clock
  gate from the end of bring-up to 100 cycles after the last DFE word
@@ -104,8 +108,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
 diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
---- a/tb/dstx_tb.sv	2026-12-24 15:10:04.356899132 +0000
-+++ b/tb/dstx_tb.sv	2026-12-24 15:20:49.356911893 +0000
+--- a/tb/dstx_tb.sv	2026-12-24 15:30:14.374033762 +0000
++++ b/tb/dstx_tb.sv	2026-12-24 15:32:22.525566267 +0000
 @@ -22,8 +22,8 @@
    localparam int PIPE_MAX = 16;
    localparam int FIFO_WORDS = 20;
@@ -148,12 +152,13 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
  
    // DFE driver
    int  dfe_run = -1;
-@@ -216,6 +226,18 @@
+@@ -216,6 +226,19 @@
    logic [31:0]  coef_update_input [160];
    logic [31:0]  overload_input [216];
  
 +  // Inputs of the clip runs, one rail each, and their extremes
 +  localparam int     CLIP_WORDS = 160;
++  localparam int     SQUARE_LEVEL = 25000;
 +  localparam int     BURST_HALF = 10;
 +  localparam longint LIMIT_HIGH = 131071;
 +  localparam longint LIMIT_LOW = -131072;
@@ -167,7 +172,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
    // Design
    dstx_top dut (
      .core_clk     (core_clk),
-@@ -395,6 +417,8 @@
+@@ -395,6 +418,8 @@
      for (int k = 0; k < 8; k++) begin
        model_overload[k] = 2'b00;
        model_overload_frame[k] = 0;
@@ -176,7 +181,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      end
      for (int p = 0; p < pending_count; p++) begin
        if (pending_run[p] >= 0) begin
-@@ -711,6 +735,15 @@
+@@ -711,6 +736,15 @@
          model_overload_frame[chain] = frame;
        end
      end
@@ -192,7 +197,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      if (kept.size() > most_hypotheses) begin
        most_hypotheses = kept.size();
      end
-@@ -1178,6 +1211,7 @@
+@@ -1178,6 +1212,7 @@
    always @(posedge ring_clk) begin
      ring_edges = ring_edges + 1;
      ring_edge_cycle = cyc;
@@ -200,7 +205,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      if (ring_shift === 1'b1 || ring_capture === 1'b1) begin
        ring_shift_edges = ring_shift_edges + 1;
      end
-@@ -1296,9 +1330,12 @@
+@@ -1296,9 +1331,12 @@
      expected = ring_bits;
      capture_frame = next_frame;
      capture_epoch = epoch_number;
@@ -213,7 +218,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      end
      ring_transfer(next_image, readback);
      wrong = -1;
-@@ -1317,6 +1354,8 @@
+@@ -1317,6 +1355,8 @@
        read_underflow[k] = readback[TOP_BASE + 74 + k];
        read_overload_i[k] = readback[(7 - k) * TILE_BITS + 102];
        read_overload_q[k] = readback[(7 - k) * TILE_BITS + 103];
@@ -222,7 +227,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      end
    endtask
  
-@@ -1338,6 +1377,48 @@
+@@ -1338,6 +1378,48 @@
                         read_overload_i[k], capture_overload[k][1], capture_overload[k][0]));
        end
      end
@@ -271,7 +276,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
    endtask
  
    task automatic expect_buffer_flags(input string what, input logic [7:0] overflow, input logic [7:0] underflow);
-@@ -1356,6 +1437,7 @@
+@@ -1356,6 +1438,7 @@
                       read_overflow, read_underflow, read_overload_i, read_overload_q, overflow, underflow, overload,
                       overload));
      end
@@ -279,7 +284,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
    endtask
  
    // ---------------------------------------------------------------------------
-@@ -1440,6 +1522,15 @@
+@@ -1440,6 +1523,18 @@
      if (dfe_pattern[chain] == 3 && index < 216) begin
        return overload_input[index];
      end
@@ -292,10 +297,13 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
 +    if (dfe_pattern[chain] == 6) begin
 +      return clip_word(chain, index);
 +    end
++    if (dfe_pattern[chain] == 7) begin
++      return square_word(index);
++    end
      return sample_word(chain, run, index);
    endfunction
  
-@@ -1732,6 +1823,9 @@
+@@ -1732,6 +1827,9 @@
      logic [3:0]      lanes [4096];
      logic [3:0]      late [4096];
      logic [3:0]      flags [4096];
@@ -305,7 +313,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      logic [17:0]     set [6];
      logic [15:0]     nibbles;
      tile_config_t    tile;
-@@ -1743,6 +1837,13 @@
+@@ -1743,6 +1841,13 @@
        late[i] = 'x;
        flags[i] = 'x;
      end
@@ -319,7 +327,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      wrong = 0;
      if (which == "workload") begin
        for (int k = 0; k < 8; k++) begin
-@@ -1780,6 +1881,49 @@
+@@ -1780,6 +1885,49 @@
            end
          end
        end
@@ -369,7 +377,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      end else if (which == "coef_update") begin
        $readmemh("tests/cases/coef_update_input.hex", samples);
        $readmemh("tests/cases/coef_update_expected.hex", lanes);
-@@ -2882,6 +3026,577 @@
+@@ -2882,6 +3030,615 @@
      expect_buffer_flags("starved chains after flag_clear", 8'h00, 8'hff);
    endtask
  
@@ -610,6 +618,36 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
 +    end
 +  endtask
 +
++  // A square wave at a quarter of the sample rate, rail Q one sample behind
++  // rail I. HB1's odd output between two equal samples overshoots them by
++  // about 40%, so every sample clamps at HB1 on one rail or the other.
++  function automatic logic [31:0] square_word(int index);
++    logic [15:0] value_i;
++    logic [15:0] value_q;
++    value_i = ((index / 2) % 2 == 0) ? 16'(SQUARE_LEVEL) : 16'(-SQUARE_LEVEL);
++    value_q = (((index + 1) / 2) % 2 == 0) ? 16'(SQUARE_LEVEL) : 16'(-SQUARE_LEVEL);
++    return {value_q, value_i};
++  endfunction
++
++  // Every tile must clamp at HB1 on one rail in every frame of the square
++  // wave, with the tile's own offsets
++  function automatic void square_verify();
++    dstx_chain_model model;
++    logic [31:0]     word;
++    for (int k = 0; k < 8; k++) begin
++      model = new();
++      model.settings = cfg_tiles[k];
++      for (int m = 0; m < 48; m++) begin
++        word = square_word(m);
++        void'(model.step_frame(word[15:0], word[31:16]));
++        if (m >= 16 && !model.clamp_event[0][1] && !model.clamp_event[1][1]) begin
++          fail($sformatf("bench: the square wave leaves tile %0d without an HB1 clamp in frame %0d", k, m));
++          return;
++        end
++      end
++    end
++  endfunction
++
 +  task automatic clip_traffic();
 +    dfe_clear();
 +    dfe_arm_blocks = 1'b1;
@@ -650,6 +688,14 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
 +    ring_read(ring_image(cfg_top, cfg_tiles));
 +    expect_buffer_flags("clip_reset: capture after the ring reset", 8'h00, 8'h00);
 +    expect_clip("clip_reset: capture after the ring reset", 8'hff, 8'hff);
++
++    // switch to the square wave, so that the core reset below finds an HB1
++    // clamp register at 1 in every tile whatever its timing
++    square_verify();
++    for (int k = 0; k < 8; k++) begin
++      dfe_pattern[k] = 7;
++    end
++    wait_cycles(4 * (2 * PREFILL + 32));
 +
 +    // the shortest core reset in mid-traffic clears the flags in the core.
 +    // A capture on the first ring edge after its release still reads them
@@ -947,7 +993,7 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
    initial begin
      core_rst_n = 1'b0;
      ring_rst_n = 1'b0;
-@@ -2914,6 +3629,10 @@
+@@ -2914,6 +3671,10 @@
        "status_reset": test_status_reset();
        "random": test_random();
        "test_mode": test_test_mode();
@@ -959,8 +1005,8 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      endcase
      finish_bench();
 diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
---- a/tb/dstx_tb_pkg.sv	2026-12-24 15:10:04.357172424 +0000
-+++ b/tb/dstx_tb_pkg.sv	2026-12-24 15:20:49.356881516 +0000
+--- a/tb/dstx_tb_pkg.sv	2026-12-24 15:30:14.374124772 +0000
++++ b/tb/dstx_tb_pkg.sv	2026-12-24 15:30:14.376418236 +0000
 @@ -91,6 +91,21 @@
      bit           quiet;
      logic [1:0]   flag_trace [4];
