@@ -84,17 +84,21 @@ eco-tile-views: $(ECO_TILE_VIEWS) $(ECO_TILE_RESULTS)/6_final.def
 	cmp $(RELEASE_TILE_RESULTS)/dstx_tile.lef $(ECO_TILE_RESULTS)/dstx_tile.lef && echo "ECO tile LEF equals the release's"
 
 # The top keeps release 1.0's routed database: its GDS is merged again
-# with the ECO tile's, and its views and sign-off read the ECO tile's
+# with the ECO tile's, and its views and sign-off read the ECO tile's. The
+# DEF gets a first comment line naming the release it belongs to, so it
+# is told apart from release 1.0's file; its layout is the same.
 ECO_TOP_WORK := $(abspath $(ECO_DIR)/top)
 ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/dstx_top/base
-ECO_TOP_KEPT := 6_final.odb 6_final.def 6_final.sdc 6_final.spef 6_final.v
+ECO_TOP_KEPT := 6_final.odb 6_final.sdc 6_final.spef 6_final.v
 
 ORFS_ECO_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(ECO_TOP_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) TILE_VIEWS=$(ECO_TILE_RESULTS)
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(foreach file,$(ECO_TOP_KEPT),$(TOP_RESULTS)/$(file)) $(ECO_TILE_RESULTS)/6_final.odb
+$(ECO_TOP_RESULTS)/6_final.gds: $(foreach file,$(ECO_TOP_KEPT) 6_final.def,$(TOP_RESULTS)/$(file)) $(ECO_TILE_RESULTS)/6_final.odb
 	mkdir -p $(@D) $(ECO_TOP_WORK)/logs/asap7/dstx_top/base
 	cp $(foreach file,$(ECO_TOP_KEPT),$(TOP_RESULTS)/$(file)) $(@D)/
+	{ echo "# Release 1.1 (ECO 1): release 1.0's routed top, unchanged, with the ECO 1 tile in its tile instances"; \
+	  cat $(TOP_RESULTS)/6_final.def; } > $(@D)/6_final.def
 	$(ORFS_ECO_TOP) do-gds > $(ECO_TOP_WORK)/gds.log 2>&1 || { tail -20 $(ECO_TOP_WORK)/gds.log; exit 1; }
 	test -s $@
 
