@@ -14,6 +14,21 @@ dstx_tile,setup_slack_ns,0.060098
 dstx_tile,synth_cells,19761
 dstx_tile,timed_endpoints,18117
 dstx_tile,wire_length_um,62185.4
+dstx_tile-eco1,bench_cycles,56673
+dstx_tile-eco1,bench_dfe_words_per_cycle,2
+dstx_tile-eco1,cell_area_um2,2871.27
+dstx_tile-eco1,core_area_um2,4766
+dstx_tile-eco1,die_area_um2,5087.11
+dstx_tile-eco1,excepted_endpoints,8367
+dstx_tile-eco1,exceptions,10
+dstx_tile-eco1,hold_slack_ns,0.007439
+dstx_tile-eco1,max_delays_ns,11.0173
+dstx_tile-eco1,period_ns,1.01725
+dstx_tile-eco1,power_mw,3.55478
+dstx_tile-eco1,setup_slack_ns,0.059461
+dstx_tile-eco1,synth_cells,19640
+dstx_tile-eco1,timed_endpoints,18197
+dstx_tile-eco1,wire_length_um,63148.1
 dstx_top,bench_cycles,55730
 dstx_top,bench_dfe_words_per_cycle,2
 dstx_top,cell_area_um2,5053.09
