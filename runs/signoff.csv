@@ -44,3 +44,18 @@ dstx_top,setup_slack_ns,0.049036
 dstx_top,synth_cells,20549
 dstx_top,timed_endpoints,48389
 dstx_top,wire_length_um,459868
+dstx_top-eco1,bench_cycles,56673
+dstx_top-eco1,bench_dfe_words_per_cycle,2
+dstx_top-eco1,cell_area_um2,5053.09
+dstx_top-eco1,core_area_um2,86300.2
+dstx_top-eco1,die_area_um2,87896.5
+dstx_top-eco1,excepted_endpoints,19921
+dstx_top-eco1,exceptions,16
+dstx_top-eco1,hold_slack_ns,0.009324
+dstx_top-eco1,max_delays_ns,14.0173
+dstx_top-eco1,period_ns,1.01725
+dstx_top-eco1,power_mw,70.5726
+dstx_top-eco1,setup_slack_ns,0.049036
+dstx_top-eco1,synth_cells,20549
+dstx_top-eco1,timed_endpoints,48389
+dstx_top-eco1,wire_length_um,459868
