@@ -979,6 +979,69 @@ so the tile loses nothing when it is timed in place. Both worst
 ``scan_en`` paths end in the top. Paths through the SRAMs at SS and FF
 rest on its typical-only model and are estimates.
 
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with ECO 1, which adds a sticky clip flag per
+rail to each tile's status. The chip sees the change only in the ring:
+
+.. list-table:: New status bits of each tile segment
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Reset
+     - Kind
+     - Function
+   * - 104
+     - ``clip_i``
+     - 0
+     - status
+     - the correction or a half-band of the I rail clamped a result
+   * - 105
+     - ``clip_q``
+     - 0
+     - status
+     - the same on the Q rail
+
+Each tile segment grows from 104 to 106 bits, so the ring grows from 914
+to 930 bits. Bits 0 to 103 keep their meaning and their place in the
+segment, and ``ring_sdi`` now enters each segment at bit 105. Software
+that shifts the 914-bit image of release 1.0 into a release 1.1 block
+lands every tile's settings two bits off per tile, so the image must
+follow the release. The interface specification gives the read order and
+the flags' timing.
+
+Pins, pin order, both outlines, the tile's LEF, the top's database and
+every timing budget at the ports are unchanged. The ECO was made on
+release 1.0's routed tile: 43 cells were added (16 flops and 27 gates),
+none was removed, resized or moved, and the touched nets were routed
+again (``runs/eco1.rst``). The top was not laid out again. Its GDS is
+release 1.0's top merged with the ECO tile's layout, and it was timed and
+signed off again with the ECO tile's views.
+
+The views of the two releases sit side by side:
+
+.. list-table:: Views by release
+   :header-rows: 1
+
+   * - Release
+     - Folder
+     - Built from
+   * - 1.0
+     - ``build/views``
+     - ``build/tile`` and ``build/top``, sign-off runs ``dstx_tile`` and
+       ``dstx_top``
+   * - 1.1
+     - ``build/views/eco1``
+     - ``build/eco1/tile`` and ``build/eco1/top``, sign-off runs
+       ``dstx_tile-eco1`` and ``dstx_top-eco1``
+
+In release 1.1 the tile's GDS, netlists, Liberty and SPEF differ from
+release 1.0's, and the top's GDS differs only inside the tile instances.
+The tile's LEF, the pin order files and the top's netlist and SPEF are the
+same files in both folders.
+
 Hand-off views
 ==============
 
