@@ -152,8 +152,9 @@ reason = "the sixteen new flops (eight clamps, two flags, four synchronizer stag
 # each of them (the range test's OR with the stage's clear, the flags'
 # AND and OR, the synchronizers' reset gates and the shift muxes). No
 # release cell is removed, resized or moved. The nets rerouted are the
-# new ones, the range test nets and clears that gain a load, the leaf
-# clock nets that gain a sink and the scan nets that are split.
+# 43 new outputs, about 30 range test, clear and reset nets that gain a
+# load, the leaf clock and scan enable nets that gain a flop, and the
+# scan nets that are split: about 115 in all.
 [[goal]]
 figure = "cells_added"
 max = 48

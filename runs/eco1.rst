@@ -1,0 +1,182 @@
+=========================
+ECO 1: clip flags (1.1)
+=========================
+
+ECO 1 adds a sticky clip flag per rail to each tile's status (bits 104
+and 105 of the tile segment, a 930-bit ring). It was made as a scripted
+stage on release 1.0's routed tile, and the top kept release 1.0's
+routed database. Every figure here comes from the build of this record,
+in which ``build/`` started empty and release 1.0's layouts were rebuilt
+from commit ``50d4c5d`` before the ECO ran on them.
+
+How the ECO was made
+====================
+
+A new synthesis of the patched RTL matches the release only at registers
+and ports, so the ECO takes nothing from it but the names of the new
+registers. Each stage's clamp was found in the release netlist itself.
+``eco/find_range_tests.py`` simulates the input cone of each stage's
+output register on 4,096 random values of the stage's last registers,
+keeps the nets that only ever rise (or fall) with a clamp, and picks the
+one or two nearest the register that give the clamp exactly. Every stage
+had two such nets one gate from the register, the synthesizer's
+positive and negative saturation selects:
+
+.. code-block:: text
+
+   rail 0 correction clamp in 1891 of 4096 vectors: +net334 -_07723_ (depth 1,1)
+   rail 0 hb1        clamp in 3061 of 4096 vectors: -_16461_ +_16451_ (depth 1,1)
+   rail 0 hb2        clamp in 2100 of 4096 vectors: +_18681_ -_18686_ (depth 1,1)
+   rail 0 hb3        clamp in 1666 of 4096 vectors: -_21572_ -_21580_ (depth 1,1)
+   rail 1 correction clamp in 1832 of 4096 vectors: +net334 -_07723_ (depth 1,1)
+   rail 1 hb1        clamp in 3040 of 4096 vectors: -_17175_ +_17181_ (depth 1,1)
+   rail 1 hb2        clamp in 2159 of 4096 vectors: +_19852_ -_19857_ (depth 1,1)
+   rail 1 hb3        clamp in 1684 of 4096 vectors: +_21485_ -_21478_ (depth 1,1)
+
+``eco/tile_eco.tcl`` then builds, on ``6_final.odb`` of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Gates
+     - Built where
+   * - clamp of each stage and rail
+     - 8, on the output register's own leaf clock net
+     - 15: an ``OA21x2`` of the two range test nets and the stage's
+       clear, with an inverter on a falling net; the two correction
+       flops share theirs
+     - beside the stage's output register
+   * - flags ``clip_i_q``, ``clip_q_q``
+     - 2, on a free-running ``core_clk`` leaf
+     - 6: the clear (core reset or the frame's ``status_clear``), the AND
+       of the four clamp outputs and the set-or-hold gate
+     - between the rail's clamp flops (new logic, since no flag exists)
+   * - synchronizers into ``ring_clk``
+     - 4, on the overload synchronizers' leaf nets
+     - 4 ``NOR2x1`` with the ring reset
+     - beside the overload synchronizers
+   * - shift bits 104 and 105
+     - 2, on the shift clock's leaf net
+     - 2 ``OAI22``, copies of bits 102 and 103's muxes
+     - beside bits 102 and 103
+
+Bit 103's serial input moves from the inverted ``ring_sdi`` to bit 104's
+output, and bit 105 takes the inverted ``ring_sdi`` (ECO-2). Each new
+flop follows a flop of its own clock net in that net's scan chain, and
+takes that flop's leaf of the ``scan_en`` tree. The first try took
+``scan_en`` from the port's own net, and shift hold at FF fell to 4.1 ps
+at ``u_ring.u_clip_i_sync.stage_q[1]``; from the anchor's leaf it is
+18.7 ps. Fill came out, all other cells were held, the detailed placer
+placed the 43 new cells (one clamp flop 3.3 um from its register, the
+rest nearer), fill went back, and the touched nets were routed again
+incrementally:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   ECO: 43 cells added, 108 nets touched
+   Scan chain 0 on core_clk: 1705 flops
+   Scan chain 1 on core_clk: 1705 flops
+   Scan chain 2 on ring_clk: 219 flops
+
+The chains had 1,700, 1,700 and 213 flops in release 1.0. The ECO tile's
+LEF, written from the ECO database, equals the release's byte for byte.
+The top's database was copied unchanged and streamed again with the ECO
+tile's GDS.
+
+Before and after
+================
+
+The tile's own routed reports, by mode and corner (``route_*.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ECO 1
+   * - setup at SS, ``func``
+     - +45.9 ps
+     - +45.9 ps
+   * - hold at SS, TT and FF, ``func``
+     - +29.7, +17.2, +8.5 ps
+     - +28.9, +16.6, +7.7 ps
+   * - setup at SS, TT and FF, ``shift``
+     - +769.7, +855.5, +903.2 ps
+     - +769.2, +855.2, +902.9 ps
+   * - hold at SS, TT and FF, ``shift``
+     - +29.7, +17.2, +8.5 ps
+     - +28.9, +16.6, +7.7 ps
+   * - registers on ``core_clk`` and ``ring_clk``
+     - 3,400 and 213
+     - 3,410 and 219
+   * - clock skew at SS, ``core_clk``
+     - 10.4 ps
+     - 10.1 ps
+   * - placed cells and utilization (sign-off)
+     - 20,804, 60.6%
+     - 20,847, 60.8%
+   * - cells added, removed, resized and moved
+     - 
+     - 43, 0, 0, 0
+   * - nets rerouted (sign-off's count)
+     - 
+     - 119
+
+Sign-off's own figures of the two tile runs (``dstx_tile`` with
+``--release`` and ``dstx_tile-eco1`` with ``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dstx_tile``
+     - ``dstx_tile-eco1``
+   * - setup at SS, hold at FF
+     - +60.1 ps, +8.2 ps
+     - +59.5 ps, +7.4 ps
+   * - static IR drop, worst rail
+     - 0.255%
+     - 0.256%
+   * - power at the workload, TT
+     - 3.55 mW
+     - 3.55 mW
+   * - clock skew (sign-off's)
+     - 12.2 ps
+     - 12.2 ps
+
+Both loops keep their slices: 216 registers at 0.000 um and the loop at
++63.4 ps at SS in the ECO tile's slice report.
+
+Own checks on the ECO layouts
+=============================
+
+.. code-block:: text
+
+   LATENCY PASS L = 24 on all 8 lanes, limit 32
+   RESET X 0 unknown values in 0 signals, 0 other faults, 594 core cycles checked after release
+   PASS core_clk: 9117 top registers 469.7 to 520.0 ps, 8 x 3410 tile registers 156.9 to 167.0 ps after the pin; skew 53.1 ps across the hierarchy (limit 100), 10.1 ps inside the tile (limit 80)
+   PASS ring_clk: 185 top registers 497.1 to 510.6 ps, 8 x 219 tile registers 90.6 to 99.3 ps after the pin; skew 42.9 ps across the hierarchy (limit 100), 8.7 ps inside the tile (limit 80)
+   VT PASS SLVT share 2.3%, limit 35%
+   SCAN SHIFT 3 chains, 3474 edges at 10.0 ns, seed 1, 0 failing
+   Slice report on 6_final: 216 registers, worst distance 0.000 um (limit 2.0 um), 0 missing
+   ECO1 MUTANTS 12 of 12 killed
+
+The scan shift through the top runs all 29 chains of the top with eight
+ECO tiles. The four-state reset check also reads the new flags and the
+correction's clamp registers.
+
+Mutants of the new logic
+========================
+
+Twelve hand-written mutants of the new logic (``tests/cases/eco1_mutants``)
+run against the ECO's clip runs and ``ring_reset``. The first bench
+caught eleven. Mutant 12, a half-band clamp register that the core reset
+does not clear, survived: every clamp in the bench came from a single
+sample, so the register was already 0 when a reset came. ``clip_reset``
+now drives a square wave that clamps HB1 on one rail in every frame while
+the core reset is asserted, and catches it.
