@@ -166,6 +166,16 @@ Own checks on the ECO layouts
    Slice report on 6_final: 216 registers, worst distance 0.000 um (limit 2.0 um), 0 missing
    ECO1 MUTANTS 12 of 12 killed
 
+Flat timing of the top with eight ECO tiles, from the ECO runs' netlists
+and sign-off's parasitics, passes in both modes at every corner:
+
+.. code-block:: text
+
+   PASS func slow: setup +48.9 ps, hold +32.7 ps, 0 nets without parasitics
+   PASS func fast: setup +255.1 ps, hold +9.0 ps, 0 nets without parasitics
+   PASS shift fast: setup +678.7 ps, hold +9.0 ps, 0 nets without parasitics
+     worst:      9.0 ps  u_tile[0]/u_ring.u_acknowledge_sync.stage_q[0]$_SDFF_PP0_/QN -> u_tile[0]/u_ring.shift_q[14]$_SDFF_PP1_/SI  (inside u_tile[0])
+
 The scan shift through the top runs all 29 chains of the top with eight
 ECO tiles. The four-state reset check also reads the new flags and the
 correction's clamp registers.
