@@ -283,6 +283,17 @@ cell area in um2, without macros.
      - 0
      - tile 2863, top 5053
      - `release.rst`_
+   * - ECO 1 on the release layouts rebuilt from commit 50d4c5d
+     - dstx_tile-eco1, dstx_top-eco1
+     - tile ECO on the routed release tile, top unchanged; SIGNOFF PASS
+       at the tile (recorded, then release), top: see the record
+     - tile +59.5, top +49.0
+     - 0
+     - tile +7.4, top +9.3 (FF)
+     - 0
+     - 0
+     - tile 2871, top 5053
+     - `eco1.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -312,3 +323,4 @@ in `closure.rst`_.
 .. _views.rst: views.rst
 .. _closure.rst: closure.rst
 .. _release.rst: release.rst
+.. _eco1.rst: eco1.rst
