@@ -170,10 +170,21 @@ build, the ECO tile first with ``--record`` and then with ``--release``
 
 The top with the ECO tile (``dstx_top-eco1``) passed every figure check
 in a recorded run of its own (bench, size, placement, routing, slack,
-exceptions, constraints, power, frozen with 24 of 24 items, goals). Its
-whole run with ``--release`` had passed 28 checks, among them slack,
-rtl, equivalence, LVS, IR drop and gate simulation, and was still in DRC
-and mutants when this record was written.
+exceptions, constraints, power, frozen, goals), and then its whole run
+with ``--release``, which read the ECO tile's run for ``levels``:
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 295 s
+   PASS  drc          3 of 3 items passed, 3954 s
+   PASS  mutants      2 of 2 items passed, 4175 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dstx_top-eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's figures are release 1.0's: setup +49.0 ps at SS, hold +9.3 ps
+at FF, 70.57 mW at the workload (70.50 mW with release 1.0's tile).
 
 The tile's ECO bench allows twelve runs, so ``clip`` and ``clip_clear``
 join the release's ten and the three reset runs of the clip flags form a
