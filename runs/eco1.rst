@@ -238,3 +238,24 @@ does not clear, survived: every clamp in the bench came from a single
 sample, so the register was already 0 when a reset came. ``clip_reset``
 now drives a square wave that clamps HB1 on one rail in every frame while
 the core reset is asserted, and catches it.
+
+What is still open
+==================
+
+The hand-off views' check on release 1.1 (``make eco-views``) fails, and
+stands in the pending list. Flat timing and the pin checks pass, but at
+TT one bus of the ECO tile's hold at its ports is over the tolerance
+between its Liberty and flat timing, and the views check finds only some
+of each sign-off run's inputs to be the views' own:
+
+.. code-block:: text
+
+   FAIL boundary/hold/TT: worst 62.9 ps flat, 54.0 ps with the Liberty; 7 of 10 buses compared, 1 over their tolerance or unmatched
+   FAIL signoff/dstx_tile: build/signoff/dstx_tile-eco1 (verdict PASS): 2 of 4 inputs are the views' own
+   FAIL signoff/dstx_top: build/signoff/dstx_top-eco1 (verdict PASS): 2 of 9 inputs are the views' own
+
+Neither was diagnosed. The same check passes on release 1.0's views in
+this build. The four sign-off runs were made stage by stage on this
+build; the one clean ``make -k signoff`` of release 1.0 and ECO 1
+together has not run.
+
