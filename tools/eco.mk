@@ -70,16 +70,37 @@ $(ECO_TILE_RESULTS)/6_final.odb: $(ECO_TILE_RESULTS)/6_1_fill.odb
 $(ECO_TILE_RESULTS)/6_final.def: $(ECO_TILE_RESULTS)/6_final.odb
 	ODB_FILE=$< DEF_FILE=$@ $(PNR) -exit -no_init -threads $(FLOW_THREADS) $(FLOW_HOME)/scripts/write_def.tcl > $@.log 2>&1
 
-# Views of the ECO tile, one corner a session
-ECO_TILE_VIEWS := $(ECO_TILE_RESULTS)/dstx_tile.lef $(foreach corner,slow typical fast,$(ECO_TILE_RESULTS)/dstx_tile_$(corner).lib)
+# Views of the ECO tile, one corner a session. The Liberty is written
+# from sign-off's extraction of the ECO tile at that corner, not from the
+# flow's own: with the flow's, the model's hold on ring_sdi at TT lay
+# 3 ps from flat timing's, and with sign-off's within 0.2 ps. Each corner
+# gets a stage of its own (6_signoff_CORNER: the routed database, its
+# SDC and that SPEF) for the release's abstract script.
+ECO_TILE_SIGNOFF := build/signoff/dstx_tile-eco1
+ECO_TILE_LIBS := $(foreach corner,slow typical fast,$(ECO_TILE_RESULTS)/dstx_tile_$(corner).lib)
+ECO_TILE_VIEWS := $(ECO_TILE_RESULTS)/dstx_tile.lef $(ECO_TILE_LIBS)
 
-$(ECO_TILE_RESULTS)/dstx_tile_%.lib: $(ECO_TILE_RESULTS)/6_final.odb flow/tile/abstract.tcl
+define eco_tile_stage
+$(ECO_TILE_RESULTS)/6_signoff_$(1).spef: $(ECO_TILE_SIGNOFF)/parasitics/$(2).spef $(ECO_TILE_RESULTS)/6_final.odb
+	ln -sfn 6_final.odb $(ECO_TILE_RESULTS)/6_signoff_$(1).odb
+	ln -sfn 6_final.sdc $(ECO_TILE_RESULTS)/6_signoff_$(1).sdc
+	cp $$< $$@
+endef
+$(eval $(call eco_tile_stage,slow,SS))
+$(eval $(call eco_tile_stage,typical,TT))
+$(eval $(call eco_tile_stage,fast,FF))
+
+$(ECO_TILE_RESULTS)/dstx_tile_%.lib: $(ECO_TILE_RESULTS)/6_signoff_%.spef flow/tile/abstract.tcl
 	$(ORFS_ECO_TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_$* \
-	  ABSTRACT_STAGE=6_final ABSTRACT_CORNER=$* > /dev/null
+	  ABSTRACT_STAGE=6_signoff_$* ABSTRACT_CORNER=$* > /dev/null
+	test -s $@
 
 $(ECO_TILE_RESULTS)/dstx_tile.lef: $(ECO_TILE_RESULTS)/dstx_tile_slow.lib
 
-.PHONY: eco-tile-views
+# The routed ECO tile, its DEF and LEF, which must equal the release's
+.PHONY: eco-tile-layout eco-tile-views
+eco-tile-layout: $(ECO_TILE_RESULTS)/6_final.def
+
 eco-tile-views: $(ECO_TILE_VIEWS) $(ECO_TILE_RESULTS)/6_final.def
 	cmp $(RELEASE_TILE_RESULTS)/dstx_tile.lef $(ECO_TILE_RESULTS)/dstx_tile.lef && echo "ECO tile LEF equals the release's"
 
@@ -94,7 +115,8 @@ ECO_TOP_KEPT := 6_final.odb 6_final.sdc 6_final.spef 6_final.v
 ORFS_ECO_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(ECO_TOP_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) TILE_VIEWS=$(ECO_TILE_RESULTS)
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(foreach file,$(ECO_TOP_KEPT) 6_final.def,$(TOP_RESULTS)/$(file)) $(ECO_TILE_RESULTS)/6_final.odb
+$(ECO_TOP_RESULTS)/6_final.gds: $(foreach file,$(ECO_TOP_KEPT) 6_final.def,$(TOP_RESULTS)/$(file)) $(ECO_TILE_RESULTS)/6_final.odb \
+  $(ECO_TILE_RESULTS)/dstx_tile.lef
 	mkdir -p $(@D) $(ECO_TOP_WORK)/logs/asap7/dstx_top/base
 	cp $(foreach file,$(ECO_TOP_KEPT),$(TOP_RESULTS)/$(file)) $(@D)/
 	{ echo "# Release 1.1 (ECO 1): release 1.0's routed top, unchanged, with the ECO 1 tile in its tile instances"; \

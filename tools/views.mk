@@ -11,6 +11,8 @@ VIEWS_FLAT ?= $(FLAT_OUT)
 VIEWS_THREADS ?= 8
 VIEWS_SHARE ?= 0.2
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_MANIFEST_SCRIPT ?= flow/common/views_manifest.py
+VIEWS_CHECK_SCRIPT ?= flow/common/views_check.py
 
 VIEWS_LEVELS := dstx_tile dstx_top
 VIEWS_CORNERS := slow typical fast
@@ -102,8 +104,8 @@ $(VIEWS_OUT)/%_pins.tsv:
 	  || { tail -5 $(VIEWS_LOG)/$*_pins.log; rm -f $@; exit 1; }
 	grep -q "^# $*: [0-9]* signal pins" $@
 
-$(VIEWS_OUT)/MANIFEST: $(VIEWS_FILES) flow/common/views_manifest.py
-	$(VIEWS_PYTHON) flow/common/views_manifest.py --views $(VIEWS_OUT) \
+$(VIEWS_OUT)/MANIFEST: $(VIEWS_FILES) $(firstword $(VIEWS_MANIFEST_SCRIPT))
+	$(VIEWS_PYTHON) $(VIEWS_MANIFEST_SCRIPT) --views $(VIEWS_OUT) \
 	  --tile-results $(VIEWS_TILE_RESULTS) --tile-reports $(VIEWS_TILE_REPORTS) --top-results $(VIEWS_TOP_RESULTS) \
 	  --tile-signoff $(VIEWS_TILE_SIGNOFF) --top-signoff $(VIEWS_TOP_SIGNOFF) > $@.tmp || { rm -f $@.tmp; exit 1; }
 	mv $@.tmp $@
@@ -129,7 +131,7 @@ endef
 $(foreach level,$(VIEWS_LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(eval $(call views_timing,$(level),$(corner)))))
 
 views-check: $(VIEWS_TIMING)
-	$(VIEWS_PYTHON) flow/common/views_check.py --views $(VIEWS_OUT) --flat $(VIEWS_FLAT) \
+	$(VIEWS_PYTHON) $(VIEWS_CHECK_SCRIPT) --views $(VIEWS_OUT) --flat $(VIEWS_FLAT) \
 	  --tile-signoff $(VIEWS_TILE_SIGNOFF) --top-signoff $(VIEWS_TOP_SIGNOFF) \
 	  --tile-results $(VIEWS_TILE_RESULTS) --top-results $(VIEWS_TOP_RESULTS) \
 	  --share $(VIEWS_SHARE) > $(VIEWS_OUT)/check.rpt; \
