@@ -105,7 +105,7 @@ signoff-checks: check-floorplan-tile check-floorplan-top reset-x latency scan-sh
 # looks up when it reads the rules, so they run in a make of their own
 # once both sign-off runs are there.
 .PHONY: signoff-views
-signoff-views:
+signoff-views: signoff-tile signoff-top
 	$(MAKE) --no-print-directory -k flat-timing views views-check
 
 check-floorplan-tile: $(PLACED_TILE_DEF)
@@ -124,17 +124,44 @@ ECO_SIGNOFF_FLAGS ?= --release
 
 signoff-eco1: signoff-tile-eco1 signoff-top-eco1 eco-checks eco-views
 
-signoff-tile-eco1: eco-tile-views eco-sources
+# The ECO tile's Liberty is written from its sign-off run's extraction,
+# so the top's views and GDS follow the tile's sign-off.
+signoff-tile-eco1: eco-tile-layout eco-sources
 	$(SIGNOFF) run signoff/dstx_tile-eco1.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 
-signoff-top-eco1: eco-top signoff-tile-eco1
+signoff-top-eco1: signoff-tile-eco1
+	$(MAKE) --no-print-directory eco-tile-views eco-top
 	$(SIGNOFF) run signoff/dstx_top-eco1.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS)
 
 eco-checks: eco-reset-x eco-latency eco-layout-checks eco-mutants
 
-eco-views:
-	$(MAKE) --no-print-directory -k flat-timing views views-check \
-	  FLAT_OUT=build/eco1/flat FLAT_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 FLAT_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
-	  VIEWS_OUT=build/views/eco1 VIEWS_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 VIEWS_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
-	  VIEWS_TILE_RESULTS=$(ECO_TILE_RESULTS) VIEWS_TILE_REPORTS=$(ECO_TILE_REPORTS) VIEWS_TOP_RESULTS=$(ECO_TOP_RESULTS) \
-	  VIEWS_FLAT=build/eco1/flat
+# Release 1.1's views and their check, beside release 1.0's. The check
+# compares each sign-off run's inputs with the configuration that the
+# run names.
+ECO_VIEWS_VARIABLES = FLAT_OUT=build/eco1/flat FLAT_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 \
+  FLAT_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
+  VIEWS_OUT=build/views/eco1 VIEWS_TILE_SIGNOFF=build/signoff/dstx_tile-eco1 VIEWS_TOP_SIGNOFF=build/signoff/dstx_top-eco1 \
+  VIEWS_TILE_RESULTS=$(ECO_TILE_RESULTS) VIEWS_TILE_REPORTS=$(ECO_TILE_REPORTS) VIEWS_TOP_RESULTS=$(ECO_TOP_RESULTS) \
+  VIEWS_FLAT=build/eco1/flat VIEWS_MANIFEST_SCRIPT="eco/views.py manifest" VIEWS_CHECK_SCRIPT="eco/views.py check"
+
+eco-views: signoff-tile-eco1 signoff-top-eco1
+	$(MAKE) --no-print-directory -k flat-timing views views-check eco-views-check-other-run $(ECO_VIEWS_VARIABLES)
+
+# make views, run by hand, builds both releases' views
+.PHONY: views-eco1
+ifeq ($(MAKELEVEL),0)
+views: views-eco1
+endif
+views-eco1:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARIABLES)
+
+# The ECO views' check on a bad input: release 1.0's tile run in place of
+# release 1.1's. The target passes when the check finds the run's layout
+# to differ from the ECO tile's.
+.PHONY: eco-views-check-other-run
+eco-views-check-other-run:
+	! $(VIEWS_PYTHON) eco/views.py check --views $(VIEWS_OUT) --flat $(VIEWS_FLAT) \
+	  --tile-signoff build/signoff/dstx_tile --top-signoff $(VIEWS_TOP_SIGNOFF) \
+	  --tile-results $(VIEWS_TILE_RESULTS) --top-results $(VIEWS_TOP_RESULTS) \
+	  --share $(VIEWS_SHARE) > $(VIEWS_CHECK)/other_run.rpt
+	grep "^FAIL signoff/dstx_tile: build/signoff/dstx_tile (verdict PASS): 2 of 4" $(VIEWS_CHECK)/other_run.rpt
