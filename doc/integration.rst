@@ -1042,6 +1042,18 @@ release 1.0's, and the top's GDS differs only inside the tile instances.
 The tile's LEF, the pin order files and the top's netlist and SPEF are the
 same files in both folders.
 
+Release 1.1's tile Liberty is written after the ECO tile's sign-off, from
+sign-off's own extraction at each corner, one corner a session. Written
+from the flow's extraction, its hold on ``ring_sdi`` at TT was 3.0 ps
+from flat timing, over the views' check tolerance of 2.0 ps; from
+sign-off's it is 1.1 ps. Release 1.0's Liberty comes from the flow's
+extraction, as its locked flow writes it, and meets the tolerance. In
+the clean ``make -k signoff`` of commit ``a9fe873`` the views' check
+passed on both folders, and each release's views are the inputs of its
+own sign-off runs (4 of 4 at the tile, 9 of 9 at the top). Given release
+1.0's tile run for release 1.1's views, the check fails, as it should
+(``runs/eco1.rst``).
+
 Hand-off views
 ==============
 

@@ -294,6 +294,18 @@ cell area in um2, without macros.
      - 0
      - tile 2871, top 5053
      - `eco1.rst`_
+   * - release 1.1, commit a9fe873
+     - dstx_tile, dstx_top, dstx_tile-eco1, dstx_top-eco1
+     - one clean ``make -k signoff SIGNOFF_FLAGS=--release`` of release
+       1.0 and ECO 1, SIGNOFF PASS at all four, every own check and the
+       views' check of both releases
+     - tile +60.1 and +59.5, top +49.0
+     - 0
+     - tile +8.2 and +7.4, top +9.3 (FF)
+     - 0
+     - 0
+     - tile 2863 and 2871, top 5053
+     - `eco1.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of

@@ -5,9 +5,11 @@ ECO 1: clip flags (1.1)
 ECO 1 adds a sticky clip flag per rail to each tile's status (bits 104
 and 105 of the tile segment, a 930-bit ring). It was made as a scripted
 stage on release 1.0's routed tile, and the top kept release 1.0's
-routed database. Every figure here comes from the build of this record,
-in which ``build/`` started empty and release 1.0's layouts were rebuilt
-from commit ``50d4c5d`` before the ECO ran on them.
+routed database. The figures of the sections up to the mutants come from
+the build of this record, in which ``build/`` started empty and release
+1.0's layouts were rebuilt from commit ``50d4c5d`` before the ECO ran on
+them. The last section gives the one clean ``make -k signoff`` of commit
+``a9fe873`` that signs release 1.1 off; it rebuilt the same layouts.
 
 How the ECO was made
 ====================
@@ -239,14 +241,11 @@ sample, so the register was already 0 when a reset came. ``clip_reset``
 now drives a square wave that clamps HB1 on one rail in every frame while
 the core reset is asserted, and catches it.
 
-What is still open
-==================
+The views' check on release 1.1
+===============================
 
-The hand-off views' check on release 1.1 (``make eco-views``) fails, and
-stands in the pending list. Flat timing and the pin checks pass, but at
-TT one bus of the ECO tile's hold at its ports is over the tolerance
-between its Liberty and flat timing, and the views check finds only some
-of each sign-off run's inputs to be the views' own:
+On the build of this record the views' check failed on release 1.1's
+views in two ways, and passed on release 1.0's:
 
 .. code-block:: text
 
@@ -254,8 +253,160 @@ of each sign-off run's inputs to be the views' own:
    FAIL signoff/dstx_tile: build/signoff/dstx_tile-eco1 (verdict PASS): 2 of 4 inputs are the views' own
    FAIL signoff/dstx_top: build/signoff/dstx_top-eco1 (verdict PASS): 2 of 9 inputs are the views' own
 
-Neither was diagnosed. The same check passes on release 1.0's views in
-this build. The four sign-off runs were made stage by stage on this
-build; the one clean ``make -k signoff`` of release 1.0 and ECO 1
-together has not run.
+* The bus over its tolerance was ``ring_sdi``: the ECO tile's Liberty,
+  written from the flow's own extraction of the ECO database, gave its
+  hold at TT 3.0 ps from flat timing, which reads sign-off's extraction;
+  the tolerance is 2.0 ps. The ECO tile's Liberty is now written after
+  the tile's sign-off, from sign-off's extraction at each corner, one
+  corner a session, by the release's abstract script unchanged. Release
+  1.0's Liberty still comes from the flow's extraction, as its locked
+  flow makes it.
+* The release's check read the configuration of each level under the
+  level's own name (``dstx_tile``, ``dstx_top``), whatever run it was
+  given, and so compared the ECO runs' inputs with release 1.0's files.
+  ``eco/views.py`` runs the release's manifest and check unchanged, with
+  that one comparison reading the configuration that the run's report
+  names, and fails a run of another level. As a bad input, the ECO
+  views' target gives the check release 1.0's tile run in place of the
+  ECO tile's, and passes only when the check fails there:
 
+  .. code-block:: text
+
+     FAIL signoff/dstx_tile: build/signoff/dstx_tile (verdict PASS): 2 of 4 inputs are the views' own
+
+Release 1.1: one clean make signoff
+===================================
+
+A fresh clone of commit ``a9fe873``, with an empty ``build/`` inside it,
+ran
+
+.. code-block:: text
+
+   make -k signoff SIGNOFF_FLAGS=--release
+
+from 19:47 to 21:43 UTC on 2026-12-24 (1 hour 56 minutes, 8 threads a
+run). It synthesized and laid out release 1.0's tile and top from
+scratch, signed both off, ran every own check on them, flat timing and
+release 1.0's views and their check; then made the ECO on the routed
+tile, signed off the ECO tile, wrote its views from sign-off's
+extraction, signed off the top with them, and ran every own check, flat
+timing and the views' check on release 1.1. The make ended without an
+error. The sign-off lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dstx_tile-eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The clone stands outside the project's folder, so the lock check had no
+locked files beside it and was not applicable there; ``signoff lock`` in
+the project's checkout gives ``LOCK PASS`` (78 files). Every release run
+passed ``record`` against ``runs/signoff.csv``. The ECO's own checks of
+the frozen start and its goals:
+
+.. code-block:: text
+
+   dstx_tile-eco1 frozen: ports, pins, pin_order, outline, placement, clock_tree 0 changes; 0 frozen.except names that match no change
+   dstx_tile-eco1 goals: cells_added 43 (at most 48), cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 119 (at most 120)
+   dstx_top-eco1 frozen: netlist, placement, clock_tree, pins, pin_order, outline, M1 to M9 and V0 to V8 0 changes
+   dstx_top-eco1 goals: cells_added 0, cells_removed 0, cells_moved 0, nets_rerouted 0
+
+Sign-off's figures of the release runs of this make:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dstx_tile``
+     - ``dstx_tile-eco1``
+     - ``dstx_top``
+     - ``dstx_top-eco1``
+   * - setup at SS, TT and FF, ``func`` (ps)
+     - +60.1, +194.8, +224.1
+     - +59.5, +194.7, +224.0
+     - +49.0, +214.8, +264.3
+     - +49.0, +214.8, +264.3
+   * - hold at SS, TT and FF, ``func`` (ps)
+     - +30.2, +17.6, +8.2
+     - +29.0, +16.7, +7.4
+     - +38.5, +20.9, +9.3
+     - +38.5, +20.9, +9.3
+   * - utilization, placed cells
+     - 60.6%, 20,804
+     - 60.8%, 20,847
+     - 56.4%, 26,570
+     - 56.4%, 26,570
+   * - power at the workload, TT
+     - 3.55 mW
+     - 3.55 mW
+     - 70.50 mW
+     - 70.57 mW
+   * - mutants, all and control
+     - 100%, 80%
+     - 96.7%, 80%
+     - 
+     - 96.7%, 100%
+
+The tile's mutant draw on the ECO RTL left survivors 31 (the I rail's
+HB3 second pair register takes its sum in place of 0 while the core
+reset is applied, which differs only in the reset's first cycle, since
+the reset clears the delay line at the same edge), 101, 103, 104 and 111.
+All are in release 1.0's logic and none is in the ECO's; each differs
+from the design only under a core reset of one or two cycles or a
+disable of one sample, shorter than the specification allows (the record
+"Clock gate rates in the bench", ``runs/bench_gates.rst``, argues 101 to
+111 one by one). The proof that would have set 31 aside stopped
+undecided after 8 time frames, so it counts as a survivor. No test was
+added for these five; the reason is written here and in the README's
+open items.
+
+The own checks on release 1.1, from the same make:
+
+.. code-block:: text
+
+   RESET X 0 unknown values in 0 signals, 0 other faults, 594 core cycles checked after release
+   LATENCY PASS L = 24 on all 8 lanes, limit 32
+   Slice report on 6_final: 216 registers, worst distance 0.000 um (limit 2.0 um), 0 missing
+   Loop setup at the slow corner: worst slack 63.4 ps
+   PASS core_clk: 9117 top registers 469.7 to 520.0 ps, 8 x 3410 tile registers 156.3 to 166.5 ps after the pin; skew 52.2 ps across the hierarchy (limit 100), 10.3 ps inside the tile (limit 80)
+   PASS ring_clk: 185 top registers 497.1 to 510.6 ps, 8 x 219 tile registers 90.7 to 99.4 ps after the pin; skew 43.5 ps across the hierarchy (limit 100), 8.7 ps inside the tile (limit 80)
+   VT PASS SLVT share 2.3%, limit 35%
+   VT PASS SLVT share 1.8%, limit 35%
+   SCAN SHIFT 3 chains, 3474 edges at 10.0 ns, seed 1, 0 failing
+   SCAN SHIFT 29 chains, 4620 edges at 10.0 ns, seed 1, 0 failing
+   ECO1 MUTANTS 12 of 12 killed
+   PASS func slow: setup +48.9 ps, hold +32.7 ps, 0 nets without parasitics
+   PASS func typical: setup +204.4 ps, hold +18.3 ps, 0 nets without parasitics
+   PASS func fast: setup +255.1 ps, hold +9.0 ps, 0 nets without parasitics
+   PASS shift slow: setup +470.4 ps, hold +32.7 ps, 0 nets without parasitics
+   PASS shift typical: setup +604.4 ps, hold +18.3 ps, 0 nets without parasitics
+   PASS shift fast: setup +678.7 ps, hold +9.0 ps, 0 nets without parasitics
+
+The skew check read 10.3 ps inside the ECO tile and 52.2 ps across the
+hierarchy, where the build of this record read 10.1 and 53.1 ps. The ECO
+tile's layout is the same in both (wire length 63,148.1 um, setup and
+hold at every corner equal in sign-off), and the cause of the 0.6 ps in
+the tile registers' arrival was not looked into.
+
+The views' check on release 1.1's views (``build/views/eco1``):
+
+.. code-block:: text
+
+   PASS annotation/flat and annotation/dstx_tile, dstx_top at SS, TT and FF: 0 nets or loaded drivers without parasitics
+   PASS boundary/setup/SS: worst 370.0 ps flat, 370.7 ps with the Liberty; 6 of 10 buses compared, 0 over their tolerance or unmatched
+   PASS boundary/setup/TT: worst 563.8 ps flat, 564.4 ps with the Liberty; 6 of 10 buses compared, 0 over their tolerance or unmatched
+   PASS boundary/hold/TT: worst 62.9 ps flat, 53.7 ps with the Liberty; 7 of 10 buses compared, 0 over their tolerance or unmatched
+   PASS boundary/hold/FF: worst 40.4 ps flat, 27.3 ps with the Liberty; 7 of 10 buses compared, 0 over their tolerance or unmatched
+   PASS pins/lef_gds: 55 LEF pins, 55 GDS labels; only in the LEF: [], only in the GDS: []
+   PASS pins/order/dstx_tile: 53 pins; sides out of the committed order: none
+   PASS pins/order/dstx_top: 245 pins; sides out of the committed order: none
+   PASS signoff/dstx_tile: build/signoff/dstx_tile-eco1 (verdict PASS): 4 of 4 inputs are the views' own
+   PASS signoff/dstx_top: build/signoff/dstx_top-eco1 (verdict PASS): 9 of 9 inputs are the views' own
+   PASS
+
+``ring_sdi`` now holds 1.1 ps from flat timing at TT and 0.9 ps at FF,
+``ring_sdo`` 0.2 and 0.3 ps. The same make's check of release 1.0's
+views (``build/views``) passed every line as well, with both runs' inputs
+4 of 4 and 9 of 9 the views' own.
