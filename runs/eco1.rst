@@ -387,8 +387,25 @@ The own checks on release 1.1, from the same make:
 The skew check read 10.3 ps inside the ECO tile and 52.2 ps across the
 hierarchy, where the build of this record read 10.1 and 53.1 ps. The ECO
 tile's layout is the same in both (wire length 63,148.1 um, setup and
-hold at every corner equal in sign-off), and the cause of the 0.6 ps in
-the tile registers' arrival was not looked into.
+hold at every corner equal in sign-off). The check times the top with the
+tile's slow Liberty, so the slew at each tile's clock pins follows the
+Liberty's clock pin capacitance, and the tile's own pass starts from that
+slew. Between the two builds the ECO tile's Liberty moved from the flow's
+extraction to sign-off's, which took ``core_clk`` from 5.68 to 5.49 fF and
+``ring_clk`` from 10.86 to 11.12 fF. On the clean run's layouts, with a
+slow Liberty written from the flow's extraction as the first build wrote
+it, the check gave:
+
+.. code-block:: text
+
+   PASS core_clk: 9117 top registers 469.7 to 520.0 ps, 8 x 3410 tile registers 156.4 to 166.7 ps after the pin; skew 52.6 ps across the hierarchy (limit 100), 10.3 ps inside the tile (limit 80)
+   PASS ring_clk: 185 top registers 497.1 to 510.6 ps, 8 x 219 tile registers 90.6 to 99.3 ps after the pin; skew 42.9 ps across the hierarchy (limit 100), 8.7 ps inside the tile (limit 80)
+
+The ``ring_clk`` line is the first build's exactly, so the Liberty
+explains the ring clock, and 0.4 of the 0.9 ps across the hierarchy on
+the core clock. The other 0.5 ps (the earliest tile register at 156.9
+against 156.4 ps) was not traced, because the first build's databases
+were not kept.
 
 The views' check on release 1.1's views (``build/views/eco1``):
 
