@@ -1,6 +1,6 @@
 diff -ruN a/tb/README.rst b/tb/README.rst
---- a/tb/README.rst	2026-12-24 15:30:14.373909810 +0000
-+++ b/tb/README.rst	2026-12-24 15:38:13.933127931 +0000
+--- a/tb/README.rst	2026-12-24 22:57:20.832709792 +0000
++++ b/tb/README.rst	2026-12-24 22:57:20.836108245 +0000
 @@ -39,11 +39,41 @@
  that fit them, so every later boundary is checked to one sample. The run
  prints where frame 0 lies and the L that this leaves.
@@ -108,8 +108,8 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  .. list-table::
 diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
---- a/tb/dstx_tb.sv	2026-12-24 15:30:14.374033762 +0000
-+++ b/tb/dstx_tb.sv	2026-12-24 15:32:22.525566267 +0000
+--- a/tb/dstx_tb.sv	2026-12-24 22:57:20.832915378 +0000
++++ b/tb/dstx_tb.sv	2026-12-24 22:57:20.835534378 +0000
 @@ -22,8 +22,8 @@
    localparam int PIPE_MAX = 16;
    localparam int FIFO_WORDS = 20;
@@ -1005,21 +1005,37 @@ diff -ruN a/tb/dstx_tb.sv b/tb/dstx_tb.sv
      endcase
      finish_bench();
 diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
---- a/tb/dstx_tb_pkg.sv	2026-12-24 15:30:14.374124772 +0000
-+++ b/tb/dstx_tb_pkg.sv	2026-12-24 15:30:14.376418236 +0000
-@@ -91,6 +91,21 @@
+--- a/tb/dstx_tb_pkg.sv	2026-12-24 22:57:20.833015465 +0000
++++ b/tb/dstx_tb_pkg.sv	2026-12-24 22:57:20.836037211 +0000
+@@ -7,6 +7,14 @@
+   localparam int PREFILL = 64;
+   localparam int NEVER = 32'h3fff_ffff;
+ 
++  // Edges after the cycle in which the tile takes a sample at which the clip
++  // flag register sees each clamp point of the sample: the correction's I
++  // result (Q two edges later), HB1, the two HB2 and the four HB3 odd outputs
++  localparam logic [31:0] CLAMP_EDGES [8] = '{
++    32'h0000_03c0, 32'h0001_e000, 32'h0006_0000, 32'h0018_0000,
++    32'h0020_0000, 32'h0040_0000, 32'h0080_0000, 32'h0100_0000
++  };
++
+   localparam longint F1 = 64'sd1 << 17;
+   localparam longint F2 = 64'sd1 << 20;
+   localparam longint F3 = 64'sd1 << 22;
+@@ -91,6 +99,22 @@
      bit           quiet;
      logic [1:0]   flag_trace [4];
  
-+    // Clip flags, kept per core edge from the cycle in which the tile takes
-+    // the sample: clip_clamp holds the stage clamps visible at each coming
-+    // edge, clip_clear the frame's status_clear that judges it
-+    bit           clip [2];
-+    bit           clip_clamp [2][32];
-+    bit           clip_clear [32];
-+    int           clip_edge;
-+    bit           clamp_event [2][8];
-+    logic [1:0]   clip_trace [4];
++    // Clip flags, kept per core edge from the cycle c in which the tile takes
++    // the sample: bit i of clip_clamp holds the stage clamps that the flag
++    // register sees at edge c + i, bit i of clip_clear the status_clear that
++    // judges that edge. Both are packed because a hypothesis copies the model
++    // in every frame.
++    bit [1:0]       clip;
++    bit [1:0][31:0] clip_clamp;
++    bit [31:0]      clip_clear;
++    bit [1:0][7:0]  clamp_event;
++    logic [1:0]     clip_trace [4];
 +
 +    // Extremes of each stage's rounded result before saturation (correction,
 +    // HB1, HB2, HB3), which the clip runs use to build their inputs
@@ -1029,14 +1045,13 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
      function new();
        pair_count[0] = (HB1_TAPS + 1) / 4;
        pair_count[1] = 3;
-@@ -103,9 +118,24 @@
+@@ -103,9 +127,23 @@
        settings = tile_default();
        overload[0] = 1'b0;
        overload[1] = 1'b0;
-+      clip = '{default: 1'b0};
-+      clip_clamp = '{default: '{default: 1'b0}};
-+      clip_clear = '{default: 1'b0};
-+      clip_edge = 0;
++      clip = '0;
++      clip_clamp = '0;
++      clip_clear = '0;
 +      raw_high = '{default: '{default: 0}};
 +      raw_low = '{default: '{default: 0}};
        clear();
@@ -1054,18 +1069,17 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
      function void clear();
        for (int stage = 0; stage < 3; stage++) begin
          for (int rail = 0; rail < 2; rail++) begin
-@@ -130,6 +160,10 @@
+@@ -130,6 +168,9 @@
        s3 = other.s3;
        overload = other.overload;
        quiet = other.quiet;
 +      clip = other.clip;
 +      clip_clamp = other.clip_clamp;
 +      clip_clear = other.clip_clear;
-+      clip_edge = other.clip_edge;
      endfunction
  
      function bit same_as(dstx_chain_model other);
-@@ -142,10 +176,14 @@
+@@ -142,10 +183,14 @@
        if (overload != other.overload || quiet != other.quiet) begin
          return 1'b0;
        end
@@ -1081,7 +1095,7 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
        int     count;
        longint sum;
        count = pair_count[stage];
-@@ -159,6 +197,8 @@
+@@ -159,6 +204,8 @@
          sum += pairs[stage][j] * (history[stage][rail][count - j] + history[stage][rail][count - 1 + j]);
        end
        odd = sat18((sum + 16384) >>> 15);
@@ -1090,51 +1104,45 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
      endfunction
  
      function longint clamp(longint value, int bits, inout bit clamped);
-@@ -206,6 +246,43 @@
+@@ -206,6 +253,37 @@
        second = (v1 > 0);
      endfunction
  
 +    // Clamps of this frame's sample at the edges where the flag register sees
 +    // them, then the flag through the last edge whose clamps are all known.
-+    // Correction I and Q, HB1, the two HB2 and the four HB3 odd outputs are
-+    // seen at these edges after the cycle in which the tile takes the sample.
++    // The window of this frame's status_clear is edges c + 21 to c + 24.
 +    function void clip_step();
-+      int first_edge [8];
-+      int last_edge [8];
-+      int slot;
-+      first_edge = '{6, 13, 17, 19, 21, 22, 23, 24};
-+      last_edge = '{9, 16, 18, 20, 21, 22, 23, 24};
 +      for (int rail = 0; rail < 2; rail++) begin
 +        for (int point = 0; point < 8; point++) begin
-+          for (int offset = first_edge[point]; offset <= last_edge[point]; offset++) begin
-+            slot = (clip_edge + offset + ((point == 0 && rail == 1) ? 2 : 0)) % 32;
-+            clip_clamp[rail][slot] = clip_clamp[rail][slot] | clamp_event[rail][point];
++          if (clamp_event[rail][point]) begin
++            clip_clamp[rail] |= (point == 0 && rail == 1) ? CLAMP_EDGES[0] << 2 : CLAMP_EDGES[point];
 +          end
 +        end
 +      end
-+      for (int offset = 21; offset <= 24; offset++) begin
-+        clip_clear[(clip_edge + offset) % 32] = settings.status_clear;
++      if (settings.status_clear) begin
++        clip_clear |= 32'h01e0_0000;
 +      end
 +      for (int offset = 6; offset <= 9; offset++) begin
-+        slot = (clip_edge + offset) % 32;
 +        for (int rail = 0; rail < 2; rail++) begin
-+          if (clip_clear[slot]) begin
++          if (clip_clear[offset]) begin
 +            clip[rail] = 1'b0;
-+          end else if (clip_clamp[rail][slot]) begin
++          end else if (clip_clamp[rail][offset]) begin
 +            clip[rail] = 1'b1;
 +          end
-+          clip_clamp[rail][slot] = 1'b0;
 +        end
-+        clip_clear[slot] = 1'b0;
-+        clip_trace[offset - 6] = {clip[1], clip[0]};
++        clip_trace[offset - 6] = clip;
 +      end
-+      clip_edge = (clip_edge + 4) % 32;
++
++      // next frame's cycle c is 4 edges on
++      clip_clamp[0] = (clip_clamp[0] & ~32'h3ff) >> 4;
++      clip_clamp[1] = (clip_clamp[1] & ~32'h3ff) >> 4;
++      clip_clear = (clip_clear & ~32'h3ff) >> 4;
 +    endfunction
 +
      function logic [15:0] step_frame(logic signed [15:0] in_i, logic signed [15:0] in_q);
        longint      corrected [2];
        longint      hb1_out [2][2];
-@@ -214,8 +291,23 @@
+@@ -214,8 +292,23 @@
        bit          first [2];
        bit          second [2];
        logic [15:0] nibbles;
@@ -1144,7 +1152,7 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
 +      unsaturated = (longint'(settings.coef_a) * longint'(in_i) + longint'(settings.coef_b) * longint'(in_q)
 +                     + (longint'(settings.offset_i) <<< 12) + 2048) >>> 12;
 +      corrected[0] = sat18(unsaturated);
-+      clamp_event = '{default: '{default: 1'b0}};
++      clamp_event = '0;
 +      clamp_event[0][0] = (corrected[0] != unsaturated);
 +      note_raw(0, 0, unsaturated);
 +      unsaturated = (longint'(settings.coef_c) * longint'(in_i) + longint'(settings.coef_d) * longint'(in_q)
@@ -1158,7 +1166,7 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
          clear();
          if (settings.status_clear) begin
            overload[0] = 1'b0;
-@@ -227,12 +319,6 @@
+@@ -227,12 +320,6 @@
          return 16'h0000;
        end
  
@@ -1171,7 +1179,7 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
        // Half-band chain, skipped while every history is zero
        if (quiet && corrected[0] == 0 && corrected[1] == 0) begin
          for (int rail = 0; rail < 2; rail++) begin
-@@ -243,12 +329,14 @@
+@@ -243,12 +330,14 @@
        end else begin
          quiet = 1'b0;
          for (int rail = 0; rail < 2; rail++) begin
@@ -1189,7 +1197,7 @@ diff -ruN a/tb/dstx_tb_pkg.sv b/tb/dstx_tb_pkg.sv
            end
          end
          if (corrected[0] == 0 && corrected[1] == 0) begin
-@@ -265,6 +353,8 @@
+@@ -265,6 +354,8 @@
          end
        end
  
