@@ -427,3 +427,74 @@ The views' check on release 1.1's views (``build/views/eco1``):
 ``ring_sdo`` 0.2 and 0.3 ps. The same make's check of release 1.0's
 views (``build/views``) passed every line as well, with both runs' inputs
 4 of 4 and 9 of 9 the views' own.
+
+Bench checks added after ``a9fe873``
+====================================
+
+The clean run of ``a9fe873`` left three gaps in the ECO's bench, none of
+which a check failed on. No run observed the specification's last sample
+reported when ``status_clear`` rises, no run drove the correction's
+clamp in a disabled frame, and the twelve runs took 44 s together, over
+the 40 s that sign-off asks for. Only ``eco/clip_flags_bench.patch`` and
+the ECO's hand-written mutants changed. The RTL, the scripts and the
+layouts are those of ``a9fe873``.
+
+The bench was slow because every kept hypothesis of a chain copies its
+model in every frame, and the simulator copies an unpacked array element
+by element. The ECO's clip state (two 32-edge clamp arrays and a 32-edge
+clear array) doubled that copy. It is now kept in packed vectors
+shifted by one frame of edges, and the look-ahead at a ring read works on
+the hypothesis itself instead of a copy. The flags are the same edge by
+edge. Timed one run after another with the built bench on an idle
+machine, the twelve runs took 37.7 to 44.6 s before and 24.5 to 29.1 s
+after, in three alternating rounds.
+
+A clamp in the last sample reported sets its flag in the window of frame
+K - 1 only, and the window of frame K clears it, so the flag holds for a
+single core cycle. The specification places that cycle: the flags after
+the window of frame m hold from the 24th to the 25th ``core_clk`` edge
+after the tile takes sample m, while the tile's ``ser_data`` shows the
+model's cycle 4m + 2, one edge before the top's output register does.
+``clip_clear`` now raises ``status_clear`` four times, twice on each
+rail, with tile 2s clamping in the last sample reported (K + 3, K + 1, K
+and K - 1 for the correction, HB1, HB2 and HB3) and tile 2s + 1 one
+sample later. The update edge is placed by the run's calibration, and
+one low phase of ``ring_clk`` is lengthened (6 to 10 ns, never shortened)
+so that the next rising edge falls in the cycle that holds the flags
+after window K - 1, or after window K in the second raise of each rail.
+The capture two edges later must read the even tiles' flags set after
+window K - 1, and every flag clear after window K, and the model's flags
+after the same window must agree. Moving the edge one core cycle either
+way failed the run. ``clip`` now also disables every tile and feeds one
+sample per rail that takes the correction one LSB beyond its limit on
+one rail and exactly to it on the other, so only that rail's flag may
+set.
+
+Four new mutants of the ECO's logic show what the new checks catch. The
+column for ``a9fe873`` comes from ``tests/eco1_mutants.py`` run on a copy
+of the RTL and bench patched by that commit's ``eco/`` (five runs each,
+``ECO1 MUTANTS 0 of 4 killed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Bench of ``a9fe873``
+     - Bench now
+   * - 13, the correction's clamp registers not loaded in a disabled frame
+     - survives
+     - caught by ``clip`` (disabled frames)
+   * - 14, the clear window opens one frame early
+     - survives
+     - caught by ``clip_clear`` (window K - 1)
+   * - 15, the flag takes a correction clamp only in its register's last cycle
+     - survives
+     - caught by ``clip_clear`` (window K - 1)
+   * - 16, the clear window opens one frame late and ends on time
+     - survives
+     - caught by ``clip_clear`` (window K)
+
+``make eco-mutants`` gave ``ECO1 MUTANTS 16 of 16 killed``. With the
+longer ``clip_clear`` run (222,800 cycles against 112,100) the twelve runs
+took 32.3 s one after another, and the bench's watchdog default rose from
+200 to 300 us.
