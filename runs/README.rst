@@ -306,6 +306,18 @@ cell area in um2, without macros.
      - 0
      - tile 2863 and 2871, top 5053
      - `eco1.rst`_
+   * - release 1.1, commit 563d5b8
+     - dstx_tile, dstx_top, dstx_tile-eco1, dstx_top-eco1
+     - the same clean make with the ECO bench's added checks; SIGNOFF
+       PASS at all four, every own check (16 of 16 ECO mutants) and the
+       views' check of both releases
+     - tile +60.1 and +59.5, top +49.0
+     - 0
+     - tile +8.2 and +7.4, top +9.3 (FF)
+     - 0
+     - 0
+     - tile 2863 and 2871, top 5053
+     - `eco1.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of

@@ -8,8 +8,10 @@ stage on release 1.0's routed tile, and the top kept release 1.0's
 routed database. The figures of the sections up to the mutants come from
 the build of this record, in which ``build/`` started empty and release
 1.0's layouts were rebuilt from commit ``50d4c5d`` before the ECO ran on
-them. The last section gives the one clean ``make -k signoff`` of commit
-``a9fe873`` that signs release 1.1 off; it rebuilt the same layouts.
+them. The section "Release 1.1: one clean make signoff" gives the clean
+``make -k signoff`` of commit ``a9fe873`` that first signed release 1.1
+off. The bench gained checks after it, and the last section gives the
+clean run of commit ``563d5b8`` with them. Both rebuilt the same layouts.
 
 How the ECO was made
 ====================
@@ -498,3 +500,37 @@ of the RTL and bench patched by that commit's ``eco/`` (five runs each,
 longer ``clip_clear`` run (222,800 cycles against 112,100) the twelve runs
 took 32.3 s one after another, and the bench's watchdog default rose from
 200 to 300 us.
+
+Release 1.1 with the added checks: one clean make signoff
+=========================================================
+
+A fresh clone of commit ``563d5b8``, with an empty ``build/``, ran
+``make -k signoff SIGNOFF_FLAGS=--release`` from 00:24 to 02:29 UTC on
+2026-12-25 (2 hours 5 minutes, 8 threads a run), with the same steps as
+the run of ``a9fe873``. The make ended without an error:
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dstx_tile-eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   ECO1 MUTANTS 16 of 16 killed
+
+Every release run passed ``record`` against ``runs/signoff.csv``. The
+ECO's twelve bench runs took 36.9 s together in the tile's sign-off and
+32.0 s in the top's (``rtl_simulation_s``, 44.2 and 41.8 s in the run of
+``a9fe873``), under the 40 s guide. Release 1.0's runs took 35.5 and
+28.1 s, against 30.0 and 29.5 s before, so the machine's load moves
+these figures by a few seconds. Apart from the bench's longest run
+(222,834 cycles), sign-off's figures of all four runs equal those of
+``a9fe873``'s run. The ECO tile's coverage (lines 100%, branches 98.0%)
+and mutants (96.7% of all, 80% of control, survivors 31, 101, 103, 104
+and 111 as before) are those of ``a9fe873``'s run. The layouts are the
+same as in that run: the frozen tables, the ECO's goals (43 cells added,
+119 nets rerouted), and every own check on both releases' layouts gave
+the lines of the section "Release 1.1: one clean make signoff" exactly,
+and so did the views' check of both releases and its bad input. Only the
+ECO mutants' line differs, with 16 mutants in place of 12. The lock
+check was not applicable in the clone; ``signoff lock`` in the checkout
+gives ``LOCK PASS``.
