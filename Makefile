@@ -9,6 +9,7 @@ include tools/checks.mk
 include tools/flat.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 

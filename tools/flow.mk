@@ -5,9 +5,12 @@ PNR := /usr/local/bin/laypnr
 FLOW_THREADS ?= 8
 
 TILE_NETLIST ?= build/dstx_tile/synth/synth.v
-TILE_SDC ?= constraints/dstx_tile_func.sdc
+SDC_DIR ?= constraints
+TILE_CONFIG ?= flow/tile/config.mk
+TOP_CONFIG ?= flow/top/config.mk
+TILE_SDC ?= $(SDC_DIR)/dstx_tile_func.sdc
 TOP_NETLIST ?= build/dstx_top/synth/synth.v
-TOP_SDC ?= constraints/dstx_top_func.sdc
+TOP_SDC ?= $(SDC_DIR)/dstx_top_func.sdc
 
 TILE_WORK := $(abspath build/tile)
 TOP_WORK := $(abspath build/top)
@@ -17,11 +20,11 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/dstx_top/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   OPENROAD_EXE=$(PNR) NUM_CORES=$(FLOW_THREADS)
 
-ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(abspath flow/tile/config.mk) WORK_HOME=$(TILE_WORK) \
+ORFS_TILE = $(ORFS) DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TILE_NETLIST)) SDC_FILE=$(abspath $(TILE_SDC)) \
   -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
 
-ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(abspath flow/top/config.mk) WORK_HOME=$(TOP_WORK) \
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_WORK) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) SDC_FILE=$(abspath $(TOP_SDC)) \
   TILE_VIEWS=$(TILE_RESULTS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -94,15 +97,15 @@ route-tile-reports: $(TILE_ROUTE_REPORTS) $(TILE_REPORTS)/slice_6_final.rpt
 	@head -3 $(TILE_REPORTS)/slice_6_final.rpt
 
 # One mode at one corner a session; a clock pin over the slew limit fails
-$(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/route_report.tcl constraints/dstx_tile_func.sdc constraints/dstx_tile_shift.sdc
+$(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/route_report.tcl $(SDC_DIR)/dstx_tile_func.sdc $(SDC_DIR)/dstx_tile_shift.sdc
 	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
 	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  REPORT_SDC=$(abspath constraints/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) > /dev/null \
+	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) > /dev/null \
 	  || { grep -h "over the limit" $@; rm -f $@; exit 1; }
 
-$(TILE_REPORTS)/slice_6_final.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/slice_report.tcl constraints/dstx_tile_func.sdc
+$(TILE_REPORTS)/slice_6_final.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/slice_report.tcl $(SDC_DIR)/dstx_tile_func.sdc
 	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/slice_report.tcl) RUN_LOG_NAME_STEM=slice_report_6_final \
-	  SLICE_STAGE=6_final SLICE_SDC=$(abspath constraints/dstx_tile_func.sdc) > /dev/null \
+	  SLICE_STAGE=6_final SLICE_SDC=$(abspath $(SDC_DIR)/dstx_tile_func.sdc) > /dev/null \
 	  || { head -3 $@; rm -f $@; exit 1; }
 
 place-top: $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TILE_VIEW_FILES)

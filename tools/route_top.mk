@@ -19,10 +19,10 @@ route-top-reports: $(TOP_ROUTE_REPORTS)
 
 # One mode at one corner a session
 $(TOP_REPORTS)/route_%.rpt: $(TOP_RESULTS)/6_final.odb flow/top/route_report.tcl flow/top/clock_common.tcl \
-  constraints/dstx_top_func.sdc constraints/dstx_top_shift.sdc
+  $(SDC_DIR)/dstx_top_func.sdc $(SDC_DIR)/dstx_top_shift.sdc
 	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/top/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
 	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  REPORT_SDC=$(abspath constraints/dstx_top_$(word 1,$(subst _, ,$*)).sdc) > /dev/null
+	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_top_$(word 1,$(subst _, ,$*)).sdc) > /dev/null
 
 # Skew across the hierarchy at SS: the top's pass, then the tile's pass,
 # which judges. SKEW_TOP_DB and SKEW_OUT run it on another top database.
@@ -38,13 +38,13 @@ SKEW_RUN = SKEW_DIR=$(abspath $(SKEW_OUT)) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TILE_LI
 
 skew-top: $(SKEW_OUT)/skew.rpt
 
-$(SKEW_OUT)/skew.rpt: $(SKEW_TOP_DB) $(TILE_RESULTS)/6_final.odb flow/top/skew.tcl constraints/dstx_top_func.sdc constraints/dstx_tile_func.sdc
+$(SKEW_OUT)/skew.rpt: $(SKEW_TOP_DB) $(TILE_RESULTS)/6_final.odb flow/top/skew.tcl $(SDC_DIR)/dstx_top_func.sdc $(SDC_DIR)/dstx_tile_func.sdc
 	mkdir -p $(SKEW_OUT)
-	SKEW_PASS=top SKEW_DB=$(abspath $(SKEW_TOP_DB)) SKEW_SPEF=$(abspath $(SKEW_TOP_SPEF)) SKEW_SDC=constraints/dstx_top_func.sdc \
+	SKEW_PASS=top SKEW_DB=$(abspath $(SKEW_TOP_DB)) SKEW_SPEF=$(abspath $(SKEW_TOP_SPEF)) SKEW_SDC=$(SDC_DIR)/dstx_top_func.sdc \
 	  SKEW_LEFS="$(KIT_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(TILE_RESULTS)/dstx_tile.lef" \
 	  SKEW_LIBS="$(SS_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(TILE_RESULTS)/dstx_tile_slow.lib" \
 	  $(SKEW_RUN) > $(SKEW_OUT)/top.log 2>&1 || { tail -5 $(SKEW_OUT)/top.log; exit 1; }
-	SKEW_PASS=tile SKEW_DB=$(TILE_RESULTS)/6_final.odb SKEW_SPEF=$(TILE_RESULTS)/6_final.spef SKEW_SDC=constraints/dstx_tile_func.sdc \
+	SKEW_PASS=tile SKEW_DB=$(TILE_RESULTS)/6_final.odb SKEW_SPEF=$(TILE_RESULTS)/6_final.spef SKEW_SDC=$(SDC_DIR)/dstx_tile_func.sdc \
 	  SKEW_LEFS="$(KIT_LEFS)" SKEW_LIBS="$(SS_LIBS)" \
 	  $(SKEW_RUN) > $(SKEW_OUT)/tile.log 2>&1 || { grep -h "^FAIL\|^PASS\|rror" $(SKEW_OUT)/tile.log; rm -f $@; exit 1; }
 	@grep -h "^PASS\|^FAIL" $@

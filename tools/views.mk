@@ -83,11 +83,11 @@ $(VIEWS_OUT)/%.v:
 # Self-contained SDC of each level and mode, the mean clock arrival
 # found on the routed layout at the slow corner
 define views_sdc
-$(VIEWS_OUT)/$(1)_$(2).sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_OUT)/$(1)_slow.spef constraints/$(1)_$(2).sdc \
+$(VIEWS_OUT)/$(1)_$(2).sdc: $(call views_results,$(1))/6_final.odb $(VIEWS_OUT)/$(1)_slow.spef $(SDC_DIR)/$(1)_$(2).sdc \
   flow/common/views_sdc.tcl $(if $(filter dstx_top,$(1)),$(VIEWS_OUT)/dstx_tile_slow.lib)
 	mkdir -p $$(@D) $(VIEWS_LOG)
 	VIEWS_LIBS="$(call views_libs,$(1),slow)" VIEWS_DB=$(call views_results,$(1))/6_final.odb \
-	  VIEWS_SPEF=$(VIEWS_OUT)/$(1)_slow.spef VIEWS_SDC=constraints/$(1)_$(2).sdc VIEWS_SDC_OUT=$$@ \
+	  VIEWS_SPEF=$(VIEWS_OUT)/$(1)_slow.spef VIEWS_SDC=$(SDC_DIR)/$(1)_$(2).sdc VIEWS_SDC_OUT=$$@ \
 	  $(VIEWS_RUN) flow/common/views_sdc.tcl > $(VIEWS_LOG)/$(1)_$(2)_sdc.log 2>&1 \
 	  || { tail -5 $(VIEWS_LOG)/$(1)_$(2)_sdc.log; rm -f $$@; exit 1; }
 	@grep -q "^create_clock .*core_clk" $$@ && grep -q "^create_clock .*ring_clk" $$@ && grep -q -- "-reference_pin" $$@ \
