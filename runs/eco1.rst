@@ -534,3 +534,28 @@ and so did the views' check of both releases and its bad input. Only the
 ECO mutants' line differs, with 16 mutants in place of 12. The lock
 check was not applicable in the clone; ``signoff lock`` in the checkout
 gives ``LOCK PASS``.
+
+Open items of release 1.1
+=========================
+
+These are the open items of release 1.1 as the README gave them before
+the speed grade. A check fails on none of them.
+
+* Five control and data mutants of the tile's draw on the ECO RTL
+  survive (31, 101, 103, 104 and 111), all in release 1.0's logic. Each
+  differs from the design only under a core reset or a disable shorter
+  than the specification allows, so no test within the specification
+  reaches them, and none was added (section "Release 1.1: one clean make
+  signoff").
+* The capture after the window of frame K in ``clip_clear`` reads every
+  flag clear on a correct design. It was seen to catch a clear window
+  that opens one frame late (ECO mutant 16), and that it catches a later
+  one rests on reasoning only. The lengthened ring clock phase that
+  places the capture was checked at the bench's one seed and clock
+  period.
+* The skew check read 0.6 ps less in the ECO tile's register arrivals
+  in the clean run than in the ECO's first build, on the same layout.
+  The move of the ECO tile's Liberty to sign-off's extraction explains
+  the ring clock's figures and 0.4 of the 0.9 ps across the hierarchy on
+  the core clock. The other 0.5 ps was not traced (section "Release 1.1:
+  one clean make signoff").

@@ -239,3 +239,124 @@ DRC covers the sampled windows only. The SRAMs are black boxes in DRC
 and LVS, and their timing is the typical view, derated by 10%. The
 clock gate rate run is an extra bench and does not count at a release,
 so at the release the tile's control mutants stand at 75% (limit 70%).
+
+Status of releases 1.0 and 1.1 before the speed grade
+=====================================================
+
+This is the status of both releases as the README gave it before the
+speed grade began. The README now keeps both releases' figures in one
+table of targets, and the open items of release 1.1 stand in full in
+``runs/eco1.rst``, section "Open items of release 1.1".
+
+Release 1.1 and its sign-off
+----------------------------
+
+Release 1.1 adds ECO 1, a sticky clip flag per rail in each tile's
+status (bits 104 and 105 of a 106-bit tile segment, so a 930-bit ring),
+made as a scripted ECO on release 1.0's routed tile. Its RTL and bench
+changes are patches in ``eco/``, applied by make to a copy under
+``build/eco1``. The ECO added 43 cells to the tile (16 flops and 27
+gates), removed, resized and moved none, and left the pins, the outline
+and the LEF as they were. The top's database is release 1.0's, signed off
+again with the ECO tile's views. The run record is ``runs/eco1.rst``, the
+register map is in ``doc/interface.rst``, and ``doc/integration.rst``
+says which views belong to which release.
+
+Release 1.1 is signed off at commit ``563d5b8``. One ``make -k signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of that commit, with an empty
+``build/``, rebuilt release 1.0's tile and top from scratch, made the ECO
+on the routed tile, and gave SIGNOFF PASS with the release bars on all
+four configurations: ``dstx_tile`` (27 checks passed), ``dstx_top`` (29),
+``dstx_tile-eco1`` (28) and ``dstx_top-eco1`` (30). Every own check passed
+on both releases' layouts, flat timing with eight ECO tiles and the
+hand-off views' check of both releases included, in 2 hours 5 minutes on
+8 threads (``runs/eco1.rst``, last section). Release 1.1 was first signed
+off the same way at commit ``a9fe873``, in 1 hour 56 minutes. Commit
+``563d5b8`` adds checks and mutants to the ECO's bench and changes no
+RTL, script or layout, and its run gave the same figures as that of
+``a9fe873`` apart from the bench's own. The README's figures for release
+1.1 come from those runs. Release 1.0 still rebuilds: in both runs its
+two levels gave release 1.0's figures again, and their record check
+against ``runs/signoff.csv`` passed.
+
+Release 1.0 beside it
+---------------------
+
+Release 1.0 is signed off at commit ``8341f65``, and its RTL,
+constraints, flow scripts, synthesis script and design files are locked,
+so ``make signoff`` still rebuilds it unchanged beside release 1.1. One
+``make -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of that
+commit, with an empty ``build/``, built both levels from scratch, gave
+SIGNOFF PASS with the release bars at both levels, and passed every own
+check, flat timing and the hand-off views' check, in 48 minutes on 8
+threads (section "One make signoff with the release bars" above). The
+RTL is frozen at commit ``fc236c6``. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+and run record.
+
+The test command and its time
+-----------------------------
+
+The test command is ``make ci``, which ``.ci/run`` calls after checking
+the tools and installing the Python packages. In this order it runs the
+lock check of the sign-off limits; the model's own tests and the check
+that the generated coefficient package and vectors are current; the bench
+and its coverage on the RTL at both levels under the sign-off command,
+ECO 1's bench on the patched RTL at the tile, and the bench again in the
+four-state simulator; the four-state reset check and the latency check;
+placement of the tile with its floorplan check, the equivalence of the
+placed tile with its RTL and the tile's early sign-off; placement of the
+top with its floorplan check and early sign-off; the scan shift
+simulation through every chain of both placed levels and the SLVT share;
+and last the mutants of both levels side by side.
+
+Before ECO 1 it took 16 minutes on this machine, in a clean clone of
+commit ``8341f65`` with an empty ``HOME``. With ECO 1's bench (2.8
+minutes of it) ``.ci/run`` took 18 minutes (1,091 s) in a clean clone of
+commit ``46845f0`` with an empty ``HOME`` on an otherwise idle machine,
+and 21 minutes on commit ``a9fe873`` at a lower priority while the
+release's ``make -k signoff`` shared the machine. With the ECO bench's
+added checks it took 18 minutes (1,084 s) in a clean clone of commit
+``86cdb81`` with an empty ``HOME`` on an otherwise idle machine.
+
+The own checks and their targets
+--------------------------------
+
+The project's own checks, each seen to fail once on a bad input, are
+recorded in ``runs/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+   * - ``make reset-x``
+     - no control output or buffer and modulator state is unknown after
+       both resets at their minimum lengths, from an unknown start
+   * - ``make latency``
+     - L is identical on all chains and at most 32 cycles
+   * - ``make scan-shift``, ``make scan-shift-routed``
+     - a pattern shifts through every chain of both levels
+   * - ``make vt-share``
+     - SLVT is at most 35% of the cells at each level
+   * - ``make check-floorplan-tile``, ``make check-floorplan-top``
+     - utilization, outline, keep-outs, pin sides and order, macro
+       orientation, chains and routing layers
+   * - ``make skew-top``
+     - skew within a tile and across the hierarchy
+   * - ``make track-usage-top``
+     - share of each layer's tracks used in the SRAM band and over the
+       SRAMs, failing over 90% in the band
+   * - ``make flat-timing``
+     - setup and hold of the top with all eight tiles flat, both modes,
+       every corner
+   * - ``make eco-checks``
+     - the checks above that release 1.1 changes, on the patched RTL and
+       the ECO tile: four-state reset, latency, routed timing and clock
+       slew, slice report, skew, SLVT share and scan shift, and the
+       mutants of the ECO's new logic
+   * - ``make views-check``
+     - the hand-off views agree: every net annotated, the tile's Liberty
+       against flat timing at the tile's ports, the tile's LEF pins against
+       its GDS labels, the pin order, and the sign-off runs against the
+       views' layouts
