@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/route_top.mk
 include flow/flow.mk
+include flow/f1106/flow.mk
 include tools/verify.mk
 include tools/checks.mk
 include tools/flat.mk
