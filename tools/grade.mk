@@ -64,3 +64,49 @@ grade-route-top: $(GRADE_TOP_OUT)/synth.v
 # Any target of the release's flow on the grade, such as grade-flow-tile-floorplan
 grade-flow-%:
 	$(ON_GRADE) flow-$*
+
+# Own checks on the grade's routed levels, with the release's targets
+GRADE_SIGNOFF_TILE := build/signoff/dstx_tile-f1106
+GRADE_SIGNOFF_TOP := build/signoff/dstx_top-f1106
+GRADE_SCAN_NETLISTS := $(GRADE_DIR)/scan_shift/netlist
+GRADE_FLAT_VARIABLES = FLAT_OUT=$(GRADE_DIR)/flat FLAT_TILE_SIGNOFF=$(GRADE_SIGNOFF_TILE) FLAT_TOP_SIGNOFF=$(GRADE_SIGNOFF_TOP)
+
+.PHONY: grade-layout-checks grade-scan-shift grade-vt-share grade-skew grade-track-usage grade-flat-timing
+
+grade-layout-checks: grade-check-floorplan-tile grade-check-floorplan-top grade-scan-shift grade-vt-share grade-skew \
+  grade-track-usage grade-route-reports
+
+# Scan shift through every chain of both routed grade levels
+grade-scan-shift:
+	$(ON_GRADE) SCAN_NETLISTS=$(GRADE_SCAN_NETLISTS) $(GRADE_SCAN_NETLISTS)/dstx_tile_routed.v $(GRADE_SCAN_NETLISTS)/dstx_top_routed.v
+	$(ON_GRADE) scan-shift SCAN_OUT=$(GRADE_DIR)/scan_shift_routed \
+	  SCAN_TILE_NETLIST=$(GRADE_SCAN_NETLISTS)/dstx_tile_routed.v SCAN_TOP_NETLIST=$(GRADE_SCAN_NETLISTS)/dstx_top_routed.v
+
+grade-vt-share:
+	$(ON_GRADE) vt-share VT_STAGE=6_final VT_OUT=$(GRADE_DIR)/vt_share
+
+grade-skew:
+	$(ON_GRADE) skew-top
+
+grade-track-usage:
+	$(ON_GRADE) track-usage-top PLACED_TILE=$(GRADE_TILE_RESULTS) PLACED_TOP=$(GRADE_TOP_RESULTS) \
+	  TRACK_USAGE_REPORT=$(GRADE_DIR)/top/track_usage.rpt
+
+# Timing and clock slew by mode and corner, and the slice report
+.PHONY: grade-route-reports
+grade-route-reports:
+	$(ON_GRADE) route-tile-reports route-top-reports
+
+# Flat timing of the top with eight grade tiles, from the grade's
+# sign-off runs
+grade-flat-timing:
+	$(ON_GRADE) flat-timing $(GRADE_FLAT_VARIABLES)
+
+# Equivalence of the grade's placed tile with release 1.1's RTL
+GRADE_EQUIV_PLACED := $(GRADE_DIR)/equiv_placed
+
+.PHONY: grade-equiv-tile-placed
+grade-equiv-tile-placed:
+	$(ON_GRADE) equiv-tile-placed TILE_OUT=$(GRADE_TILE_OUT) LOOP_OUT=$(GRADE_LOOP_OUT) TILE_RTL="$(ECO_TILE_RTL)" \
+	  PLACED_NETLIST_DIR=$(GRADE_EQUIV_PLACED) EQUIV_PLACED=$(GRADE_EQUIV_PLACED) PLACED_NETLIST=$(GRADE_EQUIV_PLACED)/dstx_tile_placed.v \
+	  -o $(GRADE_TILE_OUT)/synth.v -o $(GRADE_LOOP_OUT)/synth.v
