@@ -11,6 +11,7 @@ include tools/flat.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/grade_start.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
@@ -45,9 +46,26 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 .PHONY: ci lock model-test bench-tile bench-top mutants-tile mutants-top early-tile early-top
 
-ci: lock model-test bench-top bench-tile bench-eco1 bench-four-state reset-x latency place-tile check-floorplan-tile \
+# The releases' steps and the grade's run side by side, each in order;
+# the patched sources that both read are made first.
+ci: eco-sources
+	$(MAKE) --no-print-directory -j 2 ci-release ci-grade
+
+.PHONY: ci-release ci-grade ci-release-steps ci-grade-steps
+ci-release ci-grade:
+	$(MAKE) --no-print-directory -j 1 $@-steps
+
+ci-release-steps: lock model-test bench-top bench-tile bench-eco1 bench-four-state reset-x latency place-tile check-floorplan-tile \
 	equiv-tile-placed early-tile place-top check-floorplan-top early-top scan-shift vt-share \
 	mutants
+
+# The grade's tile through placement, its floorplan check, early
+# sign-off and equivalence with release 1.1's RTL
+ci-grade-steps: grade-place-tile grade-check-floorplan-tile early-tile-f1106 grade-equiv-tile-placed
+
+.PHONY: early-tile-f1106
+early-tile-f1106: grade-place-tile
+	$(SIGNOFF) run signoff/dstx_tile-f1106.toml --early $(GRADE_TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_f1106_early -j $(SIGNOFF_JOBS)
 
 lock:
 	$(SIGNOFF) lock

@@ -6,7 +6,7 @@ The grade runs ``core_clk`` at 904.22 ps, 113.03 ps shorter than
 release 1.1's 1017.25 ps. Before any new synthesis or layout we timed
 release 1.1's routed layouts with the grade's constraints, to see which
 paths fail at each level and by how much. Nothing was placed or routed
-again, so every figure below is release 1.1's silicon at the grade's
+again, so every figure below is release 1.1's layout at the grade's
 clock.
 
 What was timed
