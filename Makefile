@@ -105,7 +105,19 @@ early-top: place-top
 # as 'make -k signoff' to reach every check past a failing one.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-signoff: signoff-tile signoff-top signoff-checks signoff-views signoff-eco1
+# Releases 1.0 and 1.1 form one stream and the grade another, which run
+# side by side, each in its own order; the patched sources that both
+# read are made first.
+signoff: eco-sources
+	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-grade
+
+.PHONY: signoff-releases signoff-grade signoff-releases-steps signoff-grade-steps
+signoff-releases signoff-grade:
+	$(MAKE) --no-print-directory -j 1 $@-steps
+
+signoff-releases-steps: signoff-tile signoff-top signoff-checks signoff-views signoff-eco1
+
+signoff-grade-steps: signoff-f1106
 
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
@@ -185,3 +197,26 @@ eco-views-check-other-run:
 	  --tile-results $(VIEWS_TILE_RESULTS) --top-results $(VIEWS_TOP_RESULTS) \
 	  --share $(VIEWS_SHARE) > $(VIEWS_CHECK)/other_run.rpt
 	grep "^FAIL signoff/dstx_tile: build/signoff/dstx_tile (verdict PASS): 2 of 4" $(VIEWS_CHECK)/other_run.rpt
+
+# Release 1.2, the 1105.92 MHz grade: both levels afresh from release
+# 1.1's RTL and their sign-off, the own checks on the grade's layouts,
+# then flat timing with eight grade tiles and the grade's views, which
+# read both sign-off runs. The four-state reset check and the latency
+# check run on release 1.1's RTL, which the grade shares.
+.PHONY: signoff-f1106 signoff-tile-f1106 signoff-top-f1106 grade-checks grade-signoff-views
+
+signoff-f1106: signoff-tile-f1106 signoff-top-f1106 grade-checks grade-signoff-views
+
+signoff-tile-f1106: grade-route-tile eco-sources
+	$(SIGNOFF) run signoff/dstx_tile-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-f1106: grade-route-top signoff-tile-f1106
+	$(SIGNOFF) run signoff/dstx_top-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+grade-checks: grade-layout-checks eco-reset-x eco-latency
+
+grade-signoff-views: signoff-tile-f1106 signoff-top-f1106
+	$(MAKE) --no-print-directory -k grade-flat-timing grade-views grade-views-check grade-views-check-other-lef
+
+grade-check-floorplan-tile: $(GRADE_TILE_RESULTS)/3_place.def
+grade-check-floorplan-top: $(GRADE_TOP_RESULTS)/3_place.def
