@@ -110,3 +110,26 @@ grade-equiv-tile-placed:
 	$(ON_GRADE) equiv-tile-placed TILE_OUT=$(GRADE_TILE_OUT) LOOP_OUT=$(GRADE_LOOP_OUT) TILE_RTL="$(ECO_TILE_RTL)" \
 	  PLACED_NETLIST_DIR=$(GRADE_EQUIV_PLACED) EQUIV_PLACED=$(GRADE_EQUIV_PLACED) PLACED_NETLIST=$(GRADE_EQUIV_PLACED)/dstx_tile_placed.v \
 	  -o $(GRADE_TILE_OUT)/synth.v -o $(GRADE_LOOP_OUT)/synth.v
+
+# Views of the grade's tile for the top, written again after the tile's
+# sign-off from sign-off's own extraction at each corner, one corner a
+# session, as release 1.1's are. Each corner gets a stage of its own
+# (6_signoff_CORNER: the routed database, its SDC and that SPEF) for the
+# release's abstract script.
+GRADE_TILE_SIGNOFF_VIEWS := $(GRADE_TILE_RESULTS)/signoff_views.done
+
+$(GRADE_TILE_SIGNOFF_VIEWS): $(GRADE_SIGNOFF_TILE)/report.json flow/tile/abstract.tcl
+	for pair in slow:SS typical:TT fast:FF; do \
+	  corner=$${pair%%:*}; tag=$${pair##*:}; \
+	  test -s $(GRADE_SIGNOFF_TILE)/parasitics/$$tag.spef || exit 1; \
+	  ln -sfn 6_final.odb $(GRADE_TILE_RESULTS)/6_signoff_$$corner.odb; \
+	  ln -sfn 6_final.sdc $(GRADE_TILE_RESULTS)/6_signoff_$$corner.sdc; \
+	  cp $(GRADE_SIGNOFF_TILE)/parasitics/$$tag.spef $(GRADE_TILE_RESULTS)/6_signoff_$$corner.spef; \
+	  $(ON_GRADE) flow-tile-run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_signoff_$$corner \
+	    ABSTRACT_STAGE=6_signoff_$$corner ABSTRACT_CORNER=$$corner > /dev/null || exit 1; \
+	  test $(GRADE_TILE_RESULTS)/dstx_tile_$$corner.lib -nt $(GRADE_TILE_RESULTS)/6_signoff_$$corner.spef || exit 1; \
+	done
+	touch $@
+
+.PHONY: grade-tile-signoff-views
+grade-tile-signoff-views: $(GRADE_TILE_SIGNOFF_VIEWS)
