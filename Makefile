@@ -210,7 +210,9 @@ signoff-f1106: signoff-tile-f1106 signoff-top-f1106 grade-checks grade-signoff-v
 signoff-tile-f1106: grade-route-tile eco-sources
 	$(SIGNOFF) run signoff/dstx_tile-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top-f1106: grade-route-top signoff-tile-f1106
+# The tile's Liberty is written again from its sign-off run's extraction
+# before the top is laid out, so the top's layout and sign-off read it.
+signoff-top-f1106: signoff-tile-f1106 grade-tile-signoff-views grade-route-top
 	$(SIGNOFF) run signoff/dstx_top-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 grade-checks: grade-layout-checks eco-reset-x eco-latency

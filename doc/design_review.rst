@@ -6,7 +6,8 @@ The plan was reviewed before any design work by reviewers who had only
 the requirements and the plan, and a second reading of the plan later
 added five cases (SR-1 to SR-5). A reading of the landed design at
 closure added six more (CR-1 to CR-6). ECO 1 (the clip flags of release
-1.1) had a review of its own, which added ECO-1 and ECO-2. Each row gives the failing case, its
+1.1) had a review of its own, which added ECO-1 and ECO-2, and so did
+the 1105.92 MHz speed grade, which added SG-1 to SG-5. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -189,3 +190,57 @@ the bench run or layout run that covers it. Bench runs are named by their
      - equivalence at ``ring_sdo`` in the ECO tile's sign-off, and the
        ``clip`` run, which reads all 930 bits after a capture with known
        flags
+   * - SG-1
+     - The grade keeps release 1.1's outline while its cells grow, so the
+       tile's 58% utilization could rise to about 61.5% before any
+       upsizing.
+     - high
+     - The outline is release 1.1's and fixed, not sized from the grade's
+       netlist. Threshold swaps, which keep each cell's footprint, come
+       first, and area that sizing, buffering and hold repair add is won
+       back by downsizing cells with slack. Utilization stays within the
+       floorplan check's band (58%, -2/+4 points).
+     - the floorplan check on the grade's placed tile, and sign-off's
+       goal on the die area (`f1106.rst <../runs/f1106.rst>`_)
+   * - SG-2
+     - Taken from the ideal clock edge, the 355 ps output budget of
+       ``ser_data`` leaves 524 ps for launch latency, clock-to-output and
+       route, about 300 ps of which is the top's insertion delay.
+     - none
+     - The port budgets count from the mean clock arrival at the top's
+       registers, as in the release, so the insertion delay is not in the
+       port path.
+     - sign-off's port budget check and flat timing at 904.22 ps
+       (`f1106.rst <../runs/f1106.rst>`_)
+   * - SG-3
+     - A pipeline stage between the SRAM read and ``ser_data`` makes
+       L = 25, cannot be proven equal to release 1.1's RTL and changes
+       what the array's beam calibration assumes.
+     - medium
+     - No stage is added anywhere. The grade is synthesized from release
+       1.1's RTL and its registers hold release 1.1's values cycle for
+       cycle.
+     - equivalence of each grade netlist with release 1.1's RTL in both
+       grade levels' sign-off and of the placed tile in CI, and the
+       latency check (`f1106.rst <../runs/f1106.rst>`_)
+   * - SG-4
+     - The bench has only run at the release's 19.66 core cycles per ring
+       cycle, so the reset and ring transfer tests never see the grade's
+       22.12.
+     - medium
+     - The grade's configurations run the bench at the grade's core period
+       (``+period_ns=0.90422``), and every figure of the grade's SDC that
+       follows from the period is taken from 904.22 ps.
+     - every bench run of both grade configurations, the reset, ring
+       update, coefficient update and clip runs included
+       (`f1106.rst <../runs/f1106.rst>`_)
+   * - SG-5
+     - Power that scales with the clock and the planned cell growth give
+       about 84 mW and a top drop of 1.49% against 1.5%, which leaves
+       almost nothing for the leakage of LVT and SLVT cells.
+     - low
+     - The drop is computed on the first grade layout with its threshold
+       mix, and the top's M8 and M9 straps are strengthened within the
+       outline and bump map if it is above 1.4%.
+     - sign-off's drop check on both grade levels, and total and leakage
+       power at TT for both grades (`f1106.rst <../runs/f1106.rst>`_)
