@@ -102,7 +102,12 @@ export TOP_MAX_WIRE_LENGTH = 150
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/top/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/top/route_repair.tcl
+# At 904 ps the port paths of the top's own scan chains, which run the
+# band's length to the west pins, miss setup after routing, so the
+# grade's repair on the extracted routes does setup first with scan_en
+# at 0, against a margin.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair_f1106.tcl
+export TOP_ROUTE_SETUP_MARGIN = 15
 export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Finishing: the tile's layout goes into the GDS, and the grid's drop
@@ -120,7 +125,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/dstx_t
 TOP_CTS_SETTINGS = FLOW_SDC PRE_CTS_TCL TOP_CLOCK_BUFFER TOP_DELAY_BUFFER TOP_TRUNK_STEP TOP_LEAF_DELAY TOP_GATED_DELAY \
   TOP_DELAY_STEP TOP_ROW_END_KEEP CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TOP_MAX_WIRE_LENGTH
 TOP_GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
-TOP_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_DETAIL_ROUTE_TCL TOP_ROUTE_HOLD_MARGIN
+TOP_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_DETAIL_ROUTE_TCL TOP_ROUTE_SETUP_MARGIN TOP_ROUTE_HOLD_MARGIN
 
 define top_stage_settings
 $(STAGE_RESULTS)/$(1).settings: top_settings
