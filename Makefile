@@ -106,9 +106,9 @@ early-top: place-top
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
 # Releases 1.0 and 1.1 form one stream and the grade another, which run
-# side by side, each in its own order; the patched sources that both
-# read are made first.
-signoff: eco-sources
+# side by side, each in its own order; the patched sources and the scan
+# check's cell models, which both read, are made first.
+signoff: eco-sources $(SCAN_MODELS)/cells.f
 	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-grade
 
 .PHONY: signoff-releases signoff-grade signoff-releases-steps signoff-grade-steps
@@ -215,7 +215,8 @@ signoff-tile-f1106: grade-route-tile eco-sources
 signoff-top-f1106: signoff-tile-f1106 grade-tile-signoff-views grade-route-top
 	$(SIGNOFF) run signoff/dstx_top-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-grade-checks: grade-layout-checks eco-reset-x eco-latency
+grade-checks: grade-layout-checks
+	$(MAKE) --no-print-directory eco-reset-x eco-latency ECO_CHECKS=$(GRADE_DIR)/checks
 
 grade-signoff-views: signoff-tile-f1106 signoff-top-f1106
 	$(MAKE) --no-print-directory -k grade-flat-timing grade-views grade-views-check grade-views-check-other-lef

@@ -29,6 +29,21 @@ dstx_tile-eco1,setup_slack_ns,0.059461
 dstx_tile-eco1,synth_cells,19640
 dstx_tile-eco1,timed_endpoints,18197
 dstx_tile-eco1,wire_length_um,63148.1
+dstx_tile-f1106,bench_cycles,63643
+dstx_tile-f1106,bench_dfe_words_per_cycle,2
+dstx_tile-f1106,cell_area_um2,2887.09
+dstx_tile-f1106,core_area_um2,4766
+dstx_tile-f1106,die_area_um2,5087.11
+dstx_tile-f1106,excepted_endpoints,8367
+dstx_tile-f1106,exceptions,10
+dstx_tile-f1106,hold_slack_ns,0.007294
+dstx_tile-f1106,max_delays_ns,10.9042
+dstx_tile-f1106,period_ns,0.90422
+dstx_tile-f1106,power_mw,4.11234
+dstx_tile-f1106,setup_slack_ns,0.027119
+dstx_tile-f1106,synth_cells,18764
+dstx_tile-f1106,timed_endpoints,18197
+dstx_tile-f1106,wire_length_um,61307.1
 dstx_top,bench_cycles,55730
 dstx_top,bench_dfe_words_per_cycle,2
 dstx_top,cell_area_um2,5053.09
