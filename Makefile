@@ -12,6 +12,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/grade_start.mk
+include tools/grade_views.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
@@ -107,9 +108,13 @@ early-top: place-top
 
 # Releases 1.0 and 1.1 form one stream and the grade another, which run
 # side by side, each in its own order; the patched sources and the scan
-# check's cell models, which both read, are made first.
+# check's cell models, which both read, are made first. The grade's
+# flat timing and views come last, whatever the streams gave, because
+# the views' check compares the grade's tile LEF with both releases'.
 signoff: eco-sources $(SCAN_MODELS)/cells.f
-	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-grade
+	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-grade; status=$$?; \
+	$(MAKE) --no-print-directory grade-signoff-views || status=1; \
+	exit $$status
 
 .PHONY: signoff-releases signoff-grade signoff-releases-steps signoff-grade-steps
 signoff-releases signoff-grade:
@@ -199,13 +204,13 @@ eco-views-check-other-run:
 	grep "^FAIL signoff/dstx_tile: build/signoff/dstx_tile (verdict PASS): 2 of 4" $(VIEWS_CHECK)/other_run.rpt
 
 # Release 1.2, the 1105.92 MHz grade: both levels afresh from release
-# 1.1's RTL and their sign-off, the own checks on the grade's layouts,
-# then flat timing with eight grade tiles and the grade's views, which
-# read both sign-off runs. The four-state reset check and the latency
-# check run on release 1.1's RTL, which the grade shares.
+# 1.1's RTL and their sign-off, and the own checks on the grade's
+# layouts. The four-state reset check and the latency check run on
+# release 1.1's RTL, which the grade shares. Flat timing with eight grade
+# tiles and the grade's views read both sign-off runs.
 .PHONY: signoff-f1106 signoff-tile-f1106 signoff-top-f1106 grade-checks grade-signoff-views
 
-signoff-f1106: signoff-tile-f1106 signoff-top-f1106 grade-checks grade-signoff-views
+signoff-f1106: signoff-tile-f1106 signoff-top-f1106 grade-checks
 
 signoff-tile-f1106: grade-route-tile eco-sources
 	$(SIGNOFF) run signoff/dstx_tile-f1106.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -218,7 +223,7 @@ signoff-top-f1106: signoff-tile-f1106 grade-tile-signoff-views grade-route-top
 grade-checks: grade-layout-checks
 	$(MAKE) --no-print-directory eco-reset-x eco-latency ECO_CHECKS=$(GRADE_DIR)/checks
 
-grade-signoff-views: signoff-tile-f1106 signoff-top-f1106
+grade-signoff-views:
 	$(MAKE) --no-print-directory -k grade-flat-timing grade-views grade-views-check grade-views-check-other-lef
 
 grade-check-floorplan-tile: $(GRADE_TILE_RESULTS)/3_place.def
