@@ -74,3 +74,18 @@ dstx_top-eco1,setup_slack_ns,0.049036
 dstx_top-eco1,synth_cells,20549
 dstx_top-eco1,timed_endpoints,48389
 dstx_top-eco1,wire_length_um,459868
+dstx_top-f1106,bench_cycles,63643
+dstx_top-f1106,bench_dfe_words_per_cycle,2
+dstx_top-f1106,cell_area_um2,5079.72
+dstx_top-f1106,core_area_um2,86300.2
+dstx_top-f1106,die_area_um2,87896.5
+dstx_top-f1106,excepted_endpoints,19921
+dstx_top-f1106,exceptions,16
+dstx_top-f1106,hold_slack_ns,0.00814
+dstx_top-f1106,max_delays_ns,13.9042
+dstx_top-f1106,period_ns,0.90422
+dstx_top-f1106,power_mw,79.0314
+dstx_top-f1106,setup_slack_ns,0.029745
+dstx_top-f1106,synth_cells,20577
+dstx_top-f1106,timed_endpoints,48389
+dstx_top-f1106,wire_length_um,467748
