@@ -1054,6 +1054,124 @@ own sign-off runs (4 of 4 at the tile, 9 of 9 at the top). Given release
 1.0's tile run for release 1.1's views, the check fails, as it should
 (``runs/eco1.rst``).
 
+Speed grade 1105.92 MHz (release 1.2)
+=====================================
+
+The speed grade is a second part that runs release 1.1's function with
+``core_clk`` at 1105.92 MHz (904.22 ps), 36 times 30.72 MHz. Every rate
+scales with the clock: 276.48 MS/s in and 4.42368 Gb/s out per chain,
+the DFE still averaging two words per cycle. It is a drop-in part. The
+chip takes new timing views, netlists, parasitics and GDS for both
+levels and nothing else:
+
+- the pins, the pin order and both outlines are release 1.1's, the
+  grade's tile LEF is release 1.1's LEF byte for byte, and the top's
+  macro placement and bump map are unchanged;
+- the reset lengths, the ring's timing and its 930-bit image, and the
+  scan chains and their lengths per port are release 1.1's, because each
+  is stated in cycles of the clock that it concerns;
+- L is 24 cycles on every chain, since no stage was added and the grade's
+  netlists are proven equal to release 1.1's RTL;
+- ``ring_clk`` stays at 50 MHz and scan shift at 100 MHz.
+
+The ratio of ring to core cycles rises from 19.66 to 22.12, and the core
+side of the ring's handshake only gets faster.
+
+.. list-table:: Views by part
+   :header-rows: 1
+
+   * - Part
+     - Release
+     - Folder
+     - Built from
+   * - 983.04 MHz
+     - 1.0
+     - ``build/views``
+     - ``build/tile`` and ``build/top``, sign-off runs ``dstx_tile`` and
+       ``dstx_top``
+   * - 983.04 MHz
+     - 1.1
+     - ``build/views/eco1``
+     - ``build/eco1/tile`` and ``build/eco1/top``, sign-off runs
+       ``dstx_tile-eco1`` and ``dstx_top-eco1``
+   * - 1105.92 MHz
+     - 1.2
+     - ``build/views/f1106``
+     - ``build/f1106/tile`` and ``build/f1106/top``, sign-off runs
+       ``dstx_tile-f1106`` and ``dstx_top-f1106``
+
+The grade's SDCs (``dstx_{tile,top}_{func,shift}.sdc`` in its views)
+give ``core_clk`` 904.22 ps in ``func`` and take the crossing and reset
+bounds from that period. Its tile Liberty is written from the tile's
+sign-off extraction, one corner a session, as release 1.1's.
+
+Port budgets
+------------
+
+The top's budgets are the specification's and count from the mean clock
+arrival at the top's registers, as in the release: 460 ps on the DFE bus
+and the test and scan inputs, 355 ps on ``ser_data`` and the scan
+outputs, 8 ns on the ring. The tile keeps release 1.1's budgets. Its
+feed comes from the chain buffer's register right below and its lane
+goes to the top's output register beside it, and those outside delays
+(about 170 ps and 80 ps at SS) do not shrink with the period, so each
+side keeps 300 ps of the 904 ps and the tile keeps about 580 ps for its
+first and last stage. The ring gets 9.5 ns, the scan outputs 700 ps.
+Flat timing with eight grade tiles confirms them (`Checks`_).
+
+Clock insertion
+---------------
+
+.. list-table:: The grade's clock insertion at SS, TT and FF in ps (least, mean, most), from the routed levels' reports
+   :header-rows: 1
+
+   * - Clock
+     - Tile registers after the tile's pin
+     - Top, at each tile's clock pin (taps 0 to 7)
+   * - ``core_clk``, SS
+     - 163.0, 170.5, 175.9
+     - 399.5 396.1 398.0 395.4 384.3 382.2 383.0 380.9 (18.6 apart)
+   * - ``core_clk``, TT
+     - 118.9, 123.7, 127.7
+     - 304.8 301.6 303.3 300.5 292.1 290.1 291.3 289.2 (15.6 apart)
+   * - ``core_clk``, FF
+     - 93.3, 98.2, 103.6
+     - 251.2 248.3 250.0 247.1 240.2 238.4 239.8 237.7 (13.6 apart)
+   * - ``ring_clk``, SS
+     - 109.7, 118.6, 120.2
+     - 456.7 451.4 449.2 453.3 437.9 441.1 434.5 437.5 (22.2 apart)
+
+Power
+-----
+
+Power at TT with the workload's activity, from the sign-off runs of
+``dstx_tile-f1106`` and ``dstx_top-f1106`` and release 1.1's clean run.
+The top counts each tile at its own run's power and each SRAM at 1.5 mW,
+and the SRAM model is typical only, so the top's figures are estimates.
+Power rises by 12% at the top and 16% in the tile, against the clock's
+12.5%. Leakage stays small, because the flow's repair takes every cell
+with slack back to RVT. The top's static drop is 1.35%
+(VSS, 1.23% on VDD) against its 1.5%, and the tile's 0.30% against 0.5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release 1.1 total
+     - Release 1.1 leakage
+     - Grade total
+     - Grade leakage
+   * - tile
+     - 3.55 mW
+     - 0.007 mW
+     - 4.11 mW
+     - 0.034 mW
+   * - top, with eight tiles and SRAMs at 1.5 mW each
+     - 70.57 mW
+     - 1.05 mW
+     - 79.03 mW
+     - 1.06 mW
+
 Hand-off views
 ==============
 

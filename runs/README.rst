@@ -318,6 +318,66 @@ cell area in um2, without macros.
      - 0
      - tile 2863 and 2871, top 5053
      - `eco1.rst`_
+   * - grade starting table: release 1.1's layouts at 904.22 ps, commit d8a00d8
+     - dstx_tile-eco1, dstx_top-eco1 (flat)
+     - timing only, with the release's sign-off parasitics
+     - -64.2 (SS, flat; tile alone -53.8)
+     - -32667 (flat)
+     - +9.0 (FF, flat)
+     - n/a
+     - n/a
+     - release 1.1's
+     - `f1106_start.rst`_
+   * - grade, first layout of both levels, commit 65f2a59
+     - dstx_tile-f1106, dstx_top-f1106
+     - GDS; tile Liberty from the flow's extraction
+     - tile +19.4, top +1.1
+     - 0
+     - tile +7.2, top +10.2 (FF)
+     - tile 2, top 1 tracks at global route
+     - 0
+     - tile 2914 (design area)
+     - `f1106.rst`_
+   * - grade top, 15 ps setup margin on the release's repair
+     - dstx_top-f1106
+     - GDS; no gain, taken back
+     - +1.1
+     - 0
+     - +10.2 (FF)
+     - 1 track at global route
+     - 0
+     - n/a
+     - `f1106.rst`_
+   * - grade top, tile Liberty from sign-off's extraction
+     - dstx_top-f1106
+     - GDS; ``scan_out[27]`` misses
+     - -18.6
+     - -18.6
+     - +10.1 (FF)
+     - 1 track at global route
+     - 0
+     - n/a
+     - `f1106.rst`_
+   * - grade top, setup repaired with ``scan_en`` at 0 first, commit 5b39a59
+     - dstx_top-f1106
+     - GDS
+     - +14.6
+     - 0
+     - +10.1 (FF)
+     - 1 track at global route
+     - 0
+     - n/a
+     - `f1106.rst`_
+   * - grade tile sign-off, layout of commit 65f2a59
+     - dstx_tile-f1106
+     - SIGNOFF PASS (27 checks), figures recorded
+     - +27.1
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 2887
+     - `f1106.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -348,3 +408,5 @@ in `closure.rst`_.
 .. _closure.rst: closure.rst
 .. _release.rst: release.rst
 .. _eco1.rst: eco1.rst
+.. _f1106_start.rst: f1106_start.rst
+.. _f1106.rst: f1106.rst
