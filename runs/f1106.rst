@@ -1,6 +1,6 @@
-==========================================
+============================================
 Speed grade 1105.92 MHz: both levels afresh
-==========================================
+============================================
 
 The grade runs release 1.1's function with ``core_clk`` at 904.22 ps.
 Both levels were built again from release 1.1's RTL (the locked RTL with
@@ -203,3 +203,151 @@ registers sit 150.9 to 163.8 ps behind its clock pin in the skew check,
 against 149.9 to 162.8 ps in the first route. We did not trace which
 arcs of the two Liberty files moved the tree, since the flow's files were
 written over.
+
+Sign-off
+========
+
+Each level's first passing run is below (``signoff run
+signoff/dstx_{tile,top}-f1106.toml -j 8 --record``, which wrote the
+grade's rows of ``runs/signoff.csv``). A first run of the tile without
+``--record`` passed every check but ``record``, since the grade had no
+rows yet.
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile-f1106: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dstx_top-f1106: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile, release 1.1
+     - Tile, grade
+     - Top, release 1.1
+     - Top, grade
+   * - setup at SS (func)
+     - +59.5 ps
+     - +27.1 ps
+     - +49.0 ps
+     - +29.7 ps
+   * - hold at FF
+     - +7.4 ps
+     - +7.3 ps
+     - +9.3 ps
+     - +8.1 ps
+   * - clock skew, port skew
+     - 12.2 ps, 6.6 ps
+     - 10.3 ps, 6.6 ps
+     - 48.0 ps, 26.0 ps
+     - 50.7 ps, 28.0 ps
+   * - worst clock pin slew at TT
+     - 30.3 ps
+     - 29.5 ps
+     - 49.9 ps
+     - 48.2 ps
+   * - power at TT, of it leakage
+     - 3.55 mW, 0.007 mW
+     - 4.11 mW, 0.034 mW
+     - 70.57 mW, 1.05 mW
+     - 79.03 mW, 1.06 mW
+   * - static drop
+     - 0.26%
+     - 0.30% (limit 0.5%)
+     - 1.25%
+     - 1.35% (limit 1.5%)
+   * - cells placed, cell area
+     - 20,847, 2871 um2
+     - 20,648, 2887 um2
+     - 26,570, 5053 um2
+     - 26,867, 5080 um2
+   * - mutants killed (all, control)
+     - 96.7%, 80.0%
+     - 96.7%, 80.0%
+     - 96.7%, 100%
+     - 100%, 100%
+   * - bench cycles of the workload
+     - 56,673
+     - 63,643
+     - 56,673
+     - 63,643
+
+Every bench run of both configurations ran at ``+period_ns=0.90422``
+(sign-off adds the first clock's period to each run), the reset, ring
+update, coefficient update and clip runs included, so the bench saw 22.12
+core cycles per ring cycle (SG-4). The workload needs more core cycles
+than in the release for the same ring traffic. The tile's five surviving
+mutants are release 1.1's (31, 101, 103, 104 and 111), each of which
+differs only under a core reset or a disable shorter than the
+specification allows. Equivalence of both grade netlists with release
+1.1's RTL (``equiv`` and ``rtl``) passed at both levels, and the placed
+tile proves equal in CI (SG-3). The top's static drop of 1.35% (VSS;
+1.23% on VDD) stays under the 1.4% at which the plan strengthens the
+M8 and M9 straps, so the top keeps the release's grid (SG-5). The drop
+was taken from the first routed top rather than its placement, because
+sign-off's power check needs routed nets: on ``3_place.def`` it stopped
+with "extraction found no routed net".
+
+Own checks on the grade's layouts
+=================================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Result
+   * - floorplan, placed tile
+     - ``make grade-check-floorplan-tile``
+     - PASS, 57.3% of the core (cells and taps), outline 50.922 x
+       99.900 um, pins in order, 3 chains
+   * - floorplan, placed top
+     - ``make grade-check-floorplan-top``
+     - PASS, macros upright, channels 11.958 um, 5 own chains
+   * - scan shift, every chain of both routed levels
+     - ``make grade-scan-shift``
+     - SCAN SHIFT PASS, 29 chains, 4,620 edges at 10 ns
+   * - four-state reset, release 1.1's RTL
+     - ``make eco-reset-x ECO_CHECKS=build/f1106/checks``
+     - RESET X PASS, 594 core cycles after release
+   * - latency, release 1.1's RTL
+     - ``make eco-latency ECO_CHECKS=build/f1106/checks``
+     - LATENCY PASS, L = 24 on all 8 lanes
+   * - skew
+     - ``make grade-skew``
+     - PASS, 12.9 ps in the tile (limit 80), 70.0 ps across the hierarchy
+       on ``core_clk`` and 41.1 ps on ``ring_clk`` (limit 100)
+   * - SLVT share, routed
+     - ``make grade-vt-share``
+     - PASS, tile 9.7%, top 4.6% (limit 35%, plan 15%)
+   * - track usage in the band
+     - ``make grade-track-usage``
+     - PASS, M2 the most used at 27.5%
+   * - clock slew by mode and corner
+     - ``make grade-route-reports``
+     - PASS, worst 50.7 ps at SS in the tile (limit 60)
+   * - slice report, routed tile
+     - ``make grade-route-reports``
+     - Placement PASS, loop setup PASS, 216 registers on their sites, loop
+       +30.5 ps at SS
+   * - flat timing with eight grade tiles
+     - ``make grade-flat-timing``
+     - PASS in both modes at every corner, setup +7.8 ps at SS
+       (``dfe_data[118]``), hold +7.2 ps at FF (inside a tile)
+   * - hand-off views
+     - ``make grade-views grade-views-check``
+     - PASS, the tile's LEF equal byte for byte to release 1.1's and 1.0's
+
+In flat timing the worst setup path at SS is a DFE input of the top,
++7.8 ps, which the top's own sign-off puts higher, since the mean clock
+arrival that the budget counts from then includes the tiles' registers.
+Across the tiles' ports the feed has 393.2 ps of setup left at SS (the
+tile's reset input) and 506.4 ps on ``dfe_valid``, and the lane 635.0 ps,
+so the tile's 300 ps budgets on each side hold with room at 904 ps
+(SG-2 and the tile's port budgets).
+
+No restructuring of the loop was needed. With SLVT on its whole cone the
+loop meets setup by 30.5 ps on the routed tile (flow's extraction), so no
+adder or saturation patch was written, and the RTL is release 1.1's.
+
+.. _f1106_start.rst: f1106_start.rst
