@@ -38,8 +38,9 @@ Clocks and modes
 The 1105.92 MHz speed grade (release 1.2) runs ``core_clk`` at 904.22 ps
 in ``func``, 36 times 30.72 MHz, and is otherwise this design. Every rate
 then scales with the clock: 276.48 MS/s in and 4.42368 Gb/s out per
-chain. Every timing rule below is stated in cycles of its clock, so it
-holds for both parts, and the ring and the shift clock keep their rates.
+chain. The data flow, the resets and the handshakes below are stated in
+cycles of their clocks, so they hold for both parts, and the ring and the
+shift clock keep their rates.
 
 Setup uncertainty is 25 ps on ``core_clk`` and 0.6 ns on ``ring_clk``,
 hold uncertainty 10 ps on both. Timing is signed off at SS (0.63 V,
