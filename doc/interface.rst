@@ -23,7 +23,7 @@ Top ports
      - 1
      - west
      - 
-     - 983.04 MHz core clock
+     - core clock, 983.04 MHz (1105.92 MHz in the speed grade)
    * - ``core_rst_n``
      - in
      - 1
