@@ -378,6 +378,17 @@ cell area in um2, without macros.
      - 0
      - 2887
      - `f1106.rst`_
+   * - grade top sign-off, layout of commit 5b39a59
+     - dstx_top-f1106
+     - SIGNOFF PASS (29 checks), figures recorded; flat timing and the
+       views' check pass
+     - +29.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 5080
+     - `f1106.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
