@@ -389,6 +389,19 @@ cell area in um2, without macros.
      - 0
      - 5080
      - `f1106.rst`_
+   * - release 1.2, commit 6b7b3df
+     - all six: dstx_tile, dstx_top, dstx_tile-eco1, dstx_top-eco1,
+       dstx_tile-f1106, dstx_top-f1106
+     - one clean ``make -k signoff SIGNOFF_FLAGS=--release`` (7,024 s);
+       SIGNOFF PASS at all six, every own check and the views' check of
+       all three releases
+     - grade tile +27.1, top +29.7 (releases as before)
+     - 0
+     - grade tile +7.3, top +8.1 (FF)
+     - 0
+     - 0
+     - grade tile 2887, top 5080
+     - `f1106.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of

@@ -351,3 +351,78 @@ loop meets setup by 30.5 ps on the routed tile (flow's extraction), so no
 adder or saturation patch was written, and the RTL is release 1.1's.
 
 .. _f1106_start.rst: f1106_start.rst
+
+Release 1.2: one clean make signoff
+===================================
+
+Release 1.2 is signed off at commit ``6b7b3df``. One ``make -k signoff
+SIGNOFF_FLAGS=--release`` ran on a fresh clone of that commit with an
+empty ``build/``, from 05:11 to 07:08 UTC (7,024 s, make exit 0), with
+releases 1.0 and 1.1 in one stream and the grade in the other, each on
+8 threads. It rebuilt release 1.0's levels, made ECO 1 on its routed
+tile, built the grade's levels from release 1.1's RTL, and gave SIGNOFF
+PASS with the release bars on all six configurations:
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_tile-f1106: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dstx_top-f1106: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS dstx_tile-eco1: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top-eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+The runs finished at 05:30 (``dstx_tile``), 05:36 (``dstx_tile-f1106``),
+06:05 (``dstx_top``), 06:16 (``dstx_top-f1106``), 06:27
+(``dstx_tile-eco1``) and 07:02 (``dstx_top-eco1``). ``lock`` is not
+applicable in a clone outside the project's folder, and the lock was
+compared in the checkout (LOCK PASS). The ``record`` check passed at all
+six, so every main figure lies within 2% of ``runs/signoff.csv``. The
+grade's figures equal those of its first passing runs above, apart from
+the bench's time and one figure of the top's mutants: at a release the
+extra benches do not count for mutants, so mutant 10 of the top (a clock
+gate enable of tile 6's HB1 stuck at 1, which only the gate rate run
+catches) survives there, at 29 of 30, as it does at ``dstx_top`` and
+``dstx_top-eco1`` in the same run.
+
+Every own check passed on each release's layouts in the same run: the
+floorplan checks, the four-state reset check, latency (L = 24), scan
+shift through every chain of the routed levels, skew, SLVT share, track
+usage, clock slew and the slice report, ECO 1's mutants (16 of 16), flat
+timing of each release with its eight tiles, and the views' check of
+each release. The grade's lines:
+
+.. code-block:: text
+
+   PASS func slow: setup +7.8 ps, hold +20.0 ps, 0 nets without parasitics
+   PASS func fast: setup +164.7 ps, hold +7.2 ps, 0 nets without parasitics
+   PASS shift slow: setup +362.2 ps, hold +20.0 ps, 0 nets without parasitics
+   PASS core_clk: 9117 top registers 476.6 to 537.7 ps, 8 x 3410 tile registers 150.9 to 163.8 ps after the pin; skew 70.0 ps across the hierarchy (limit 100), 12.9 ps inside the tile (limit 80)
+   VT PASS SLVT share 9.7%, limit 35%
+   VT PASS SLVT share 4.6%, limit 35%
+   SCAN SHIFT PASS
+   LATENCY PASS L = 24 on all 8 lanes, limit 32
+   RESET X PASS
+   PASS lef/release: build/views/f1106/dstx_tile.lef (10292 bytes) byte for byte: same as .../build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile.lef; same as .../build/tile/results/asap7/dstx_tile/base/dstx_tile.lef
+
+Given a tile LEF with ``ring_sdi`` renamed, the grade's views' check
+fails on its ``lef/release`` item, as it should. Releases 1.0 and 1.1
+gave their own figures again, and their ``record`` checks passed.
+
+Open
+====
+
+- The top's mutant 10 survives at a release at all three top levels,
+  since only the gate rate run, an extra bench, catches it; outside a
+  release it is caught (the grade top's first run, 30 of 30).
+- The tile's survivors 31, 101, 103, 104 and 111 are release 1.1's and
+  stay as they were (`eco1.rst`_).
+- Flat timing's worst setup at SS is +7.8 ps on a DFE input of the top,
+  and hold at FF +7.2 ps inside a tile; the top alone reads +29.7 ps and
+  +8.1 ps.
+- The drop was computed on the first routed top, not on its placement,
+  because sign-off's power check needs routed nets.
+- We did not trace why the tile's Liberty from sign-off's extraction put
+  the top's taps 22 ps later than the flow's.
+
+.. _eco1.rst: eco1.rst
