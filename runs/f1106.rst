@@ -204,6 +204,28 @@ against 149.9 to 162.8 ps in the first route. We did not trace which
 arcs of the two Liberty files moved the tree, since the flow's files were
 written over.
 
+The clock insertion of the layouts that sign off (the tile of
+``65f2a59`` and the top of ``5b39a59``), from their routed reports:
+
+.. list-table:: The grade's clock insertion in ps (least, mean, most)
+   :header-rows: 1
+
+   * - Clock
+     - Tile registers after the tile's pin
+     - Top, at each tile's clock pin (taps 0 to 7)
+   * - ``core_clk``, SS
+     - 163.0, 170.5, 175.9
+     - 399.5 396.1 398.0 395.4 384.3 382.2 383.0 380.9 (18.6 apart)
+   * - ``core_clk``, TT
+     - 118.9, 123.7, 127.7
+     - 304.8 301.6 303.3 300.5 292.1 290.1 291.3 289.2 (15.6 apart)
+   * - ``core_clk``, FF
+     - 93.3, 98.2, 103.6
+     - 251.2 248.3 250.0 247.1 240.2 238.4 239.8 237.7 (13.6 apart)
+   * - ``ring_clk``, SS
+     - 109.7, 118.6, 120.2
+     - 456.7 451.4 449.2 453.3 437.9 441.1 434.5 437.5 (22.2 apart)
+
 Sign-off
 ========
 
