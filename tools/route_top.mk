@@ -18,9 +18,10 @@ route-top-reports: $(TOP_ROUTE_REPORTS)
 	@cat $(TOP_REPORTS)/clock_tree_repaired.rpt
 
 # One mode at one corner a session
-$(TOP_REPORTS)/route_%.rpt: $(TOP_RESULTS)/6_final.odb flow/top/route_report.tcl flow/top/clock_common.tcl \
+TOP_ROUTE_REPORT_TCL ?= flow/top/route_report.tcl
+$(TOP_REPORTS)/route_%.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_ROUTE_REPORT_TCL) flow/top/clock_common.tcl \
   $(SDC_DIR)/dstx_top_func.sdc $(SDC_DIR)/dstx_top_shift.sdc
-	$(ORFS_TOP) run RUN_SCRIPT=$(abspath flow/top/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
+	$(ORFS_TOP) run RUN_SCRIPT=$(abspath $(TOP_ROUTE_REPORT_TCL)) RUN_LOG_NAME_STEM=route_$* \
 	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_top_$(word 1,$(subst _, ,$*)).sdc) > /dev/null
 
