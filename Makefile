@@ -5,6 +5,7 @@ include tools/flow.mk
 include tools/route_top.mk
 include flow/flow.mk
 include flow/f1106/flow.mk
+include flow/spare/flow.mk
 include tools/verify.mk
 include tools/checks.mk
 include tools/flat.mk
@@ -13,6 +14,9 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/grade_start.mk
 include tools/grade_views.mk
+include tools/spare.mk
+include tools/spare_views.mk
+include tools/spare_checks.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
@@ -47,13 +51,13 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 .PHONY: ci lock model-test bench-tile bench-top mutants-tile mutants-top early-tile early-top
 
-# The releases' steps and the grade's run side by side, each in order;
-# the patched sources that both read are made first.
+# The releases' steps, the grade's and release 1.3's run side by side,
+# each in order; the patched sources that all read are made first.
 ci: eco-sources
-	$(MAKE) --no-print-directory -j 2 ci-release ci-grade
+	$(MAKE) --no-print-directory -j 3 ci-release ci-grade ci-spare
 
-.PHONY: ci-release ci-grade ci-release-steps ci-grade-steps
-ci-release ci-grade:
+.PHONY: ci-release ci-grade ci-spare ci-release-steps ci-grade-steps ci-spare-steps
+ci-release ci-grade ci-spare:
 	$(MAKE) --no-print-directory -j 1 $@-steps
 
 ci-release-steps: lock model-test bench-top bench-tile bench-eco1 bench-four-state reset-x latency place-tile check-floorplan-tile \
@@ -67,6 +71,16 @@ ci-grade-steps: grade-place-tile grade-check-floorplan-tile early-tile-f1106 gra
 .PHONY: early-tile-f1106
 early-tile-f1106: grade-place-tile
 	$(SIGNOFF) run signoff/dstx_tile-f1106.toml --early $(GRADE_TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_f1106_early -j $(SIGNOFF_JOBS)
+
+# Release 1.3's tile through placement, its floorplan check, the spare
+# check on the placed tile and on its bad inputs, early sign-off and
+# equivalence with release 1.1's RTL
+ci-spare-steps: spare-place-tile spare-check-floorplan-tile spare-check-tile-placed spare-check-bad-input early-tile-spare \
+  spare-equiv-tile-placed
+
+.PHONY: early-tile-spare
+early-tile-spare: spare-place-tile
+	$(SIGNOFF) run signoff/dstx_tile-spare.toml --early $(SPARE_TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_spare_early -j $(SIGNOFF_JOBS)
 
 lock:
 	$(SIGNOFF) lock
@@ -106,23 +120,27 @@ early-top: place-top
 # as 'make -k signoff' to reach every check past a failing one.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-# Releases 1.0 and 1.1 form one stream and the grade another, which run
-# side by side, each in its own order; the patched sources and the scan
-# check's cell models, which both read, are made first. The grade's
-# flat timing and views come last, whatever the streams gave, because
-# the views' check compares the grade's tile LEF with both releases'.
+# Releases 1.0 and 1.1 form one stream, the grade a second and release
+# 1.3 a third, which run side by side, each in its own order; the
+# patched sources and the scan check's cell models, which all read, are
+# made first. The grade's and release 1.3's flat timing and views come
+# last, whatever the streams gave, because their views' checks compare
+# the tile LEF with the releases'.
 signoff: eco-sources $(SCAN_MODELS)/cells.f
-	$(MAKE) --no-print-directory -j 2 signoff-releases signoff-grade; status=$$?; \
+	$(MAKE) --no-print-directory -j 3 signoff-releases signoff-grade signoff-spare-stream; status=$$?; \
 	$(MAKE) --no-print-directory grade-signoff-views || status=1; \
+	$(MAKE) --no-print-directory spare-signoff-views || status=1; \
 	exit $$status
 
-.PHONY: signoff-releases signoff-grade signoff-releases-steps signoff-grade-steps
-signoff-releases signoff-grade:
+.PHONY: signoff-releases signoff-grade signoff-spare-stream signoff-releases-steps signoff-grade-steps signoff-spare-stream-steps
+signoff-releases signoff-grade signoff-spare-stream:
 	$(MAKE) --no-print-directory -j 1 $@-steps
 
 signoff-releases-steps: signoff-tile signoff-top signoff-checks signoff-views signoff-eco1
 
 signoff-grade-steps: signoff-f1106
+
+signoff-spare-stream-steps: signoff-spare
 
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=
