@@ -14,15 +14,17 @@ SPARE_VIEWS_VARIABLES = VIEWS_OUT=$(SPARE_VIEWS_OUT) \
   VIEWS_FLAT=$(SPARE_VIEWS_FLAT) VIEWS_MANIFEST_SCRIPT="flow/spare/views.py manifest" \
   VIEWS_CHECK_SCRIPT="flow/spare/views.py check $(foreach lef,$(SPARE_RELEASE_LEFS),--release-lef $(lef))"
 
-SPARE_MAP_VIEWS := $(SPARE_VIEWS_OUT)/dstx_tile_spare_map.csv $(SPARE_VIEWS_OUT)/dstx_top_spare_map.csv
+# The maps stand in a folder of their own, beside the files that the
+# release's manifest knows
+SPARE_MAP_VIEWS := $(SPARE_VIEWS_OUT)/spare/dstx_tile_spare_map.csv $(SPARE_VIEWS_OUT)/spare/dstx_top_spare_map.csv
 
 .PHONY: spare-views spare-views-check spare-views-check-other-lef
 
 spare-views: $(SPARE_MAP_VIEWS)
 	$(MAKE) --no-print-directory views $(SPARE_VIEWS_VARIABLES)
 
-$(SPARE_VIEWS_OUT)/dstx_tile_spare_map.csv: $(SPARE_TILE_RESULTS)/spare_map.csv
-$(SPARE_VIEWS_OUT)/dstx_top_spare_map.csv: $(SPARE_TOP_RESULTS)/spare_map.csv
+$(SPARE_VIEWS_OUT)/spare/dstx_tile_spare_map.csv: $(SPARE_TILE_RESULTS)/spare_map.csv
+$(SPARE_VIEWS_OUT)/spare/dstx_top_spare_map.csv: $(SPARE_TOP_RESULTS)/spare_map.csv
 $(SPARE_MAP_VIEWS):
 	mkdir -p $(@D)
 	test -s $<
