@@ -7,7 +7,8 @@ the requirements and the plan, and a second reading of the plan later
 added five cases (SR-1 to SR-5). A reading of the landed design at
 closure added six more (CR-1 to CR-6). ECO 1 (the clip flags of release
 1.1) had a review of its own, which added ECO-1 and ECO-2, and so did
-the 1105.92 MHz speed grade, which added SG-1 to SG-5. Each row gives the failing case, its
+the 1105.92 MHz speed grade, which added SG-1 to SG-5, and the spare
+cells of release 1.3, which added SP-1 to SP-3. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -244,3 +245,37 @@ the bench run or layout run that covers it. Bench runs are named by their
        outline and bump map if it is above 1.4%.
      - sign-off's drop check on both grade levels, and total and leakage
        power at TT for both grades (`f1106.rst <../runs/f1106.rst>`_)
+   * - SP-1
+     - Forty groups in one row at mid-height leave cells of the top's
+       46 um band up to 29 um from a group, since a 15 um diamond covers
+       at most 450 um2 and the band holds about 19,300 um2 of rows.
+     - medium
+     - The count follows from the 15 um rule. The tile keeps its grid of
+       5 by 8 groups. The top's groups stand on staggered rows 19 um
+       apart through the band and the west region, at most 20 um apart
+       along each stretch between the SRAM halos and at both ends of it,
+       because the halos cut the band into 42 um stretches.
+     - the spare check's worst distance on both placed and routed levels,
+       and the tile's floorplan check with the spares in
+       (`spare.rst <../runs/spare.rst>`_)
+   * - SP-2
+     - With one flop a group, the four groups that take a ``ring_clk``
+       flop would leave the ring's core-side registers 18 to 30 um from
+       the nearest ``core_clk`` spare flop.
+     - low
+     - Every group keeps its ``core_clk`` flop, and the four groups
+       nearest the ring registers hold a second one on ``ring_clk``.
+     - the spare check's distance from each register to a spare flop of
+       its own clock (`spare.rst <../runs/spare.rst>`_)
+   * - SP-3
+     - A spare flop tied like a spare gate captures 0 on every shift and
+       breaks its chain, and a QN-to-SI hop that repair may not buffer
+       fails hold at FF.
+     - low
+     - The flop's D is on the tie, SE on ``scan_en``, SI and QN on a
+       chain of its clock and CLK on the ungated tree. Repair buffers its
+       chain hops like any other, and the spare check accepts exactly
+       these connections.
+     - scan shift through every chain of both routed levels, and hold in
+       ``shift`` at FF in both levels' sign-off
+       (`spare.rst <../runs/spare.rst>`_)

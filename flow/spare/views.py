@@ -17,7 +17,7 @@ MAP_HEADER = "group,group_x_um,group_y_um,instance,function,master,x_um,y_um,ori
 # Each level's spare map: present, with its header and one group at
 # least, and the same as the map that its layout run wrote
 def spare_map(views, level, results):
-    view = Path(views) / f"{level}_spare_map.csv"
+    view = Path(views) / "spare" / f"{level}_spare_map.csv"
     source = Path(results) / "spare_map.csv"
     if not view.is_file():
         return False, f"no {view}"
@@ -32,6 +32,25 @@ def spare_map(views, level, results):
     if source.read_bytes() != view.read_bytes():
         return False, f"{view} differs from {source}"
     return True, f"{view}: {len(lines) - 1} cells in {len(groups)} groups, same as {source}"
+
+
+def manifest():
+    status = grade_views.manifest()
+    arguments = sys.argv[1:]
+    views = Path(arguments[arguments.index("--views") + 1])
+    print()
+    print("Spare maps (spare/)")
+    for level in ("dstx_tile", "dstx_top"):
+        path = views / "spare" / f"{level}_spare_map.csv"
+        if not path.is_file():
+            sys.exit(f"views: missing {path}")
+        rows = path.read_text().splitlines()[1:]
+        groups = len({row.split(",")[0] for row in rows})
+        print(f"  spare/{level}_spare_map.csv")
+        print(f"    {path.stat().st_size} bytes, sha256 {grade_views.views_manifest.sha256(path)[:16]}")
+        print(f"    {len(rows)} spare cells in {groups} groups, one row a cell: group, its anchor, instance,")
+        print("    function, master, origin, orientation and the flop's clock")
+    return status
 
 
 def check():
@@ -65,4 +84,4 @@ if __name__ == "__main__":
     if len(sys.argv) < 2 or sys.argv[1] not in ("manifest", "check"):
         sys.exit("usage: views.py manifest|check ARGUMENTS")
     command = sys.argv.pop(1)
-    sys.exit(grade_views.manifest() if command == "manifest" else check())
+    sys.exit(manifest() if command == "manifest" else check())
