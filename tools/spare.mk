@@ -146,3 +146,7 @@ spare-equiv-tile-placed:
 # Flat timing, views and their checks, once both sign-off runs are there
 spare-signoff-views:
 	$(MAKE) --no-print-directory -k spare-flat-timing spare-views spare-views-check spare-views-check-other-lef
+
+# The placed levels' DEFs, which the routing targets do not write
+spare-check-floorplan-tile spare-check-tile-placed spare-check-bad-input: $(SPARE_TILE_RESULTS)/3_place.def
+spare-check-floorplan-top spare-check-top-placed: $(SPARE_TOP_RESULTS)/3_place.def
