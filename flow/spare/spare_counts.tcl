@@ -26,7 +26,15 @@ dict for {kind count} $kinds {
 set cells [llength [$block getInsts]]
 puts "Spares: [llength $spares] cells in [dict size $groups] groups, apart from [expr {$cells - [llength $spares]}] other instances"
 
+# The spares and their ties are held against repair, which also holds
+# them against this
+foreach net [$block getNets] {
+  if {[string match "spare_g*_low" [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 foreach inst $spares {
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
 foreach net [$block getNets] {
