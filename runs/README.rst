@@ -407,7 +407,9 @@ Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
 the tile's cells and 0.7% of the top's when placed (`vt_share.rst`_),
 and L is 24 cycles on all eight chains (`latency.rst`_). Every clock gate
-opens at its stage's rate in the workload (`bench_gates.rst`_). The
+opens at its stage's rate in the workload (`bench_gates.rst`_), and the
+open HB1 gate that survives the main bench alone changes no port with
+``scan_en`` at 0 (`mutant10.rst`_). The
 release build passed every own check on its routed levels, flat timing
 and the hand-off views' check included (`release.rst`_). Earlier runs of
 flat timing and of the views are in `flat_timing.rst`_ and
@@ -424,6 +426,7 @@ in `closure.rst`_.
 .. _vt_share.rst: vt_share.rst
 .. _latency.rst: latency.rst
 .. _bench_gates.rst: bench_gates.rst
+.. _mutant10.rst: mutant10.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _signoff_tile.rst: signoff_tile.rst
 .. _route_top.rst: route_top.rst
