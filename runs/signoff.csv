@@ -44,6 +44,21 @@ dstx_tile-f1106,setup_slack_ns,0.027119
 dstx_tile-f1106,synth_cells,18764
 dstx_tile-f1106,timed_endpoints,18197
 dstx_tile-f1106,wire_length_um,61307.1
+dstx_tile-spare,bench_cycles,56673
+dstx_tile-spare,bench_dfe_words_per_cycle,2
+dstx_tile-spare,cell_area_um2,2931.66
+dstx_tile-spare,core_area_um2,4766
+dstx_tile-spare,die_area_um2,5087.11
+dstx_tile-spare,excepted_endpoints,8459
+dstx_tile-spare,exceptions,10
+dstx_tile-spare,hold_slack_ns,0.008698
+dstx_tile-spare,max_delays_ns,11.0173
+dstx_tile-spare,period_ns,1.01725
+dstx_tile-spare,power_mw,3.6096
+dstx_tile-spare,setup_slack_ns,0.051133
+dstx_tile-spare,synth_cells,19640
+dstx_tile-spare,timed_endpoints,18329
+dstx_tile-spare,wire_length_um,63784.2
 dstx_top,bench_cycles,55730
 dstx_top,bench_dfe_words_per_cycle,2
 dstx_top,cell_area_um2,5053.09
@@ -89,3 +104,18 @@ dstx_top-f1106,setup_slack_ns,0.029745
 dstx_top-f1106,synth_cells,20577
 dstx_top-f1106,timed_endpoints,48389
 dstx_top-f1106,wire_length_um,467748
+dstx_top-spare,bench_cycles,56673
+dstx_top-spare,bench_dfe_words_per_cycle,2
+dstx_top-spare,cell_area_um2,5261.92
+dstx_top-spare,core_area_um2,86300.2
+dstx_top-spare,die_area_um2,87896.5
+dstx_top-spare,excepted_endpoints,20195
+dstx_top-spare,exceptions,16
+dstx_top-spare,hold_slack_ns,0.009214
+dstx_top-spare,max_delays_ns,14.0173
+dstx_top-spare,period_ns,1.01725
+dstx_top-spare,power_mw,71.6466
+dstx_top-spare,setup_slack_ns,0.106406
+dstx_top-spare,synth_cells,20549
+dstx_top-spare,timed_endpoints,48794
+dstx_top-spare,wire_length_um,467898
