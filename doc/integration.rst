@@ -30,7 +30,7 @@ folder of its own, from that release's routed levels and sign-off runs.
    1.0, 983.04 MHz, ``build/views``, ``build/tile`` and ``build/top``, ``dstx_tile`` and ``dstx_top``, commit ``8341f65``
    1.1, "983.04 MHz, ECO 1", ``build/views/eco1``, ``build/eco1/tile`` and ``build/eco1/top``, ``dstx_tile-eco1`` and ``dstx_top-eco1``, commit ``563d5b8``
    1.2, 1105.92 MHz, ``build/views/f1106``, ``build/f1106/tile`` and ``build/f1106/top``, ``dstx_tile-f1106`` and ``dstx_top-f1106``, commit ``6b7b3df``
-   1.3, "983.04 MHz, spare cells", not built yet, its own layouts, ``dstx_tile-spare`` and ``dstx_top-spare``, being built
+   1.3, "983.04 MHz, spare cells", ``build/views/spare``, ``build/spare/tile`` and ``build/spare/top``, ``dstx_tile-spare`` and ``dstx_top-spare``, see the README
 
 .. csv-table:: Hand-off views, the same files in every folder
    :header-rows: 1
@@ -83,13 +83,9 @@ tile's settings two bits off per tile, so the image must follow the
 release. The tile's scan chains grow to 1,705, 1,705 and 219 flops.
 
 The ECO added 43 cells to the tile and kept its pins, outline and LEF.
-The top was not laid out again, and its GDS is release 1.0's top merged
-with the ECO tile. So the tile's GDS, netlists, Liberty and SPEF differ
-from release 1.0's, and the top's GDS differs only inside the tile
-instances. The tile's LEF, the pin order files and the top's netlist and
-SPEF are release 1.0's files. The tile's Liberty is written from
-sign-off's extraction, where release 1.0's comes from the flow's. Pins
-and port budgets do not change.
+The top's GDS is release 1.0's top merged with the ECO tile, and the
+top's netlist and SPEF, the tile's LEF and the pin order files are
+release 1.0's. The tile's Liberty comes from sign-off's extraction.
 
 Release 1.2, the 1105.92 MHz grade
 ----------------------------------
@@ -103,15 +99,11 @@ afresh), so its layouts, netlists, Liberty, parasitics and SDCs are
 new. The tile's LEF equals release 1.1's byte for byte, and the views'
 check fails otherwise.
 
-Everything else the chip sees is release 1.1's: pins, pin order, both
-outlines, macro placement, bump map, the 930-bit ring image, the scan
-chains and their lengths, and the reset lengths and ring timing, which
-are stated in cycles of their own clocks. L stays 24 cycles on every
-chain, and ``ring_clk`` and scan shift keep 50 MHz and 100 MHz. The ring
-now has 22.12 core cycles per ring cycle instead of 19.66. The SDCs give
-``core_clk`` 904.22 ps in ``func`` and take the crossing and reset
-bounds from that period. The tile's Liberty is written from sign-off's
-extraction, as release 1.1's.
+Everything else the chip sees is release 1.1's: pins, outlines, macro
+placement, bump map, the 930-bit ring, the scan chains, L = 24, and the
+reset lengths and ring timing, which are stated in cycles of their own
+clocks (now 22.12 core cycles per ring cycle). The SDCs take the
+crossing and reset bounds from 904.22 ps.
 
 Release 1.3, spare cells
 ------------------------
@@ -125,22 +117,27 @@ and bump map do not change, and every target and locked limit of the
 983.04 MHz part stands. Against release 1.0 it differs as follows:
 
 * The ring is release 1.1's, 930 bits with the clip flags.
-* Its layouts, netlists, Liberty, parasitics and SDCs are new.
+* Its layouts, netlists, Liberty, parasitics and SDCs are new. The tile
+  holds 40 spare groups (484 cells) and the top 131 (1,576 cells).
 * The scan chains are longer, because each spare flop joins a chain of
-  its own clock. They are planned to grow by at most about 20 flops each.
-* A new view, the spare map, lists every spare cell.
+  its own clock: the tile's are 1,725, 1,725 and 223 flops long, the
+  top's own 2,310 (four chains) and 189.
+* The top's clock tree counts each tile at its registers' mean arrival
+  behind the clock pin, measured on sign-off's extraction, so the tiles'
+  registers arrive with the top's own (core taps within 6.6 ps at SS).
+* A new view, the spare map (``spare/dstx_tile_spare_map.csv`` and
+  ``spare/dstx_top_spare_map.csv``), lists every spare cell.
 
-Its netlists must prove equivalent to release 1.1's RTL in functional
-mode, which holds because a spare's output reaches nothing but a scan
-input. ``make views`` does not build release 1.3's views yet, and they
-will stand beside the other releases' once its flow is in.
+Its netlists prove equivalent to release 1.1's RTL in functional mode,
+because a spare's output reaches nothing but a scan input. Figures are
+in the release 1.3 run record (``runs/spare.rst``).
 
 Pins
 ====
 
 Both levels keep a margin of four rows (1.08 um) between die and core on
 every side. Positions in this section are from release 1.0's routed
-layouts, which releases 1.1 and 1.2 keep, as release 1.3 will.
+layouts, which releases 1.1, 1.2 and 1.3 keep.
 
 .. csv-table:: Outlines
    :header-rows: 1
@@ -159,18 +156,10 @@ SRAM k, under tile k. The west region, up to the first channel at
 x = 88.8 um, holds the clock entry, the reset synchronizers, the top's
 ring segment and the DFE input registers, with the DFE pins below it.
 
-.. csv-table:: Macro origins and lane pins (every macro R0)
-   :header-rows: 1
-
-   k, ``u_tile[k]`` origin (um), SRAM k origin (um), ``ser_data[4k+3:4k]`` pins x (um)
-   0, "(100.800, 47.250)", "(132.768, 1.104)", 128.124 to 130.572
-   1, "(163.680, 47.250)", "(195.648, 1.104)", 191.004 to 193.452
-   2, "(226.560, 47.250)", "(258.528, 1.104)", 253.884 to 256.332
-   3, "(289.440, 47.250)", "(321.408, 1.104)", 316.764 to 319.212
-   4, "(352.320, 47.250)", "(384.288, 1.104)", 379.644 to 382.092
-   5, "(415.200, 47.250)", "(447.168, 1.104)", 442.524 to 444.972
-   6, "(478.080, 47.250)", "(510.048, 1.104)", 505.404 to 507.852
-   7, "(540.960, 47.250)", "(572.928, 1.104)", 568.284 to 570.732
+Every macro is R0. Tile k's origin is (100.800 + 62.880k, 47.250) um and
+SRAM k's (132.768 + 62.880k, 1.104) um, and lane k's pins
+``ser_data[4k+3:4k]`` lie from x = 128.124 + 62.880k to
+130.572 + 62.880k um, for k = 0 to 7.
 
 The DFE bus and the 32 lanes are on the south edge on M5, in the order of
 the two neighbors in the row below. Clocks, resets, test controls, ring
@@ -187,11 +176,9 @@ and scan are on the west edge on M4. Positions are pin centers.
    west, "``ring_clk``, ``ring_rst_n``, ``ring_sdi``, ``ring_shift``, ``ring_update``, ``ring_capture``, ``ring_sdo``", 7, M4, y = 31.788 to 40.380
    west, "``scan_in[i]`` then ``scan_out[i]`` for i = 0 to 28", 58, M4, y = 51.852 to 141.372
 
-The order is fixed by the committed pin order files of both levels
-(``flow/pins/dstx_top.pins`` and ``flow/pins/dstx_tile.pins``), from
-which the floorplan places every pin. The chip's own pin order should be
-taken from the pin order view, which lists every routed pin with its
-side, layer and position.
+The floorplan places every pin from the committed pin order files
+(``flow/pins``). The chip should take the pin order view, which lists
+every routed pin with its side, layer and position.
 
 .. csv-table:: Routing layers
    :header-rows: 1
@@ -440,11 +427,26 @@ a fix a register that is already on the tree and on a chain:
 
 The spare cells are fixed before global placement. No repair step
 removes, resizes or swaps them, or buffers a spare net other than a
-flop's chain hop. The groups are planned so that every
-functional standard cell lies within 15 um (Manhattan) of a complete
-group, which takes about 40 groups in the tile and about 70 at the top.
-These are planned figures. The release's check on its routed layouts
-will give the real counts and distances.
+flop's chain hop. Every functional standard cell lies within 15 um
+(Manhattan) of a complete group. A group takes two rows, about 3 um
+wide. The tile holds 40 groups on a grid of 5 by 8, and the top 131 on
+staggered rows 19 um apart through the SRAM band and the west region,
+at most 20 um apart along each stretch of rows between SRAM halos and
+at both ends of it:
+
+.. csv-table:: Spare cells of release 1.3 (routed levels, ``runs/spare.rst``)
+   :header-rows: 1
+
+   Figure, Tile, Top
+   groups (with a ``ring_clk`` flop), 40 (4), 131 (4)
+   spare cells, 484, "1,576"
+   "worst and mean distance, functional cell to a group", "14.36 um, 5.55 um", "14.42 um, 9.22 um"
+   "worst and mean distance, ``core_clk`` register to a spare flop", "12.53 um, 5.64 um", "14.42 um, 8.06 um"
+   "worst and mean distance, ``ring_clk`` register to a spare flop", "89.37 um, 8.60 um", "92.07 um, 51.04 um"
+
+The ``ring_clk`` spare flops are few, and at the top they stand about
+50 um from most ring registers, so a ring fix there may need a long
+wire or a ``core_clk`` flop with a synchronizer.
 
 The spare map
 -------------
@@ -457,7 +459,7 @@ spare cell of a level:
 
    Column, Content
    ``group``, the group number
-   "``group_x_um``, ``group_y_um``", the group's place in the level
+   "``group_x_um``, ``group_y_um``", "the group's anchor, the centre of its cells"
    ``instance``, "the cell's name, such as ``spare_g7_nand0``"
    ``function``, "the cell's function, as its instance name gives it"
    ``master``, the kit cell
