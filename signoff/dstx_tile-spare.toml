@@ -99,6 +99,11 @@ files = [
 ]
 plusargs = ["+test=clip_reset", "+test=clip_reset_both +seed=1", "+test=clip_reset_both +seed=2"]
 
+# The spare cells need no entry of their own. Their gate outputs are
+# left without a net, so the structure check finds no constant output,
+# and the spare flops feed only scan inputs, which equivalence compares
+# with scan_en at 0 as this entry holds it. Both checks pass with the
+# spares in.
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
