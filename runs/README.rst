@@ -402,6 +402,52 @@ cell area in um2, without macros.
      - 0
      - grade tile 2887, top 5080
      - `f1106.rst`_
+   * - release 1.3, first layout of both levels, one-row spare groups
+     - dstx_tile-spare, dstx_top-spare
+     - routed tile, placed top; the spare check fails at the top (178
+       cells over 15 um, worst 35.5 um)
+     - tile +35.5 (flow), top +45.7 (placed)
+     - 0
+     - tile +10.2 (FF, flow)
+     - 0
+     - 0
+     - top 4890 (placed)
+     - `spare.rst`_
+   * - release 1.3 top, spare groups by stretch between SRAM halos (three
+       placements)
+     - dstx_top-spare
+     - placement; 48, then 11, then no cells over 15 um (131 groups,
+       worst 14.42 um)
+     - +48.7 (placed)
+     - 0
+     - +0.1 (placed, FF)
+     - n/a
+     - n/a
+     - 4946
+     - `spare.rst`_
+   * - release 1.3 tile sign-off, two-row groups, layout of commit bcc8bfe
+     - dstx_tile-spare
+     - SIGNOFF PASS (27 checks), figures recorded; spare check passes
+       (worst 14.36 um)
+     - +51.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2932
+     - `spare.rst`_
+   * - release 1.3 top sign-off, tree on the tile's measured insertion,
+       layout of commit bcc8bfe
+     - dstx_top-spare
+     - SIGNOFF PASS (29 checks), figures recorded; flat timing (+50.7
+       setup, +8.6 hold), the spare check and the views' check pass
+     - +106.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5262
+     - `spare.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -409,7 +455,8 @@ the tile's cells and 0.7% of the top's when placed (`vt_share.rst`_),
 and L is 24 cycles on all eight chains (`latency.rst`_). Every clock gate
 opens at its stage's rate in the workload (`bench_gates.rst`_), and the
 open HB1 gate that survives the main bench alone changes no port with
-``scan_en`` at 0 (`mutant10.rst`_). The
+``scan_en`` at 0 (`mutant10.rst`_). Why flat timing of release 1.2 read
+setup 22 ps below the top alone is traced in `trace_flat.rst`_. The
 release build passed every own check on its routed levels, flat timing
 and the hand-off views' check included (`release.rst`_). Earlier runs of
 flat timing and of the views are in `flat_timing.rst`_ and
@@ -427,6 +474,8 @@ in `closure.rst`_.
 .. _latency.rst: latency.rst
 .. _bench_gates.rst: bench_gates.rst
 .. _mutant10.rst: mutant10.rst
+.. _spare.rst: spare.rst
+.. _trace_flat.rst: trace_flat.rst
 .. _flat_timing.rst: flat_timing.rst
 .. _signoff_tile.rst: signoff_tile.rst
 .. _route_top.rst: route_top.rst
