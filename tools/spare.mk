@@ -134,12 +134,16 @@ spare-route-reports:
 spare-flat-timing:
 	$(ON_SPARE) flat-timing FLAT_OUT=$(SPARE_DIR)/flat FLAT_TILE_SIGNOFF=$(SPARE_SIGNOFF_TILE) FLAT_TOP_SIGNOFF=$(SPARE_SIGNOFF_TOP)
 
-# Equivalence of the placed tile with release 1.1's RTL
+# Equivalence of the placed tile with release 1.1's RTL, on a copy
+# without the spare cells: the search finds no partner for a spare flop
+# and with them in missed its proof in most tries. Sign-off's equivalence
+# checks compare the routed tile with its spares in.
 SPARE_EQUIV_PLACED := $(SPARE_DIR)/equiv_placed
 
 .PHONY: spare-equiv-tile-placed
 spare-equiv-tile-placed:
 	$(ON_SPARE) equiv-tile-placed TILE_OUT=$(ECO_TILE_OUT) TILE_RTL="$(ECO_TILE_RTL)" \
+	  EQUIV_NETLIST_FILTER="python3 flow/spare/equiv_netlist.py" \
 	  PLACED_NETLIST_DIR=$(SPARE_EQUIV_PLACED) EQUIV_PLACED=$(SPARE_EQUIV_PLACED) PLACED_NETLIST=$(SPARE_EQUIV_PLACED)/dstx_tile_placed.v \
 	  -o $(ECO_TILE_OUT)/synth.v -o $(LOOP_OUT)/synth.v
 

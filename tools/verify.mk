@@ -16,13 +16,19 @@ $(PLACED_NETLIST_DIR)/dstx_tile_placed.v: $(TILE_RESULTS)/3_place.odb flow/commo
 	$(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/common/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 || { tail -5 $(@D)/write_netlist.log; exit 1; }
 	grep "^Left out" $(@D)/write_netlist.log
 
-$(TILE_PLACED_EQUIV): $(PLACED_NETLIST) tools/eqcheck_tile_placed.yaml $(TILE_RTL) $(TILE_OUT)/stages $(LOOP_OUT)/stages
+# EQUIV_NETLIST_FILTER (SOURCE TARGET) makes the compared copy; release
+# 1.3 takes its spare cells out there.
+EQUIV_NETLIST_FILTER ?= cp
+
+$(TILE_PLACED_EQUIV): $(PLACED_NETLIST) tools/eqcheck_tile_placed.yaml $(TILE_RTL) $(TILE_OUT)/stages $(LOOP_OUT)/stages \
+  $(filter %.py,$(EQUIV_NETLIST_FILTER))
 	rm -rf $(EQUIV_PLACED)/in $(EQUIV_PLACED)/pass
 	mkdir -p $(EQUIV_PLACED)/in
 	$(GATESYN) ref --top dstx_tile $(addprefix --lib ,$(SS_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_PLACED)/in/findings.txt -o $(EQUIV_PLACED)/in/ref.v $(TILE_RTL) > $(EQUIV_PLACED)/ref.log 2>&1 || { tail -5 $(EQUIV_PLACED)/ref.log; exit 1; }
 	sed -e '/^module dstx_tile (/,/);/{/^ *scan_out,$$/d}' \
-	  -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/ wire \1scan_out;/' $(PLACED_NETLIST) > $(EQUIV_PLACED)/in/net.v
+	  -e 's/^ output \(\[[0-9]*:0\] \)\{0,1\}scan_out;/ wire \1scan_out;/' $(PLACED_NETLIST) > $(EQUIV_PLACED)/net_compared.v
+	$(EQUIV_NETLIST_FILTER) $(EQUIV_PLACED)/net_compared.v $(EQUIV_PLACED)/in/net.v
 	! grep -q "output.* scan_out;" $(EQUIV_PLACED)/in/net.v
 	cp -r $(TILE_OUT)/stages $(EQUIV_PLACED)/in/stages
 	cp -r $(LOOP_OUT)/stages $(EQUIV_PLACED)/in/loop_stages
