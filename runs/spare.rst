@@ -141,9 +141,18 @@ top 4 x 2,310 and 189. Scan shift passes through every chain of both
 routed levels, the floorplan checks pass (tile 60.4% of the core placed
 with the spares in, within 58% -2/+4), and the SLVT share of the
 function's cells, the spares counted apart, is 1.8% in the tile and
-3.1% at the top. Equivalence of the placed tile with release 1.1's RTL
-passes with ``scan_en`` at 0 in 24 s. The top's band uses at most
-27.1% of M2.
+3.1% at the top. The top's band uses at most 27.1% of M2.
+
+Equivalence of the placed tile with release 1.1's RTL, which CI runs,
+passed with the spares in once in 24 s and once in 36 s with eight
+threads, but ended INCONCLUSIVE ("no relation between the registers was
+found", the 44 spare flops without a partner) in both CI runs, in a
+third try and in two tries with one thread. The check now compares a
+copy without the spare cells, in which each spare flop is a wire from
+its SI to its QN net (``flow/spare/equiv_netlist.py``). That copy passed
+three tries out of three, one with one thread, in 40 to 46 s. Sign-off's
+``equiv`` and ``rtl`` checks compare the routed tile with its spares in
+and pass.
 
 Tile insertion for the top's tree
 =================================
