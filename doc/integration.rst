@@ -189,8 +189,7 @@ every routed pin with its side, layer and position.
    ``dstx_top``, M2 to M7, "M5 south, M4 west, supplies on M9", "M1 and M2 rails, M5 straps every 2.7 um (0.504 um wide over the SRAMs), M7 straps of 0.544 um over each tile, M8 straps of 2.0 um, M9 straps of 1.6 um every 5.4 um per net", "no abstract view, and wires or straps on every layer from M1 to M9 across the die"
    ``fakeram7_256x32``, , "M4, west edge", M4 rails, M1 to M4 over the whole outline (kit LEF)
 
-Over the tiles the top has only M7 for signals, running north and south,
-so no east-west signal crosses the tiles.
+Over the tiles the top routes signals on M7 alone, north and south.
 
 Clocks
 ======
