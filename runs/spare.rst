@@ -194,7 +194,8 @@ Flat timing of the top with eight release 1.3 tiles from both sign-off
 runs (``make spare-flat-timing``) passes in both modes at every corner:
 setup +50.7 ps at SS and hold +8.6 ps at FF, both inside a tile, where
 the tile's own sign-off reads +51.1 ps and +8.7 ps. The comparison path
-by path is in ``runs/trace_flat.rst``, section Release 1.3:
+by path is in ``runs/trace_flat.rst``, section Release 1.3, on the
+sign-off runs of the clean release run of commit ``b404e6d``:
 
 .. list-table:: Top alone (sign-off) and flat timing, func (ps)
    :header-rows: 1
@@ -204,50 +205,47 @@ by path is in ``runs/trace_flat.rst``, section Release 1.3:
      - Flat
    * - worst of the top alone, setup at SS
      - +106.4
-     - +106.4
+     - +106.3
    * - worst of the top alone, hold at FF
      - +9.2
      - +9.2
    * - worst DFE input, setup at SS
      - +165.8
-     - +183.5
+     - +172.1
    * - worst DFE input, hold at FF
      - +12.0
-     - +3.8
+     - +10.4
    * - worst ``ser_data``, setup at SS
      - +376.3
-     - +358.6
+     - +333.0
    * - worst ``scan_out``, setup at SS
      - +142.9
-     - +125.3
-   * - reference pin of the port budgets, late at SS
-     - 513.6
-     - 496.0
+     - +91.6
+   * - mean ``core_clk`` arrival at SS, the top's own registers and the
+       tiles'
+     - 477.7, not seen
+     - 477.7, 470.9
 
 The measured insertion removed release 1.2's error, in which the tiles'
-registers came 27.7 ps after the top's, but it overshot. The tiles'
-registers now come 18.5 ps before the top's at SS, so the port budgets'
-reference, the register nearest the mean arrival, is 17.6 ps earlier in
-flat timing than at the top alone, and the top alone is optimistic by as
-much on output setup and by 8.2 ps on DFE input hold at FF. Three parts
-make up the 19.2 ps: 5.8 ps from the trim's whole delay stages, 6.6 ps
-because the insertion was measured at release 1.2's tap slew of 27 ps
-while release 1.3's tile buffer gives about 12 ps, and 6.8 ps that
-routing took off the tile taps more than off the top's own clock paths.
-Every flat path passes, the thinnest port path being the DFE hold of
-+3.8 ps at FF.
+registers came 27.7 ps after the top's. They now come 6.8 ps before the
+top's at SS and 1.2 ps before at FF, about one step of the tree's trim.
+The top alone is optimistic by 1.6 ps on DFE input hold at FF, a path
+that flat timing passes at +10.4 ps. Flat timing reads the outputs
+stricter than the top alone, mostly because its timer takes the
+reference register's early clock for output setup and its late clock
+for output hold, where sign-off's timer takes the other.
 
 Open
 ====
 
-* The tiles' registers arrive 18.5 ps before the top's own at SS, and
-  the top alone is up to 17.6 ps optimistic on output setup and 8.2 ps
-  on DFE input hold. Measuring the insertion at the tile buffer's own
-  slew would take about 6.6 ps of it; the trim's step and the routed
-  taps account for the rest.
-* The project's flat timing check reads +91.6 ps of setup and +9.2 ps of
-  hold inside the top, where the session of ``runs/trace_flat.rst``
-  reads +106.4 ps and +3.8 ps. The difference was not traced.
+* The tiles' registers arrive 6.8 ps before the top's own at SS, and
+  the top alone is 1.6 ps optimistic on DFE input hold at FF against
+  flat timing. An earlier comparison in OpenSTA, which drops the wires
+  of the nets that cross a tile's edge, had put the error at 18.5 ps.
+* Sign-off's timer and flat timing's take different clock arrivals at
+  the reference register for output delays, so the top alone reads the
+  outputs 24 ps to 51 ps better than flat timing. Flat timing, the
+  stricter, passes them with at least +43.6 ps.
 * The four ``ring_clk`` spare flops stand where the rough placement put
   the ring registers' centre, about 50 um from the final ring registers
   at the top.

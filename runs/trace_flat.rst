@@ -331,140 +331,123 @@ Release 1.3
 
 Release 1.3 counts each tile in the top's tree at its registers' measured
 late arrival, 156.2 ps at SS, which the tile's view script writes beside
-each Liberty view. We repeated the comparison at 983.04 MHz on the sign-off
-runs ``dstx_tile-spare`` and ``dstx_top-spare``, reading their netlists,
-layout and SPEF. The flat session was set up as ``make spare-flat-timing``
-sets it up and ran in OpenSTA, and the top alone ran in OpenROAD as its
-sign-off times it, with the tile's Liberty view. Both used four threads,
-on the layouts of commit ``bcc8bfe``, and their scripts and logs were not
-committed. Setup is taken at SS and hold at FF. Arrivals are of
-``core_clk``, late at SS and early at FF, and the means are midway between
-early and late, as the SDC counts them. The two releases run at different
-periods (904.22 ps and 1017.25 ps), so their slacks compare only as the gap
-between the top alone and flat timing.
+each Liberty view. We compared flat timing with the top alone on the
+sign-off runs ``dstx_tile-spare`` and ``dstx_top-spare`` of the clean
+release run of commit ``b404e6d``, reading their netlists and SPEF. The
+flat sessions were set up as ``make spare-flat-timing`` sets them up and
+ran in three timers with two threads each: the one that the flat timing
+check runs, OpenSTA 3.1.0 and OpenROAD. The top alone is sign-off's own
+report. The probe scripts and their logs were not committed. Setup is
+taken at SS and hold at FF, in ``func``. Arrivals are midway between
+early and late, as the SDC counts them.
 
-.. list-table:: Release 1.2 (``dstx_top-f1106``) against release 1.3 (``dstx_top-spare``), func (ps)
+The three flat sessions disagree, and only one of them reads every
+wire:
+
+.. list-table:: Annotation of the flat top with eight tiles
+   :header-rows: 1
+
+   * - Timer
+     - Drivers without parasitics
+     - Drivers partly without
+   * - the flat timing check's
+     - 4,603 (tie cells and unloaded outputs)
+     - 0
+   * - OpenSTA 3.1.0
+     - 4,603
+     - 412
+   * - OpenROAD, hierarchy kept
+     - 163,842
+     - 45
+
+The 412 are the nets that cross a tile's edge. OpenSTA keeps the pins
+on them but drops both the top's wire to the tile pin and the tile's
+wire behind it, so the top's last clock buffer of each tile drives
+2.2 fF instead of 6.5 fF. At FF that took 6.7 ps off every tile
+register's clock (267.4 ps against 274.1 ps at the same register).
+OpenROAD annotated almost nothing inside the tiles. The first
+comparison of release 1.3, whose figures stood in this record before,
+ran in OpenSTA, so its tiles came out too early. The figures below are
+the flat check's timer, which reads all of them.
+
+.. list-table:: Release 1.3, top alone (sign-off) against flat timing, func (ps)
    :header-rows: 1
 
    * - Figure
-     - 1.2, SS
-     - 1.3, SS
-     - 1.3, FF
-   * - reference pin's arrival, top alone
-     - 525.4
-     - 513.6
-     - 275.6
-   * - reference pin's arrival, flat
-     - 547.3
-     - 496.0
-     - 267.4
-   * - mean arrival, the top's own registers
-     - 488.6
+     - Top alone
+     - Flat
+     - Flat in OpenSTA 3.1.0 (first comparison)
+   * - mean ``core_clk`` arrival at SS, the top's own registers
      - 477.7
-     - 295.6
-   * - mean arrival, the tiles' registers, flat
-     - 516.3
+     - 477.7
+     - 477.7
+   * - same, the tiles' registers
+     - not seen
+     - 470.9
      - 459.2
-     - 287.5
-   * - tile insertion that the tree reads
-     - 137.0
-     - 156.2
-     - not used
-   * - tiles' registers behind the tile's clock input, flat
-     - 159.1 to 160.0
-     - 149.6
-     - 73.5
-   * - worst DFE input, top alone
-     - +29.7
+   * - mean ``core_clk`` arrival at FF, the top's own and the tiles'
+     - 295.6, not seen
+     - 295.6, 294.4
+     - 295.6, 287.5
+   * - worst DFE input, setup at SS
      - +165.8
-     - +12.0
-   * - same path, flat
-     - +7.8
+     - +172.1
      - +183.5
+   * - worst DFE input, hold at FF
+     - +12.0
+     - +10.4
      - +3.8
-   * - worst ``ser_data`` output, top alone
-     - not traced
+   * - worst ``ser_data``, setup at SS
      - +376.3
-     - +67.6
-   * - same path, flat
-     - not traced
+     - +333.0
      - +358.6
+   * - worst ``ser_data``, hold at FF
+     - +67.6
+     - +43.6
      - +75.8
-   * - worst ``scan_out`` output, top alone
-     - not traced
+   * - worst ``scan_out``, setup at SS
      - +142.9
-     - +82.1
-   * - same path, flat
-     - not traced
+     - +91.6
      - +125.3
-     - +86.2
-   * - worst path of the top alone
-     - not traced
-     - +106.4
-     - +9.2
-   * - same path, flat
-     - not traced
-     - +106.4
-     - +9.2
-   * - worst inside a tile, tile's sign-off
-     - not traced
-     - +51.1
-     - +8.7
-   * - worst inside a tile, flat (our session, the check)
-     - not traced
-     - +51.1, +50.7
-     - +8.7, +8.6
+   * - worst of the top alone, setup at SS and hold at FF (same paths)
+     - +106.4, +9.2
+     - +106.3, +9.2
+     - +106.4, +9.2
+   * - worst inside a tile, setup at SS and hold at FF
+     - +51.1, +8.7 (tile's sign-off)
+     - +50.7, +8.6
+     - +51.1, +8.7
 
-The top alone takes ``gen_chain[6].u_buffer.u_fifo.gen_entry[9].entry[2]``
-as its reference at SS and ``gen_chain[6].u_buffer.u_fifo.count[0]`` at FF,
-as the top's sign-off does. Flat timing takes
-``u_tile[4]/g_rail[1].u_hb1.product_q[4][8]`` and
-``u_tile[3]/g_rail[1].u_hb1.line_q[14][17]``. The DFE paths are
-``dfe_data[34]`` at SS and ``dfe_data[55]`` at FF, the outputs
-``ser_data[6]`` and ``ser_data[2]``, ``scan_out[27]`` and ``scan_out[28]``
-(a ``ring_clk`` chain). The top's worst paths are the FIFO's
-``read_pointer[0]`` to ``feed_q`` in ``gen_chain[2]`` and a FIFO entry's
-scan hop in ``gen_chain[4]``.
+With every wire read, the tiles' registers arrive 6.8 ps before the
+top's own at SS and 1.2 ps before them at FF, where release 1.2 had
+them 27.7 ps after. The clock tree stage already left the tiles 5.8 ps
+early on placement estimates (530.4 ps against 536.2 ps in
+``clock_tree_cts.rpt``), because the trim adds whole delay stages, so
+the residual is about one trim step. The port budgets count from the
+register nearest the mean, and flat timing's mean is mostly tile
+registers, so the DFE inputs gain 6.3 ps of setup in flat timing and
+lose 1.6 ps of hold. The top alone is optimistic by those 1.6 ps on DFE
+hold at FF, and flat timing passes that path at +10.4 ps.
 
-The fix turned the error around rather than removing it. The tiles'
-registers now arrive 18.5 ps before the top's own at SS, where release 1.2
-had them 27.7 ps after, so flat timing takes a tile register whose clock
-comes 17.6 ps earlier than the top alone's reference. The DFE inputs gain
-17.7 ps of setup in flat timing and the outputs lose as much. At FF the
-flat reference is 8.2 ps earlier, and the worst DFE hold falls from
-+12.0 ps to +3.8 ps. The top's sign-off is therefore now the optimistic one
-for output setup and input hold, by less than release 1.2's error the other
-way. Paths that touch no port read the same in both, and inside a tile
-flat timing is within 0.4 ps of the tile's sign-off (release 1.2 read
-+7.23 ps flat and +7.3 ps alone for hold). The 5 ps guard proposed above
-would fail this build at both corners.
+The output ports differ for another reason. Flat timing's timer takes
+the reference pin as a capture clock path: its early arrival for setup
+and its late arrival for hold, each with the reconvergence credit of the
+clock path that it shares with the launching register. Sign-off's timer
+takes the reference pin's late arrival for output setup and its early
+arrival for output hold, with no credit. At SS the tiles' registers
+arrive 70.5 ps earlier early than late on average, and the credit gives
+31.8 ps of it back on ``ser_data[12]``. Flat timing therefore reads the
+outputs 43 ps (``ser_data``) and 51 ps (``scan_out``) stricter at SS and
+24 ps stricter on ``ser_data`` hold at FF, about 7 ps of it from the
+tiles' earlier clock. Both pass with wide margins, and the DFE inputs,
+whose launch is late for setup and early for hold in both timers,
+compare directly.
+This also explains the check's +91.6 ps of setup inside the top
+(``scan_out[27]``, from a spare flop) against +142.9 ps in sign-off, which
+the first comparison had left open.
 
-In late arrival at SS the tiles' registers come 19.2 ps before the top's
-(493.8 ps and 513.0 ps), in three parts. The clock tree stage already left
-the tiles 5.8 ps early on placement estimates (530.4 ps against 536.2 ps
-in ``clock_tree_cts.rpt``), because the trim adds whole delay stages. In
-flat timing the registers sit 149.6 ps behind the tile's first clock
-buffer, 6.6 ps short of the 156.2 ps that the tree reads. The tile measured
-that figure at 27 ps of slew on its clock pin, the tap slew of release
-1.2, while release 1.3 drives each tile through one ``BUFx4f`` that gives about
-12 ps at SS, which most likely accounts for the 6.6 ps. Routing then took
-6.8 ps more off the tile taps (374.2 ps estimated, 344.2 ps routed) than
-off the top's own registers (536.2 ps and 513.0 ps). The tile's figure
-should be measured at the slew that release 1.3's tile buffer gives.
-Release 1.3 was signed off with the 27 ps figure, because a new figure
-changes the top's layout and its recorded sign-off figures, and a clean
-release run takes about three hours. The residual and its three causes
-are listed as open in the release 1.3 record.
-
-The flat-timing check agrees with our flat session inside the tiles, but
-inside the top it reads +91.6 ps of setup at SS and +9.2 ps of hold at FF,
-where our session reads +106.4 ps and +3.8 ps (``dfe_data[55]``). The
-check's report names neither path, and the difference was not traced.
-Our flat session reads the netlists without the layout, so the SDC's mean
-also counts the eight SRAM clock pins. The reference is one register among
-many within a picosecond of the mean, and the next candidates arrive up to
-3 ps apart, so figures that rest on the pick hold to about 3 ps. The top's
-sign-off (SIGNOFF PASS, setup +106.4 ps, hold +9.2 ps) gives the same
-worst paths and reference pins in its func timing reports at SS and FF
-as our top-alone session. The typical corner, the shift mode and the
-``ring_clk`` budgets were not compared.
+The earlier conclusion that the measured insertion overshot by 18.5 ps
+and should be measured again at the tile buffer's own slew rested on the
+OpenSTA session and is withdrawn. Release 1.3 keeps the 27 ps figure.
+The typical corner, the shift mode and the ``ring_clk`` budgets were not
+compared.
