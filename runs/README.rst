@@ -448,6 +448,31 @@ cell area in um2, without macros.
      - 0
      - 5262
      - `spare.rst`_
+   * - release 1.3, commit b404e6d
+     - all eight: the six of release 1.2 and dstx_tile-spare,
+       dstx_top-spare
+     - one clean ``make -k signoff SIGNOFF_FLAGS=--release`` (12,011 s,
+       beside CI runs); SIGNOFF PASS at all eight, every own check and
+       the views' check of all four releases
+     - spare tile +51.1, top +106.4 (others as before)
+     - 0
+     - spare tile +8.7, top +9.2 (FF)
+     - 0
+     - 0
+     - spare tile 2932, top 5262
+     - `spare.rst`_
+   * - release 1.3 flat timing against the top alone, in three timers,
+       sign-off runs of commit b404e6d
+     - dstx_top-spare with eight dstx_tile-spare
+     - flat sessions only; OpenSTA drops the wires of the 412 nets across
+       a tile's edge, so the tiles are 6.8 ps early at SS, not 18.5 ps
+     - +106.3 (flat)
+     - 0
+     - +9.2 (flat, FF); DFE +10.4 flat, +12.0 alone
+     - n/a
+     - n/a
+     - n/a
+     - `trace_flat.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -456,7 +481,8 @@ and L is 24 cycles on all eight chains (`latency.rst`_). Every clock gate
 opens at its stage's rate in the workload (`bench_gates.rst`_), and the
 open HB1 gate that survives the main bench alone changes no port with
 ``scan_en`` at 0 (`mutant10.rst`_). Why flat timing of release 1.2 read
-setup 22 ps below the top alone is traced in `trace_flat.rst`_. The
+setup 22 ps below the top alone is traced in `trace_flat.rst`_, with
+release 1.3's comparison in three timers. The
 release build passed every own check on its routed levels, flat timing
 and the hand-off views' check included (`release.rst`_). Earlier runs of
 flat timing and of the views are in `flat_timing.rst`_ and

@@ -235,6 +235,44 @@ stricter than the top alone, mostly because its timer takes the
 reference register's early clock for output setup and its late clock
 for output hold, where sign-off's timer takes the other.
 
+Release run
+===========
+
+One ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`` on a
+clean clone of commit ``b404e6d`` with an empty ``build/`` built
+releases 1.0, 1.1, 1.2 and 1.3 in three streams and gave SIGNOFF PASS
+with the release bars on all eight configurations. Every own check of
+each release passed on its routed layouts, with flat timing and the
+views' check of each, and the make ended without an error. It took
+3 hours 20 minutes (12,011 s), from 12:12 to 15:32, beside two CI runs
+and the flat timing sessions of ``runs/trace_flat.rst`` on the same
+machine. Release 1.3's lines, with the clone's folder left off the
+paths:
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile-spare: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top-spare: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   cover: 20661 functional cells, worst 14.36 um (u_mod_i._1903_), mean 5.55 um to the nearest of 40 complete groups, limit 15 um
+   SPARE CHECK PASS
+   cover: 26444 functional cells, worst 14.42 um (_21376_), mean 9.22 um to the nearest of 131 complete groups, limit 15 um
+   SPARE CHECK PASS
+   SPARE BAD INPUT PASS: the check failed on both bad inputs as expected
+   SCAN SHIFT 3 chains, 3474 edges at 10.0 ns, seed 1, 0 failing
+   SCAN SHIFT 29 chains, 4620 edges at 10.0 ns, seed 1, 0 failing
+   PASS func slow: setup +50.7 ps, hold +30.1 ps, 0 nets without parasitics
+   PASS func fast: setup +292.8 ps, hold +8.6 ps, 0 nets without parasitics
+   PASS lef/release: build/views/spare/dstx_tile.lef (10292 bytes) byte for byte: same as build/eco1/tile/results/asap7/dstx_tile/base/dstx_tile.lef
+   PASS spare_map/dstx_top: build/views/spare/spare/dstx_top_spare_map.csv: 1576 cells in 131 groups, same as build/spare/top/results/asap7/dstx_top/base/spare_map.csv
+
+The sign-off figures equal those recorded in ``runs/signoff.csv`` on the
+layouts of commit ``48110d0``: tile setup +51.1 ps and hold +8.7 ps,
+3.61 mW and 0.209% drop; top setup +106.4 ps and hold +9.2 ps, 71.65 mW
+and 1.250% drop. The mutant draws caught 29 of 30 and 16 of 20 in the
+tile, with release 1.1's survivors 31, 101, 103, 104 and 111, and 29 of
+30 and 20 of 20 at the top, with mutant 10 surviving as at the other
+tops (``runs/mutant10.rst``).
+
 Open
 ====
 
@@ -251,3 +289,8 @@ Open
   at the top.
 * The top holds 131 groups where the plan estimated 70, because of the
   SRAM halos and the west region's height.
+* Mutant 10 of the top, an HB1 clock gate's enable stuck at 1, survives
+  the main bench at ``dstx_top-spare`` as at the other tops. It changes
+  an output only when ``scan_en`` rises while data flows, so no test of
+  the specified port behaviour catches it, and no test was added
+  (``runs/mutant10.rst``).
