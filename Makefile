@@ -17,6 +17,7 @@ include tools/grade_views.mk
 include tools/spare.mk
 include tools/spare_views.mk
 include tools/spare_checks.mk
+include tools/eco2.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
