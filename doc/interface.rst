@@ -200,6 +200,46 @@ The top drives a tile's ``dfe_valid`` once per frame from the release of
 the core reset on, with zeros in ``dfe_data`` when the buffer has no
 sample to feed. The tile's frame phase follows this strobe.
 
+Quiet lanes
+===========
+
+A lane is quiet while it carries no modulator output. That is the case
+during a core reset and after it until the first sample's bits reach the
+output register, with the edges given under Resets, and in the four
+cycles of every frame that the tile takes with ``enable`` at 0. A quiet
+lane holds one value in every cycle. Up to release 1.3 it is 0, and from
+release 1.4 it is the idle pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Lane k of ``ser_data``
+     - Tile's ``ser_data``
+     - Bits in time
+   * - 1.0 to 1.3
+     - bits 4k+3..4k at 0
+     - 0000
+     - 0, 0, 0, 0
+   * - 1.4
+     - bits 4k and 4k+2 at 1, bits 4k+1 and 4k+3 at 0
+     - 0101 (bits 0 and 2 at 1)
+     - 1, 0, 1, 0
+
+The serializers behind the lanes are AC-coupled, and a long run of zeros
+walks their baseline. The idle pattern has period two, so it
+has no DC and a single spectral line at half the bit rate (1.966 GHz),
+twice the carrier and outside the transmit band. In release 1.4 the
+pattern starts and ends on exactly the edges on which the lane read 0
+before. Throughput, L, the ring and every other output are the same in
+both releases, and ``ser_data`` is unspecified in ``shift``.
+
+A lane whose buffer feeds zeros is not quiet, for example when its chain
+is disabled at the top while its tile is enabled, during the prefill, or
+on underflow. The tile then runs on zero input, and the lane shows the
+modulators' output for it (from a reset, 1111, 0000, 0000, 1111 in
+every frame).
+
 Configuration ring
 ==================
 
@@ -311,7 +351,7 @@ Tile segment (104 bits in release 1.0, 106 in release 1.1)
      - ``enable``
      - 1
      - config
-     - 0 holds the chain's data path cleared and its lane at 0
+     - 0 holds the chain's data path cleared and its lane quiet
    * - 101
      - ``status_clear``
      - 0
@@ -353,7 +393,7 @@ copied into a shadow.
 In a tile, ``enable`` and ``status_clear`` take effect from the same
 sample as a coefficient set. A sample taken with ``enable`` at 0 clears
 the chain's filter history and modulator state and gives 0 on the lane
-in its four cycles.
+in its four cycles (the idle pattern in release 1.4).
 
 Handshake
 ---------
@@ -422,7 +462,7 @@ Resets
    * - ``core_rst_n`` alone
      - 16 ``core_clk`` cycles
      - DFE input registers, spine, buffers (counts, FIFOs, flags), tile
-       data paths and working registers, ``ser_data`` (held 0)
+       data paths and working registers, ``ser_data`` (held quiet)
      - working registers return to their reset values and ``run`` to 0,
        so no DFE word is taken until a ``ring_update`` sets ``run``; a
        request pending across the reset is applied after it
@@ -444,9 +484,9 @@ once more at their boundary and leave reset after edge e0+5, which only
 delays a request pending across the reset by one cycle in the tiles. The
 tiles follow the frame strobe, so their data path is unaffected. Assertion likewise reaches every core
 register 5 edges after it is first sampled, and ``ser_data`` is 0 from
-the 6th edge. For the ring, the synchronizer has two stages and the
-first transfer is taken at the 2nd edge after the first edge that
-samples ``ring_rst_n`` high.
+the 6th edge (the idle pattern in release 1.4). For the ring, the
+synchronizer has two stages and the first transfer is taken at the 2nd
+edge after the first edge that samples ``ring_rst_n`` high.
 
 The tiles' status synchronizers (two in release 1.0, four in release
 1.1, one per status bit) leave reset with the rest of the ring side, so a capture at edge e0+2 or e0+3 reads their flags as 0 and a
@@ -467,8 +507,9 @@ hold for both releases.
 
 With ``test_mode`` at 1 only the synchronizers' stages drop out of these
 counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is
-the first edge that samples ``core_rst_n`` low, is 0 from edge a0+2, and
-shows the model's cycle 0 after edge e0+26. The ring clears its shift
+the first edge that samples ``core_rst_n`` low, is 0 (release 1.4: the
+idle pattern) from edge a0+2, and shows the model's cycle 0 after edge
+e0+26. The ring clears its shift
 bits at edge a0 and takes its first transfer at edge e0.
 
 When the two resets overlap, as at power-on, ``core_rst_n`` must be
@@ -478,6 +519,7 @@ shadow of arbitrary content.
 
 ``ser_data`` is 0 from the 6th edge after the first edge that samples
 ``core_rst_n`` low until the first sample reaches the output register.
+In release 1.4 it shows the idle pattern over exactly these edges.
 After a release, ``ser_data`` shows the model's cycle 0 of every chain
 after edge e0+29.
 

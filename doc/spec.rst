@@ -443,6 +443,34 @@ its status bit. The ring reset clears these synchronizers and status bits
 reset alone reads a flag that is still set in the core. The bit positions
 are given in the interface specification.
 
+Idle pattern on a quiet lane (release 1.4)
+==========================================
+
+A lane is quiet while it carries no modulator output. That is the case
+during a core reset and after it until the first sample's bits reach the
+output register, and in the four cycles of every frame that the tile
+takes with ``enable`` at 0. Up to release 1.3 a quiet lane reads 0.
+Release 1.4 (ECO 2) sends the idle pattern 1, 0, 1, 0 in time instead,
+so lane k has ``ser_data`` bits 4k and 4k+2 at 1 and bits 4k+1 and 4k+3
+at 0, and the tile's ``ser_data`` reads 0101.
+
+We made this change because the serializers that abut the top's south
+edge are AC-coupled. A long run of zeros walks their baseline, and the
+first bits after a reset or an enable then start from a DC step. A bit
+sequence of period two has no DC and all its energy in one line at half
+the bit rate, 1.966 GHz. That is twice the carrier and outside the
+transmit band, so a quiet lane sends nothing at 983.04 MHz and the
+serializers keep their baseline.
+
+The pattern starts and ends on exactly the edges on which the lane read 0
+before. Throughput, latency L, the ring, the flags and every other output
+are those of release 1.3, and ``ser_data`` is unspecified in ``shift``.
+A lane whose buffer feeds zeros is not quiet, since its modulators still
+run, so a chain disabled at the top with its tile enabled shows the
+modulators' output for zero input, as before. The reference model gives
+the pattern in frames taken with ``enable`` at 0, and the interface
+specification gives the edges.
+
 Floorplan
 =========
 
