@@ -431,12 +431,24 @@ Given a tile LEF with ``ring_sdi`` renamed, the grade's views' check
 fails on its ``lef/release`` item, as it should. Releases 1.0 and 1.1
 gave their own figures again, and their ``record`` checks passed.
 
+CI with the grade
+=================
+
+CI runs the grade's tile through placement, its floorplan check, early
+sign-off and equivalence in a second stream beside the releases' steps.
+``.ci/run`` took 19 minutes (1,131 s) in a clean clone of commit
+``c4cfd4f`` with an empty ``HOME`` on an otherwise idle machine, against
+18 minutes (1,084 s) before the grade, at commit ``86cdb81``.
+
 Open
 ====
 
 - The top's mutant 10 survives at a release at all three top levels,
   since only the gate rate run, an extra bench, catches it; outside a
-  release it is caught (the grade top's first run, 30 of 30).
+  release it is caught (the grade top's first run, 30 of 30). At a
+  release it stands at 29 of 30. It changes ``ser_data`` only when
+  ``scan_en`` rises while data flows, so no port test of the specified
+  function catches it (`mutant10.rst`_).
 - The tile's survivors 31, 101, 103, 104 and 111 are release 1.1's and
   stay as they were (`eco1.rst`_).
 - Flat timing's worst setup at SS is +7.8 ps on a DFE input of the top,
@@ -448,3 +460,4 @@ Open
   the top's taps 22 ps later than the flow's.
 
 .. _eco1.rst: eco1.rst
+.. _mutant10.rst: mutant10.rst

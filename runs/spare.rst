@@ -278,17 +278,20 @@ Open
 
 * The tiles' registers arrive 6.8 ps before the top's own at SS, and
   the top alone is 1.6 ps optimistic on DFE input hold at FF against
-  flat timing. An earlier comparison in OpenSTA, which drops the wires
-  of the nets that cross a tile's edge, had put the error at 18.5 ps.
+  flat timing, which passes that path at +10.4 ps. An earlier comparison
+  in OpenSTA, which drops the wires of the nets that cross a tile's
+  edge, had put the error at 18.5 ps.
 * Sign-off's timer and flat timing's take different clock arrivals at
   the reference register for output delays, so the top alone reads the
   outputs 24 ps to 51 ps better than flat timing. Flat timing, the
   stricter, passes them with at least +43.6 ps.
 * The four ``ring_clk`` spare flops stand where the rough placement put
   the ring registers' centre, about 50 um from the final ring registers
-  at the top.
+  at the top, so those registers are 51 um from a ``ring_clk`` spare
+  flop on average (the ``core_clk`` ones 8 um).
 * The top holds 131 groups where the plan estimated 70, because of the
-  SRAM halos and the west region's height.
+  SRAM halos and the west region's height. The halos cut the band into
+  42 um stretches whose ends each need a group.
 * Mutant 10 of the top, an HB1 clock gate's enable stuck at 1, survives
   the main bench at ``dstx_top-spare`` as at the other tops. It changes
   an output only when ``scan_en`` rises while data flows, so no test of
