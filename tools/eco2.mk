@@ -6,12 +6,80 @@ ECO2_SRC := $(ECO2_DIR)/src
 ECO2_PATCHES := $(sort $(wildcard eco/idle_pattern/*.patch))
 
 # Release 1.3's sources (ECO 1's copy) with ECO 2's patches applied
-$(ECO2_SRC)/.applied: $(ECO2_PATCHES) $(ECO_SRC)/.applied
+$(ECO2_SRC)/.applied: $(ECO2_PATCHES) $(ECO_SRC)/.applied $(wildcard model/*.py)
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/tests $(ECO2_SRC)/
+	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/sim $(ECO_SRC)/tests model $(ECO2_SRC)/
 	for patch in $(ECO2_PATCHES); do patch -p1 -s -d $(ECO2_SRC) < $$patch || exit 1; done
 	touch $@
 
 .PHONY: eco2-sources
 eco2-sources: $(ECO2_SRC)/.applied
+
+# Patched RTL, synthesized as release 1.3's netlists were: the tile
+# with the loop's netlist in place of its RTL, the top with the tile as
+# a hardened block
+ECO2_SYNTH := $(ECO2_DIR)/synth
+ECO2_TILE_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(TILE_RTL))
+ECO2_TOP_RTL := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(TOP_RTL))
+
+$(ECO2_SYNTH)/tile/synth.v: $(ECO2_SRC)/.applied tools/synth.tcl constraints/dstx_tile_func.sdc $(LOOP_OUT)/synth.v
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl dstx_tile $(@D) "$(TILE_FLAVORS)" - constraints/dstx_tile_func.sdc \
+	  $(filter-out $(ECO2_SRC)/$(LOOP_MODULE),$(ECO2_TILE_RTL)) $(LOOP_OUT)/synth.v > $(@D)/synth.log 2>&1
+
+$(ECO2_SYNTH)/top/synth.v: $(ECO2_SRC)/.applied tools/synth.tcl constraints/dstx_top_func.sdc
+	mkdir -p $(@D)
+	$(GATESYN) tools/synth.tcl dstx_top $(@D) "$(TOP_FLAVORS)" - constraints/dstx_top_func.sdc $(ECO2_TOP_RTL) > $(@D)/synth.log 2>&1
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)/tile/synth.v $(ECO2_SYNTH)/top/synth.v
+
+# The ECO on each level's routed database: the edit (the level's
+# script), routing of the changed nets in a scratch session, the splice
+# of their wiring into the patched DEF, its database, then the flow's
+# final report, parasitics and GDS
+ECO2_TILE_WORK := $(abspath $(ECO2_DIR)/tile)
+ECO2_TOP_WORK := $(abspath $(ECO2_DIR)/top)
+ECO2_TILE_RESULTS := $(ECO2_TILE_WORK)/results/asap7/dstx_tile/base
+ECO2_TOP_RESULTS := $(ECO2_TOP_WORK)/results/asap7/dstx_top/base
+ECO2_TILE_REPORTS := $(ECO2_TILE_WORK)/reports/asap7/dstx_tile/base
+ECO2_TOP_REPORTS := $(ECO2_TOP_WORK)/reports/asap7/dstx_top/base
+ECO2_THREADS ?= 8
+
+ORFS_ECO2_TILE = $(ORFS) NUM_CORES=$(ECO2_THREADS) DESIGN_CONFIG=$(abspath flow/spare/tile/config.mk) WORK_HOME=$(ECO2_TILE_WORK) \
+  SYNTH_NETLIST_FILES=$(abspath $(ECO_TILE_OUT)/synth.v) SDC_FILE=$(abspath $(TILE_SDC))
+ORFS_ECO2_TOP = $(ORFS) NUM_CORES=$(ECO2_THREADS) DESIGN_CONFIG=$(abspath flow/spare/top/config.mk) WORK_HOME=$(ECO2_TOP_WORK) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_OUT)/synth.v) SDC_FILE=$(abspath $(TOP_SDC)) TILE_VIEWS=$(ECO2_TILE_RESULTS)
+
+# eco2_layout: level, flow command, start results, results, reports, script
+define eco2_layout
+$(4)/6_1_fill.odb: $(3)/6_final.odb $(3)/spare_map.csv eco/idle_common.tcl eco/$(6) eco/idle_route.tcl eco/splice_nets.py eco/idle_finish.tcl
+	rm -f $$@
+	mkdir -p $(4) $(5)
+	$(2) run RUN_SCRIPT=$(abspath eco/$(6)) RUN_LOG_NAME_STEM=eco2_edit \
+	  ECO_START_ODB=$(3)/6_final.odb ECO_SPARE_MAP=$(3)/spare_map.csv ECO_SPARE_MAP_OUT=$(4)/spare_map.csv \
+	  ECO_REPORTS=$(5) ECO_PATCHED_ODB=$(4)/6_eco2_patched.odb ECO_PATCHED_DEF=$(4)/6_eco2_patched.def > /dev/null 2>&1 \
+	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_edit.log | tail -20; exit 1; }
+	$(2) run RUN_SCRIPT=$(abspath eco/idle_route.tcl) RUN_LOG_NAME_STEM=eco2_route \
+	  ECO_PATCHED_DEF=$(4)/6_eco2_patched.def ECO_ROUTE_NETS=$(5)/eco2_route_nets.txt ECO_TOP_LAYER=M4 \
+	  ECO_REPORTS=$(5) ECO_SCRATCH_DEF=$(4)/6_eco2_scratch.def > /dev/null 2>&1 \
+	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_route.log | tail -20; exit 1; }
+	python3 eco/splice_nets.py $(4)/6_eco2_patched.def $(4)/6_eco2_scratch.def $(5)/eco2_route_nets.txt $(4)/6_eco2_spliced.def
+	$(2) run RUN_SCRIPT=$(abspath eco/idle_finish.tcl) RUN_LOG_NAME_STEM=eco2_finish \
+	  ECO_SPLICED_DEF=$(4)/6_eco2_spliced.def ECO_ROUTE_NETS=$(5)/eco2_route_nets.txt ECO_RESULT_ODB=$$@ > /dev/null 2>&1 \
+	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_finish.log | tail -20; exit 1; }
+	cp $(3)/6_final.sdc $(4)/6_1_fill.sdc
+	cat $(5)/eco2_edit.txt
+
+$(4)/6_final.odb: $(4)/6_1_fill.odb
+	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
+	$(2) do-6_report do-gds > $(4)/finish.log 2>&1 || { tail -20 $(4)/finish.log; exit 1; }
+	test -s $(4)/6_final.gds && test -s $(4)/6_final.def
+endef
+$(eval $(call eco2_layout,dstx_tile,$(ORFS_ECO2_TILE),$(SPARE_TILE_RESULTS),$(ECO2_TILE_RESULTS),$(ECO2_TILE_REPORTS),idle_tile.tcl))
+$(eval $(call eco2_layout,dstx_top,$(ORFS_ECO2_TOP),$(SPARE_TOP_RESULTS),$(ECO2_TOP_RESULTS),$(ECO2_TOP_REPORTS),idle_top.tcl))
+
+.PHONY: eco2-tile-layout eco2-top-layout
+eco2-tile-layout: $(ECO2_TILE_RESULTS)/6_final.odb
+eco2-top-layout: $(ECO2_TOP_RESULTS)/6_final.odb
