@@ -542,41 +542,32 @@ proc patch_lane {lane ports lane_ports clear_leaves clear_proc} {
       }
     }
     if {$mode eq ""} {
-      set mode d_pin
-      set data_net $d_net
-      set anchor $register
-      note "$port: [$d_net getName] has wiring on [frozen_layers [wire_layers $d_net]] and no driver to go in ahead of; the D pin moves"
+      # The D net keeps its wiring and the register, and takes the new
+      # logic's output as its driver; the old driver feeds the new logic
+      # on a short net of its own
+      set mode driver
+      set data_net ""
+      set anchor $driver
     }
 
     set place [centre $anchor]
     if {$mode eq "gate"} {
       set chosen $gate_clear
     } else {
+      # The clear net with a load pin on a standard cell nearest to the
+      # new logic: the new pins are joined to that pin by a short branch
       set ranked {}
       foreach candidate $candidates {
         lassign $candidate net polarity
         set best 1e12
         foreach iterm [$net getITerms] {
-          set best [expr {min($best, [distance [centre [$iterm getInst]] $place])}]
+          if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] eq "CORE"} {
+            set best [expr {min($best, [distance [centre [$iterm getInst]] $place])}]
+          }
         }
         lappend ranked [list $net $polarity $best]
       }
-
-      # A clear net only gains a load, but one below M5 is taken where
-      # it lies within 10 um of the nearest
-      set ranked [lsort -real -index 2 $ranked]
-      set chosen [lrange [lindex $ranked 0] 0 1]
-      set nearest [lindex [lindex $ranked 0] 2]
-      foreach item $ranked {
-        lassign $item net polarity best
-        if {$best > $nearest + 10000} {
-          break
-        }
-        if {[llength [frozen_layers [wire_layers $net]]] == 0} {
-          set chosen [list $net $polarity]
-          break
-        }
-      }
+      set chosen [lrange [lindex [lsort -real -index 2 $ranked] 0] 0 1]
     }
     lassign $chosen clear_net polarity
     set kind [gate_kind $value $polarity]
@@ -628,8 +619,12 @@ proc patch_lane {lane ports lane_ports clear_leaves clear_proc} {
     dict set used_spares [$inverter getName] $port
     set gate [[ord::get_db_block] findInst [lindex [free_spares $group $kind] 0]]
     dict set used_spares [$gate getName] $port
+    if {$mode eq "driver"} {
+      set data_net [new_net "eco2_${label}_data"]
+      hook $driver Y $data_net
+    }
     set first_net [new_net "eco2_${label}_pattern_a"]
-    set result [new_net "eco2_${label}_pattern_d"]
+    set result [expr {$mode eq "driver" ? $d_net : [new_net "eco2_${label}_pattern_d"]}]
     if {$value == ($polarity eq "run")} {
       hook $inverter A $data_net
       hook $inverter Y $first_net
@@ -658,6 +653,8 @@ proc patch_lane {lane ports lane_ports clear_leaves clear_proc} {
       gate {
         hook $driver A $result
         hook $driver B $result
+      }
+      driver {
       }
     }
 
@@ -701,7 +698,7 @@ proc patch_lane {lane ports lane_ports clear_leaves clear_proc} {
 
     dict set spare_uses [$first getName] [list "$port [expr {$first eq $inverter ? {inverts the data} : {gates the data with the clear}}]" \
       [connections $first] [microns [distance [centre $first] [centre $register]]] [rtl_name $register] $group]
-    dict set spare_uses [$second getName] [list "$port [expr {$mode eq {d_pin} ? {new D} : "new input of [$driver getName]"}]" \
+    dict set spare_uses [$second getName] [list "$port [expr {$mode in {d_pin driver} ? {new D} : "new input of [$driver getName]"}]" \
       [connections $second] [microns [distance [centre $second] [centre $register]]] [rtl_name $register] $group]
     lappend patched_bits [list $port [rtl_name $register] $mode [$d_net getName] [$data_net getName] [$clear_net getName] $polarity \
       [$first getName] [$second getName] [$result getName] $group]
@@ -729,6 +726,7 @@ proc finish {} {
   puts $record "# net, pins gained, pins lost, layers of its wiring before the ECO"
   set names [lsort -dictionary [dict keys $touched]]
   set losing_frozen 0
+  set taps {}
   foreach name $names {
     set net [dict get $touched $name]
     set now {}
@@ -747,8 +745,23 @@ proc finish {} {
       }
     }
     puts $record "$name +$gained -$lost {$layers}"
+
+    # A net with wiring on M5 or above that only gains pins keeps all of
+    # it: each new pin is routed to the nearest old pin of the net
+    if {$layers ne "new" && $lost == 0 && [llength [frozen_layers $layers]] > 0} {
+      foreach pin $now {
+        if {[lsearch -exact $before $pin] < 0} {
+          lappend taps "$name $pin"
+        }
+      }
+    }
   }
   close $record
+  set file [open $reports/eco2_taps.txt w]
+  foreach tap $taps {
+    puts $file $tap
+  }
+  close $file
   note "[dict size $touched] nets change: [llength $new_nets] new, [expr {[dict size $touched] - [llength $new_nets]}] with new or fewer pins, $losing_frozen of them losing a pin with wiring on M5 or above"
 
   set list [open $reports/eco2_route_nets.txt w]

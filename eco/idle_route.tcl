@@ -50,6 +50,63 @@ proc hold_shapes {net} {
   return $count
 }
 
+# A net that only gains pins and has wiring on M5 or above is held
+# whole, and each new pin is joined to the nearest old pin of the net on
+# a standard cell by a net of its own, which the splice merges back
+set tap_file [open $::env(ECO_TAP_NETS) w]
+set tap_index 0
+set gained {}
+if {[file exists $::env(ECO_TAPS)]} {
+  set file [open $::env(ECO_TAPS) r]
+  while {[gets $file line] >= 0} {
+    lappend gained [lindex $line 1]
+  }
+  close $file
+  set file [open $::env(ECO_TAPS) r]
+  while {[gets $file line] >= 0} {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name pin
+    set net [$block findNet $name]
+    lassign [split $pin /] inst_name pin_name
+    set new_pin [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [$new_pin getAvgXY] found px py
+    set nearest ""
+    set best 1e12
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] getType] ne "CORE" \
+        || [lsearch -exact $gained "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] >= 0} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $iterm
+      }
+    }
+    if {$nearest eq ""} {
+      error "ECO2: no old pin of $name on a standard cell"
+    }
+    set tap [odb::dbNet_create $block "eco2_tap_$tap_index"]
+    incr tap_index
+    $new_pin disconnect
+    $new_pin connect $tap
+    $nearest disconnect
+    $nearest connect $tap
+    puts $tap_file "[$tap getName] $name"
+    set index [lsearch -exact $changed $name]
+    if {$index >= 0} {
+      set changed [lreplace $changed $index $index]
+    }
+    lappend changed [$tap getName]
+    puts "ECO2: $pin joins $name at [[$nearest getInst] getName]/[[$nearest getMTerm] getName], [expr {$best / 1000.0}] um away"
+  }
+  close $file
+}
+close $tap_file
+
 # Held nets
 set held 0
 foreach net [$block getNets] {
@@ -75,7 +132,7 @@ foreach name $changed {
   }
   lappend nets $name
 }
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER) $nets
 global_route -verbose
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
