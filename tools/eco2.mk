@@ -63,9 +63,11 @@ $(4)/6_1_fill.odb: $(3)/6_final.odb $(3)/spare_map.csv eco/idle_common.tcl eco/$
 	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_edit.log | tail -20; exit 1; }
 	$(2) run RUN_SCRIPT=$(abspath eco/idle_route.tcl) RUN_LOG_NAME_STEM=eco2_route \
 	  ECO_PATCHED_DEF=$(4)/6_eco2_patched.def ECO_ROUTE_NETS=$(5)/eco2_route_nets.txt ECO_TOP_LAYER=M4 \
+	  ECO_TAPS=$(5)/eco2_taps.txt ECO_TAP_NETS=$(5)/eco2_tap_nets.txt \
 	  ECO_REPORTS=$(5) ECO_SCRATCH_DEF=$(4)/6_eco2_scratch.def > /dev/null 2>&1 \
 	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_route.log | tail -20; exit 1; }
-	python3 eco/splice_nets.py $(4)/6_eco2_patched.def $(4)/6_eco2_scratch.def $(5)/eco2_route_nets.txt $(4)/6_eco2_spliced.def
+	python3 eco/splice_nets.py $(4)/6_eco2_patched.def $(4)/6_eco2_scratch.def $(5)/eco2_route_nets.txt $(4)/6_eco2_spliced.def \
+	  --taps $(5)/eco2_tap_nets.txt
 	$(2) run RUN_SCRIPT=$(abspath eco/idle_finish.tcl) RUN_LOG_NAME_STEM=eco2_finish \
 	  ECO_SPLICED_DEF=$(4)/6_eco2_spliced.def ECO_ROUTE_NETS=$(5)/eco2_route_nets.txt ECO_RESULT_ODB=$$@ > /dev/null 2>&1 \
 	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_finish.log | tail -20; exit 1; }
@@ -83,3 +85,49 @@ $(eval $(call eco2_layout,dstx_top,$(ORFS_ECO2_TOP),$(SPARE_TOP_RESULTS),$(ECO2_
 .PHONY: eco2-tile-layout eco2-top-layout
 eco2-tile-layout: $(ECO2_TILE_RESULTS)/6_final.odb
 eco2-top-layout: $(ECO2_TOP_RESULTS)/6_final.odb
+
+# Four-state reset check and latency of ECO 2's top, with the patched RTL
+# and tests. The latency verdict reads the patched copy of the model.
+ECO2_CHECKS := $(ECO2_DIR)/checks
+
+$(ECO2_CHECKS)/reset_x/pass: $(ECO2_SRC)/.applied
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/reset_x_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/reset_x.log 2>&1; \
+	status=$$?; \
+	grep -E "^(RESET|PORT|X|FAULT) " $(@D)/reset_x.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/reset_x.log)" = "RESET X PASS" && tail -n 1 $(@D)/reset_x.log > $@
+
+$(ECO2_CHECKS)/latency/pass: $(ECO2_SRC)/.applied
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/latency_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top latency_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/latency.log 2>&1; \
+	status=$$?; \
+	grep -E "^(QUIET|LANE|FAULT) " $(@D)/latency.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/latency.log)" = "LATENCY BENCH DONE"
+	python3 $(ECO2_SRC)/tests/latency_check.py $(@D)/latency.log --limit $(LATENCY_LIMIT) > $(@D)/verdict.txt; \
+	status=$$?; cat $(@D)/verdict.txt; \
+	test $$status -eq 0 && tail -n 1 $(@D)/verdict.txt > $@
+
+.PHONY: eco2-reset-x eco2-latency
+eco2-reset-x: $(ECO2_CHECKS)/reset_x/pass
+eco2-latency: $(ECO2_CHECKS)/latency/pass
+
+# Mutants of the idle pattern against runs of the main bench, in the
+# four-state simulator; a survivor or a run that cannot execute fails
+ECO2_MUTANT_JOBS ?= 6
+
+$(ECO2_CHECKS)/mutants/pass: $(ECO2_SRC)/.applied tests/eco2_mutants.py tests/eco1_mutants.py designs/dstx_top-eco2.json \
+  $(wildcard tests/cases/eco2_mutants/*.patch)
+	rm -f $@
+	mkdir -p $(@D)
+	python3 tests/eco2_mutants.py --source $(ECO2_SRC) --out $(@D) -j $(ECO2_MUTANT_JOBS) \
+	  --sim '$(POPPY) sim -f {files} --top {top} --seed $(POPPY_SEED) --threads 1' \
+	  $(addprefix --cell-model ,$(KIT_CELL_MODELS)) > $(@D)/mutants.log 2>&1; \
+	status=$$?; grep -E "^(KILLED|SURVIVED|ERROR|ECO2)" $(@D)/mutants.log; \
+	test $$status -eq 0 && tail -n 1 $(@D)/mutants.log > $@
+
+.PHONY: eco2-mutants
+eco2-mutants: $(ECO2_CHECKS)/mutants/pass
