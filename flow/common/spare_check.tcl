@@ -84,13 +84,23 @@ dict for {function entry} $group_cells {
   }
 }
 
-# Spare map
+# Spare map. After an ECO it has two more columns, the use of each used
+# spare and its pins that moved to other nets (PIN=NET, space separated).
+package require csv
 set header "group,group_x_um,group_y_um,instance,function,master,x_um,y_um,orient,domain"
+set eco_header "$header,use,connections"
 set channel [open $::env(SPARE_MAP) r]
 gets $channel first
-if {[string trim $first] ne $header} {
-  give_up "map header is '[string trim $first]', not '$header'"
+set first [string trim $first]
+if {$first eq $header} {
+  set eco 0
+} elseif {$first eq $eco_header} {
+  set eco 1
+} else {
+  give_up "map header is '$first', not '$header' or '$eco_header'"
 }
+set columns [expr {$eco ? 12 : 10}]
+set used [dict create]
 set planned [dict create]
 set anchors [dict create]
 set function_master [dict create]
@@ -102,9 +112,11 @@ while {[gets $channel line] >= 0} {
   if {$line eq ""} {
     continue
   }
-  set fields [split $line ,]
-  lassign $fields group group_x group_y name function master x y orient domain
-  set parsed [expr {[llength $fields] == 10 && [string is integer -strict $group]}]
+  if {[catch {csv::split $line} fields]} {
+    set fields {}
+  }
+  lassign $fields group group_x group_y name function master x y orient domain use connections
+  set parsed [expr {[llength $fields] == $columns && [string is integer -strict $group]}]
   foreach value [list $group_x $group_y $x $y] {
     if {![string is double -strict $value]} {
       set parsed 0
@@ -128,6 +140,30 @@ while {[gets $channel line] >= 0} {
   }
   dict set planned $name [dict create group $group function $word suffix $suffix master $master \
     x $x y $y orient $orient]
+
+  # Listed pins of a used spare
+  if {$eco && ($use ne "" || $connections ne "")} {
+    set listed [dict create]
+    set understood 1
+    foreach pair [regexp -all -inline {\S+} $connections] {
+      if {![regexp {^([A-Za-z][A-Za-z0-9]*)=(\S+)$} $pair -> pin net] || [dict exists $listed $pin]} {
+        fault map "line $line_number: '$pair' is not a PIN=NET pair, or repeats a pin of $name"
+        set understood 0
+        break
+      }
+      dict set listed $pin $net
+    }
+    if {$understood && ($use eq "" || [dict size $listed] == 0)} {
+      fault map "line $line_number gives $name a use without connections or connections without a use"
+      set understood 0
+    }
+    if {!$understood} {
+      incr unparsed
+      continue
+    }
+    dict set used $name $use
+    dict set planned $name listed $listed
+  }
 
   # One anchor a group, one master a function
   if {![dict exists $anchors $group]} {
@@ -393,6 +429,59 @@ proc clock_pin {inst} {
   return "NULL"
 }
 
+# Pins of a used spare that the map lists are checked against it, all
+# others against release 1.3's connections
+proc is_listed {name pin} {
+  global planned
+  return [dict exists $planned $name listed $pin]
+}
+
+# A map may list every connected pin of a used spare, so an input that
+# it lists on the group's tie net is taken as unused there
+proc listed_on_tie {name pin tie_net} {
+  global planned
+  return [expr {[is_listed $name $pin] &&
+    [string map {\\ ""} [dict get $planned $name listed $pin]] eq [string map {\\ ""} [$tie_net getName]]}]
+}
+
+set miswired_pins [dict create]
+proc miswired {name pin kind message} {
+  global miswired_pins
+  dict lappend miswired_pins $name $pin
+  fault $kind $message
+}
+
+# Used spares on their listed nets. Backslashes are dropped before the
+# names are compared, because a map may give a name with or without the
+# DEF's escapes.
+set listed_pins 0
+set on_listed 0
+set used_groups [dict create]
+set used_functions [dict create]
+dict for {name use} $used {
+  dict set used_groups [dict get $planned $name group] 1
+  dict incr used_functions [dict get $planned $name function]
+  if {![dict exists $present $name]} {
+    continue
+  }
+  set inst [dict get $present $name]
+  dict for {pin wanted} [dict get $planned $name listed] {
+    incr listed_pins
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      fault used "$name ([[$inst getMaster] getName]) has no pin $pin, which the map lists"
+      continue
+    }
+    set net [$iterm getNet]
+    set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+    if {[string map {\\ ""} $actual] ne [string map {\\ ""} $wanted]} {
+      fault used "$name/$pin is on [expr {$actual eq "" ? "no net" : $actual}], the map lists $wanted"
+    } else {
+      incr on_listed
+    }
+  }
+}
+
 # Tie nets: the tie's output, the group's gate inputs and flop D pins
 set tied 0
 set open_outputs 0
@@ -423,11 +512,18 @@ foreach group $groups {
     set kind [lindex [dict get $group_cells [dict get $planned $name function]] 0]
     if {$kind eq "gate"} {
       foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[listed_on_tie $name $pin $tie_net]} {
+          dict set allowed [pin_name $iterm] 1
+        }
+        if {[is_listed $name $pin]} {
+          continue
+        }
         if {[$iterm isInputSignal]} {
           dict set allowed [pin_name $iterm] 1
           if {[$iterm getNet] ne $tie_net} {
             set net [$iterm getNet]
-            fault tie "[pin_name $iterm] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its group's tie net [$tie_net getName]"
+            miswired $name $pin tie "[pin_name $iterm] is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not its group's tie net [$tie_net getName]"
           } else {
             incr tied
           }
@@ -436,7 +532,7 @@ foreach group $groups {
           if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
             incr open_outputs
           } else {
-            fault open "[pin_name $iterm] drives [$net getName], which has other pins"
+            miswired $name $pin open "[pin_name $iterm] drives [$net getName], which has other pins"
           }
         }
       }
@@ -446,11 +542,15 @@ foreach group $groups {
         fault flop "$name ([[$inst getMaster] getName]) has no D pin"
         continue
       }
-      dict set allowed [pin_name $data] 1
-      if {[$data getNet] ne $tie_net} {
-        fault tie "$name/D is not on its group's tie net [$tie_net getName]"
-      } else {
-        incr tied
+      if {[listed_on_tie $name D $tie_net]} {
+        dict set allowed [pin_name $data] 1
+      } elseif {![is_listed $name D]} {
+        dict set allowed [pin_name $data] 1
+        if {[$data getNet] ne $tie_net} {
+          miswired $name D tie "$name/D is not on its group's tie net [$tie_net getName]"
+        } else {
+          incr tied
+        }
       }
       lappend flops $name
     }
@@ -485,62 +585,70 @@ foreach name $flops {
     continue
   }
 
-  lassign [trace_back [[$inst findITerm SE] getNet]] kind source passed inversions
-  if {$kind ne "port" || $source ne "scan_en" || $inversions % 2} {
-    fault scan_en "$name/SE is not driven from scan_en through buffers ([reached $kind $source $inversions])"
+  if {![is_listed $name SE]} {
+    lassign [trace_back [[$inst findITerm SE] getNet]] kind source passed inversions
+    if {$kind ne "port" || $source ne "scan_en" || $inversions % 2} {
+      miswired $name SE scan_en "$name/SE is not driven from scan_en through buffers ([reached $kind $source $inversions])"
+    }
   }
 
   # Chain hop into SI
-  lassign [trace_back [[$inst findITerm SI] getNet]] kind source passed inversions
-  set hop_ok 0
-  if {$kind eq "port"} {
-    set hop_ok [regexp {^scan_in\[[0-9]+\]$} $source]
-  } elseif {$kind eq "pin"} {
-    set neighbour [$source getInst]
-    set hop_ok [expr {[[$source getMTerm] getName] eq "QN" && [is_register $neighbour]}]
-    if {$hop_ok && [clock_root [[clock_pin $neighbour] getNet]] ne $domain} {
-      fault chain "$name takes its scan input from [$neighbour getName], which is not on $domain"
+  if {![is_listed $name SI]} {
+    lassign [trace_back [[$inst findITerm SI] getNet]] kind source passed inversions
+    set hop_ok 0
+    if {$kind eq "port"} {
+      set hop_ok [regexp {^scan_in\[[0-9]+\]$} $source]
+    } elseif {$kind eq "pin"} {
+      set neighbour [$source getInst]
+      set hop_ok [expr {[[$source getMTerm] getName] eq "QN" && [is_register $neighbour]}]
+      if {$hop_ok && [clock_root [[clock_pin $neighbour] getNet]] ne $domain} {
+        miswired $name SI chain "$name takes its scan input from [$neighbour getName], which is not on $domain"
+      }
     }
-  }
-  if {!$hop_ok || $inversions % 2} {
-    fault chain "$name/SI is not driven by a flop's QN or a scan_in port through buffers\
-      ([reached $kind $source $inversions])"
-  }
-  foreach cell $passed {
-    dict set hold_cells [$cell getName] 1
-  }
-  if {[llength $passed] > 0} {
-    incr buffered_hops
+    if {!$hop_ok || $inversions % 2} {
+      miswired $name SI chain "$name/SI is not driven by a flop's QN or a scan_in port through buffers\
+        ([reached $kind $source $inversions])"
+    }
+    foreach cell $passed {
+      dict set hold_cells [$cell getName] 1
+    }
+    if {[llength $passed] > 0} {
+      incr buffered_hops
+    }
   }
 
   # Chain hop out of QN
-  lassign [trace_forward [[$inst findITerm QN] getNet]] kind load passed inversions
-  set hop_ok 0
-  if {$kind eq "port"} {
-    set hop_ok [regexp {^scan_out\[[0-9]+\]$} $load]
-  } elseif {$kind eq "pin"} {
-    set neighbour [$load getInst]
-    set hop_ok [expr {[[$load getMTerm] getName] eq "SI" && [is_register $neighbour]}]
-    if {$hop_ok && [clock_root [[clock_pin $neighbour] getNet]] ne $domain} {
-      fault chain "$name shifts into [$neighbour getName], which is not on $domain"
+  if {![is_listed $name QN]} {
+    lassign [trace_forward [[$inst findITerm QN] getNet]] kind load passed inversions
+    set hop_ok 0
+    if {$kind eq "port"} {
+      set hop_ok [regexp {^scan_out\[[0-9]+\]$} $load]
+    } elseif {$kind eq "pin"} {
+      set neighbour [$load getInst]
+      set hop_ok [expr {[[$load getMTerm] getName] eq "SI" && [is_register $neighbour]}]
+      if {$hop_ok && [clock_root [[clock_pin $neighbour] getNet]] ne $domain} {
+        miswired $name QN chain "$name shifts into [$neighbour getName], which is not on $domain"
+      }
     }
-  }
-  if {!$hop_ok || $inversions % 2} {
-    fault chain "$name/QN does not drive a flop's SI or a scan_out port alone through buffers\
-      ([reached $kind $load $inversions])"
-  }
-  foreach cell $passed {
-    dict set hold_cells [$cell getName] 1
-  }
-  if {[llength $passed] > 0} {
-    incr buffered_hops
+    if {!$hop_ok || $inversions % 2} {
+      miswired $name QN chain "$name/QN does not drive a flop's SI or a scan_out port alone through buffers\
+        ([reached $kind $load $inversions])"
+    }
+    foreach cell $passed {
+      dict set hold_cells [$cell getName] 1
+    }
+    if {[llength $passed] > 0} {
+      incr buffered_hops
+    }
   }
 
   # Clock tree without a clock gate
-  lassign [trace_back [[$inst findITerm CLK] getNet]] kind source passed inversions
-  if {$kind ne "port" || $source ne $domain || $inversions % 2} {
-    fault clock "$name/CLK does not reach $domain through clock buffers alone\
-      ([reached $kind $source $inversions])"
+  if {![is_listed $name CLK]} {
+    lassign [trace_back [[$inst findITerm CLK] getNet]] kind source passed inversions
+    if {$kind ne "port" || $source ne $domain || $inversions % 2} {
+      miswired $name CLK clock "$name/CLK does not reach $domain through clock buffers alone\
+        ([reached $kind $source $inversions])"
+    }
   }
 }
 set flop_text {}
@@ -548,6 +656,26 @@ dict for {domain insts} $domains {
   lappend flop_text "[llength $insts] on $domain"
 }
 say "flops: [join $flop_text {, }]; [dict size $hold_cells] hold buffers on $buffered_hops of [expr {2 * [llength $flops]}] chain hops"
+
+# Used spares, and spares wired unlike release 1.3 that the map gives no use
+if {$eco} {
+  set function_text {}
+  dict for {function count} $used_functions {
+    lappend function_text "$function $count"
+  }
+  set group_text [expr {[dict size $used_groups] == 1 ? "group" : "groups"}]
+  if {[dict size $used] == 0} {
+    say "used: none"
+  } else {
+    say "used: [dict size $used] spares ([join $function_text {, }]) of $group_text [lsort -integer [dict keys $used_groups]],\
+      $on_listed of $listed_pins listed pins on their listed nets"
+  }
+  dict for {name pins} $miswired_pins {
+    if {![dict exists $used $name]} {
+      fault unlisted "$name is wired unlike release 1.3 at [join [lsort -unique $pins] {, }], and the map gives it no use"
+    }
+  }
+}
 
 # Distance to the nearest complete group, and from each register to
 # the nearest spare flop of its clock
@@ -588,12 +716,14 @@ set total 0.0
 set worst -1
 set worst_cell ""
 set registers [dict create]
+set functional {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[dict exists $spares [$inst getName]] || [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] ||
       [$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL} || [string match "ENDCAP*" [$master getType]]} {
     continue
   }
+  lappend functional [concat [centre $inst] [list [$inst getName]]]
   if {[llength $group_points] > 0} {
     set distance [nearest [centre $inst] $group_points]
     incr cells
@@ -645,6 +775,62 @@ foreach domain {core_clk ring_clk} {
   say [format "%s registers: %d, worst %.2f um (%s), mean %.2f um to the nearest of %d %s spare flops" \
     $domain $count [ord::dbu_to_microns $worst] $worst_register [expr {[ord::dbu_to_microns 1] * $total / $count}] \
     [llength [dict get $flop_points $domain]] $domain]
+}
+
+# After an ECO: what a second fix would find, reported without a bar
+proc spread {sources targets} {
+  set total 0.0
+  set worst -1
+  set worst_name ""
+  foreach source $sources {
+    lassign $source x y name
+    set distance [nearest [list $x $y] $targets]
+    set total [expr {$total + $distance}]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_name $name
+    }
+  }
+  return [list [ord::dbu_to_microns $worst] $worst_name [expr {[ord::dbu_to_microns 1] * $total / [llength $sources]}]]
+}
+
+if {$eco && [dict size $used] > 0 && [llength $functional] > 0} {
+  say "ECO report, no bar: distance from each of [llength $functional] functional cells to the nearest complete group\
+    (none of its cells used) and to the nearest unused spare of each kind"
+  set targets {}
+  foreach group $complete {
+    if {![dict exists $used_groups $group]} {
+      lassign [dict get $anchors $group] anchor_x anchor_y
+      lappend targets [list [ord::microns_to_dbu $anchor_x] [ord::microns_to_dbu $anchor_y]]
+    }
+  }
+  set rows [list [list "complete groups" $targets [llength $groups]]]
+  dict for {function entry} $group_cells {
+    if {$function eq "tie"} {
+      continue
+    }
+    set targets {}
+    set total 0
+    dict for {name inst} $present {
+      if {[dict get $planned $name function] eq $function} {
+        incr total
+        if {![dict exists $used $name]} {
+          lappend targets [centre $inst]
+        }
+      }
+    }
+    lappend rows [list "unused $function" $targets $total]
+  }
+  foreach row $rows {
+    lassign $row label targets total
+    if {[llength $targets] == 0} {
+      say [format "ECO report, no bar: %-15s    0 of %4d left" $label $total]
+      continue
+    }
+    lassign [spread $functional $targets] worst worst_name mean
+    say [format "ECO report, no bar: %-15s %4d of %4d, mean %5.2f um, worst %5.2f um (%s)" \
+      $label [llength $targets] $total $mean $worst $worst_name]
+  }
 }
 
 finish
