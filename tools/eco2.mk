@@ -131,3 +131,49 @@ $(ECO2_CHECKS)/mutants/pass: $(ECO2_SRC)/.applied tests/eco2_mutants.py tests/ec
 
 .PHONY: eco2-mutants
 eco2-mutants: $(ECO2_CHECKS)/mutants/pass
+
+# Four-state reset check and latency of ECO 2's top, with the patched RTL
+# and tests. The latency verdict reads the patched copy of the model.
+ECO2_CHECKS := $(ECO2_DIR)/checks
+
+$(ECO2_CHECKS)/reset_x/pass: $(ECO2_SRC)/.applied
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/reset_x_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/reset_x.log 2>&1; \
+	status=$$?; \
+	grep -E "^(RESET|PORT|X|FAULT) " $(@D)/reset_x.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/reset_x.log)" = "RESET X PASS" && tail -n 1 $(@D)/reset_x.log > $@
+
+$(ECO2_CHECKS)/latency/pass: $(ECO2_SRC)/.applied
+	rm -f $@
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/latency_tb.sv > $(@D)/files.f
+	@$(POPPY) sim -f $(@D)/files.f --top latency_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/latency.log 2>&1; \
+	status=$$?; \
+	grep -E "^(QUIET|LANE|FAULT) " $(@D)/latency.log; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/latency.log)" = "LATENCY BENCH DONE"
+	python3 $(ECO2_SRC)/tests/latency_check.py $(@D)/latency.log --limit $(LATENCY_LIMIT) > $(@D)/verdict.txt; \
+	status=$$?; cat $(@D)/verdict.txt; \
+	test $$status -eq 0 && tail -n 1 $(@D)/verdict.txt > $@
+
+.PHONY: eco2-reset-x eco2-latency
+eco2-reset-x: $(ECO2_CHECKS)/reset_x/pass
+eco2-latency: $(ECO2_CHECKS)/latency/pass
+
+# Mutants of the idle pattern against runs of the main bench, in the
+# four-state simulator; a survivor or a run that cannot execute fails
+ECO2_MUTANT_JOBS ?= 6
+
+$(ECO2_CHECKS)/mutants/pass: $(ECO2_SRC)/.applied tests/eco2_mutants.py tests/eco1_mutants.py designs/dstx_top-eco2.json \
+  $(wildcard tests/cases/eco2_mutants/*.patch)
+	rm -f $@
+	mkdir -p $(@D)
+	python3 tests/eco2_mutants.py --source $(ECO2_SRC) --out $(@D) -j $(ECO2_MUTANT_JOBS) \
+	  --sim '$(POPPY) sim -f {files} --top {top} --seed $(POPPY_SEED) --threads 1' \
+	  $(addprefix --cell-model ,$(KIT_CELL_MODELS)) > $(@D)/mutants.log 2>&1; \
+	status=$$?; grep -E "^(KILLED|SURVIVED|ERROR|ECO2)" $(@D)/mutants.log; \
+	test $$status -eq 0 && tail -n 1 $(@D)/mutants.log > $@
+
+.PHONY: eco2-mutants
+eco2-mutants: $(ECO2_CHECKS)/mutants/pass
