@@ -140,3 +140,39 @@ reason = "sticky clip flags into ring_clk for capture"
 scheme = "qualified"
 from = ["u_ring.shadow_q"]
 reason = "the shadow holds still while the request is up, and the core copies it only in the apply cycle that the request synchroniser gives"
+
+# ECO 2 is made in metal and via layers alone on release 1.3's routed
+# tile. Ports, pins, their order, the outline, every cell and fill in its
+# place and the clock tree stay as they were, and no wire or via on M5
+# and above moves: the changed nets are routed on M2 to M4.
+[frozen]
+start = "build/spare/tile/results/asap7/dstx_tile/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "metal-only ECO on release 1.3's spare cells: base layers, pins and clock tree are release 1.3's, and the masks of M5 and above with their vias are reused"
+
+# Size of the ECO. No cell is added, removed, resized or moved: the new
+# logic is four spare cells of one group (two INVx2, two NAND2x1). The
+# script's own count of changed nets is 8: the four new nets, the two
+# data nets whose load moves to a spare inverter, the clear net that
+# gains the NAND2 inputs and leaves the AND2, and the group's tie net,
+# which leaves the spares' inputs. The ceiling keeps that count.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 8

@@ -93,3 +93,42 @@ reason = "sticky buffer flags into ring_clk for capture"
 scheme = "qualified"
 from = ["u_ring.shadow"]
 reason = "the shadow holds still while the request is up, and the core copies it only in the apply cycle that the request synchroniser gives"
+
+# ECO 2 is made in metal and via layers alone on release 1.3's routed
+# top. Ports, pins, their order, the outline, every cell, macro and fill
+# in its place and the clock tree stay as they were, and no wire or via
+# on M5 and above moves: the changed nets are routed on M2 to M4, and a
+# net with wiring up there keeps all of it.
+[frozen]
+start = "build/spare/top/results/asap7/dstx_top/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8", "V9"]
+reason = "metal-only ECO on release 1.3's spare cells: base layers, pins and clock tree are release 1.3's, and the masks of M5 and above with their vias are reused"
+
+# Size of the ECO. No cell is added, removed, resized or moved: the new
+# logic is four spare cells of the group nearest each lane's output
+# logic (two INVx2 and two NAND2x1, or a NOR2x1 where the clear net
+# found has the reset's polarity). The script's own count of changed
+# nets is 64: per lane two new nets a bit, the D net's old driver on a
+# new net (or the D net where it lies below M5), the D net that takes
+# the new driver, the clear net that gains two inputs and the group's
+# tie net. The ceiling keeps that count.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 64
