@@ -68,7 +68,7 @@ $(4)/6_1_fill.odb: $(3)/6_final.odb $(3)/spare_map.csv eco/idle_common.tcl eco/$
 	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_route.log | tail -20; exit 1; }
 	python3 eco/splice_nets.py $(4)/6_eco2_patched.def $(4)/6_eco2_scratch.def $(5)/eco2_route_nets.txt $(4)/6_eco2_spliced.def \
 	  --taps $(5)/eco2_tap_nets.txt
-	$(2) run RUN_SCRIPT=$(abspath eco/idle_finish.tcl) RUN_LOG_NAME_STEM=eco2_finish \
+	$(2) run RUN_SCRIPT=$(abspath eco/idle_finish.tcl) RUN_LOG_NAME_STEM=eco2_finish ECO_PATCHED_ODB=$(4)/6_eco2_patched.odb \
 	  ECO_SPLICED_DEF=$(4)/6_eco2_spliced.def ECO_ROUTE_NETS=$(5)/eco2_route_nets.txt ECO_RESULT_ODB=$$@ > /dev/null 2>&1 \
 	  || { grep -v "^\[INFO\|^read" $$(dir $(4))../../../logs/asap7/$(1)/base/eco2_finish.log | tail -20; exit 1; }
 	cp $(3)/6_final.sdc $(4)/6_1_fill.sdc
@@ -132,48 +132,124 @@ $(ECO2_CHECKS)/mutants/pass: $(ECO2_SRC)/.applied tests/eco2_mutants.py tests/ec
 .PHONY: eco2-mutants
 eco2-mutants: $(ECO2_CHECKS)/mutants/pass
 
-# Four-state reset check and latency of ECO 2's top, with the patched RTL
-# and tests. The latency verdict reads the patched copy of the model.
+# Sign-off of ECO 2's tile, then its views from sign-off's extraction,
+# one corner a session, with the registers' mean clock arrival for the
+# top's tree, as release 1.3's were written; the top's ECO, its
+# parasitics and its sign-off read them
+ECO2_SIGNOFF_TILE := build/signoff/dstx_tile-eco2
+ECO2_SIGNOFF_TOP := build/signoff/dstx_top-eco2
+ECO2_TILE_SIGNOFF_VIEWS := $(ECO2_TILE_RESULTS)/signoff_views.done
+
+define eco2_tile_signoff_view
+	test -s $(ECO2_SIGNOFF_TILE)/parasitics/$(2).spef
+	ln -sfn 6_final.odb $(ECO2_TILE_RESULTS)/6_signoff_$(1).odb
+	ln -sfn 6_final.sdc $(ECO2_TILE_RESULTS)/6_signoff_$(1).sdc
+	cp $(ECO2_SIGNOFF_TILE)/parasitics/$(2).spef $(ECO2_TILE_RESULTS)/6_signoff_$(1).spef
+	$(ORFS_ECO2_TILE) run RUN_SCRIPT=$(abspath flow/tile/abstract.tcl) RUN_LOG_NAME_STEM=abstract_signoff_$(1) \
+	  ABSTRACT_STAGE=6_signoff_$(1) ABSTRACT_CORNER=$(1) > /dev/null
+	test $(ECO2_TILE_RESULTS)/dstx_tile_$(1).lib -nt $(ECO2_TILE_RESULTS)/6_signoff_$(1).spef
+	$(ORFS_ECO2_TILE) run RUN_SCRIPT=$(abspath flow/spare/tile/insertion.tcl) RUN_LOG_NAME_STEM=insertion_$(1) \
+	  ABSTRACT_STAGE=6_signoff_$(1) ABSTRACT_CORNER=$(1) TILE_PIN_SLEW="$(SPARE_TILE_PIN_SLEW_$(1))" > /dev/null
+	cat $(ECO2_TILE_RESULTS)/dstx_tile_$(1)_insertion.txt
+endef
+
+$(ECO2_TILE_SIGNOFF_VIEWS): $(ECO2_SIGNOFF_TILE)/report.json flow/tile/abstract.tcl flow/spare/tile/insertion.tcl
+	$(call eco2_tile_signoff_view,slow,SS)
+	$(call eco2_tile_signoff_view,typical,TT)
+	$(call eco2_tile_signoff_view,fast,FF)
+	cmp $(SPARE_TILE_RESULTS)/dstx_tile.lef $(ECO2_TILE_RESULTS)/dstx_tile.lef
+	touch $@
+
+.PHONY: eco2-tile-signoff-views
+eco2-tile-signoff-views: $(ECO2_TILE_SIGNOFF_VIEWS)
+
+# The top's ECO reads the ECO tile's views and the SRAM's fast view,
+# which the top's flow writes into its own work folder
+$(ECO2_TOP_RESULTS)/6_1_fill.odb: $(ECO2_TILE_SIGNOFF_VIEWS) $(ECO2_TOP_WORK)/views/fakeram7_256x32_fast.lib
+
+$(ECO2_TOP_WORK)/views/fakeram7_256x32_fast.lib: $(SPARE_TOP_WORK)/views/fakeram7_256x32_fast.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: signoff-eco2 signoff-tile-eco2 signoff-top-eco2 eco2-checks eco2-signoff-views
+
+signoff-tile-eco2: eco2-tile-layout eco2-synth
+	$(SIGNOFF) run signoff/dstx_tile-eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top-eco2: signoff-tile-eco2 eco2-tile-signoff-views eco2-top-layout
+	$(SIGNOFF) run signoff/dstx_top-eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Own checks on ECO 2's layouts
+ECO2_VARIABLES = $(SPARE_VARIABLES) TILE_WORK=$(ECO2_TILE_WORK) TOP_WORK=$(ECO2_TOP_WORK) \
+  PLACED_TILE=$(ECO2_TILE_RESULTS) PLACED_TOP=$(ECO2_TOP_RESULTS) TILE_VIEWS=$(ECO2_TILE_RESULTS)
+ON_ECO2 = $(MAKE) --no-print-directory $(ECO2_VARIABLES)
 ECO2_CHECKS := $(ECO2_DIR)/checks
+ECO2_SCAN_NETLISTS := $(ECO2_DIR)/scan_shift/netlist
 
-$(ECO2_CHECKS)/reset_x/pass: $(ECO2_SRC)/.applied
-	rm -f $@
+.PHONY: eco2-layout-checks eco2-check-floorplan-tile eco2-check-floorplan-top eco2-scan-shift eco2-vt-share eco2-skew \
+  eco2-track-usage eco2-route-reports eco2-flat-timing
+
+eco2-layout-checks: eco2-check-floorplan-tile eco2-check-floorplan-top eco2-scan-shift eco2-vt-share eco2-skew \
+  eco2-track-usage eco2-route-reports spare-check-eco2-tile spare-check-eco2-top spare-check-eco2-bad-input
+
+# The floorplan checks on the routed layouts without their fill, which
+# is what the placed levels held: the ECO moves no cell
+$(ECO2_CHECKS)/floorplan/tile.def: $(ECO2_TILE_RESULTS)/6_final.def eco/unfilled_def.py
+$(ECO2_CHECKS)/floorplan/top.def: $(ECO2_TOP_RESULTS)/6_final.def eco/unfilled_def.py
+$(ECO2_CHECKS)/floorplan/%.def:
 	mkdir -p $(@D)
-	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/reset_x_tb.sv > $(@D)/files.f
-	@$(POPPY) sim -f $(@D)/files.f --top reset_x_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/reset_x.log 2>&1; \
-	status=$$?; \
-	grep -E "^(RESET|PORT|X|FAULT) " $(@D)/reset_x.log; \
-	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/reset_x.log)" = "RESET X PASS" && tail -n 1 $(@D)/reset_x.log > $@
+	python3 eco/unfilled_def.py $< $@
 
-$(ECO2_CHECKS)/latency/pass: $(ECO2_SRC)/.applied
-	rm -f $@
-	mkdir -p $(@D)
-	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tests/latency_tb.sv > $(@D)/files.f
-	@$(POPPY) sim -f $(@D)/files.f --top latency_tb --seed $(POPPY_SEED) --threads 1 > $(@D)/latency.log 2>&1; \
-	status=$$?; \
-	grep -E "^(QUIET|LANE|FAULT) " $(@D)/latency.log; \
-	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/latency.log)" = "LATENCY BENCH DONE"
-	python3 $(ECO2_SRC)/tests/latency_check.py $(@D)/latency.log --limit $(LATENCY_LIMIT) > $(@D)/verdict.txt; \
-	status=$$?; cat $(@D)/verdict.txt; \
-	test $$status -eq 0 && tail -n 1 $(@D)/verdict.txt > $@
+eco2-check-floorplan-tile: $(ECO2_CHECKS)/floorplan/tile.def
+	CHECK_LEVEL=tile CHECK_CONFIG=flow/spare/tile/config.mk CHECK_DEF=$< CHECK_LEFS="$(CELL_LEFS)" \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/check_floorplan.tcl > $(ECO2_CHECKS)/floorplan/tile.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(ECO2_CHECKS)/floorplan/tile.log; exit $$status
 
-.PHONY: eco2-reset-x eco2-latency
-eco2-reset-x: $(ECO2_CHECKS)/reset_x/pass
-eco2-latency: $(ECO2_CHECKS)/latency/pass
+eco2-check-floorplan-top: $(ECO2_CHECKS)/floorplan/top.def
+	CHECK_LEVEL=top CHECK_CONFIG=flow/spare/top/config.mk CHECK_DEF=$< \
+	CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(ECO2_TILE_RESULTS)/dstx_tile.lef" \
+	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/check_floorplan.tcl > $(ECO2_CHECKS)/floorplan/top.log 2>&1; \
+	status=$$?; grep -v "^\[INFO" $(ECO2_CHECKS)/floorplan/top.log; exit $$status
 
-# Mutants of the idle pattern against runs of the main bench, in the
-# four-state simulator; a survivor or a run that cannot execute fails
-ECO2_MUTANT_JOBS ?= 6
+# Scan shift through every chain of both routed levels; the chains are
+# release 1.3's, so their lengths come from its stitch logs
+eco2-scan-shift:
+	$(ON_ECO2) SCAN_NETLISTS=$(ECO2_SCAN_NETLISTS) $(ECO2_SCAN_NETLISTS)/dstx_tile_routed.v $(ECO2_SCAN_NETLISTS)/dstx_top_routed.v
+	$(ON_ECO2) scan-shift SCAN_OUT=$(ECO2_DIR)/scan_shift_routed \
+	  SCAN_TILE_NETLIST=$(ECO2_SCAN_NETLISTS)/dstx_tile_routed.v SCAN_TOP_NETLIST=$(ECO2_SCAN_NETLISTS)/dstx_top_routed.v \
+	  TILE_STITCH_LOG=$(SPARE_TILE_WORK)/logs/asap7/dstx_tile/base/3_1_place_gp_skip_io.log \
+	  TOP_STITCH_LOG=$(SPARE_TOP_WORK)/logs/asap7/dstx_top/base/3_1_place_gp_skip_io.log
 
-$(ECO2_CHECKS)/mutants/pass: $(ECO2_SRC)/.applied tests/eco2_mutants.py tests/eco1_mutants.py designs/dstx_top-eco2.json \
-  $(wildcard tests/cases/eco2_mutants/*.patch)
-	rm -f $@
-	mkdir -p $(@D)
-	python3 tests/eco2_mutants.py --source $(ECO2_SRC) --out $(@D) -j $(ECO2_MUTANT_JOBS) \
-	  --sim '$(POPPY) sim -f {files} --top {top} --seed $(POPPY_SEED) --threads 1' \
-	  $(addprefix --cell-model ,$(KIT_CELL_MODELS)) > $(@D)/mutants.log 2>&1; \
-	status=$$?; grep -E "^(KILLED|SURVIVED|ERROR|ECO2)" $(@D)/mutants.log; \
-	test $$status -eq 0 && tail -n 1 $(@D)/mutants.log > $@
+# SLVT share of the function's cells, the spares counted apart, used or not
+ECO2_VT_OUT := $(ECO2_DIR)/vt_share
 
-.PHONY: eco2-mutants
-eco2-mutants: $(ECO2_CHECKS)/mutants/pass
+eco2-vt-share: $(ECO2_VT_OUT)/tile.counted $(ECO2_VT_OUT)/top.counted
+	$(MAKE) --no-print-directory vt-share VT_OUT=$(ECO2_VT_OUT) VT_STAGE=function \
+	  TILE_RESULTS=$(ECO2_VT_OUT)/tile TOP_RESULTS=$(ECO2_VT_OUT)/top
+
+$(ECO2_VT_OUT)/tile.counted: $(ECO2_TILE_RESULTS)/6_final.odb flow/spare/spare_counts.tcl
+$(ECO2_VT_OUT)/top.counted: $(ECO2_TOP_RESULTS)/6_final.odb flow/spare/spare_counts.tcl
+$(ECO2_VT_OUT)/%.counted:
+	mkdir -p $(ECO2_VT_OUT)/$*
+	ODB_FILE=$(abspath $<) FUNCTION_ODB=$(abspath $(ECO2_VT_OUT)/$*/function.odb) \
+	$(PNR) -exit -no_init -threads $(FLOW_THREADS) flow/spare/spare_counts.tcl > $(ECO2_VT_OUT)/$*.log 2>&1 \
+	  || { tail -3 $(ECO2_VT_OUT)/$*.log; exit 1; }
+	grep "^Spares" $(ECO2_VT_OUT)/$*.log | tee $@
+
+eco2-skew:
+	$(ON_ECO2) skew-top SKEW_OUT=$(ECO2_DIR)/skew
+
+eco2-track-usage:
+	$(ON_ECO2) track-usage-top TRACK_USAGE_REPORT=$(ECO2_DIR)/top/track_usage.rpt
+
+# Timing and clock slew by mode and corner, and the slice report, whose
+# sites are release 1.3's
+$(ECO2_TILE_RESULTS)/slice_sites.tsv: $(SPARE_TILE_RESULTS)/slice_sites.tsv $(ECO2_TILE_RESULTS)/6_final.odb
+	cp $< $@
+
+eco2-route-reports: $(ECO2_TILE_RESULTS)/slice_sites.tsv
+	$(ON_ECO2) route-tile-reports route-top-reports
+
+# Flat timing of the top with eight ECO tiles, from the sign-off runs
+eco2-flat-timing:
+	$(ON_ECO2) flat-timing FLAT_OUT=$(ECO2_DIR)/flat FLAT_TILE_SIGNOFF=$(ECO2_SIGNOFF_TILE) FLAT_TOP_SIGNOFF=$(ECO2_SIGNOFF_TOP)
