@@ -115,6 +115,30 @@ $(ECO2_CHECKS)/latency/pass: $(ECO2_SRC)/.applied
 eco2-reset-x: $(ECO2_CHECKS)/reset_x/pass
 eco2-latency: $(ECO2_CHECKS)/latency/pass
 
+# The main bench's reset runs from random start states of the design,
+# three seeds each, since sign-off's runs of the RTL start from zeros.
+# Run it with make -j to take the six runs side by side.
+ECO2_RANDOM_OUT := $(ECO2_CHECKS)/reset_random
+ECO2_RANDOM_RESULTS := $(foreach run,core_reset random,$(foreach seed,1 2 3,$(ECO2_RANDOM_OUT)/$(run)-$(seed).result))
+ECO2_BENCH_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' designs/dstx_top-eco2.json)
+
+$(ECO2_RANDOM_OUT)/files.f: $(ECO2_SRC)/.applied
+	mkdir -p $(@D)
+	printf '%s\n' $(ECO2_TOP_RTL) sim/fakeram7_256x32.sv $(addprefix "-v ,$(addsuffix ",$(KIT_CELL_MODELS))) $(ECO2_SRC)/tb/dstx_tb_pkg.sv $(ECO2_SRC)/tb/dstx_tb.sv > $@
+
+$(ECO2_RANDOM_OUT)/%.result: $(ECO2_RANDOM_OUT)/files.f
+	rm -f $@
+	@$(POPPY) sim -f $< --top dstx_tb --seed $(POPPY_SEED) --threads 1 --two-state=random:$(lastword $(subst -, ,$*)) --two-state-module dstx_top \
+	  +test=$(firstword $(subst -, ,$*)) +seed=$(lastword $(subst -, ,$*)) +period_ns=$(ECO2_BENCH_PERIOD) > $(@D)/$*.log 2>&1; \
+	status=$$?; echo "$* from a random start: $$(tail -n 1 $(@D)/$*.log)"; \
+	test $$status -eq 0 && test "$$(tail -n 1 $(@D)/$*.log)" = "BENCH PASS" && touch $@
+
+$(ECO2_RANDOM_OUT)/pass: $(ECO2_RANDOM_RESULTS)
+	echo "$(words $^) runs from random starts passed" > $@
+
+.PHONY: eco2-reset-random
+eco2-reset-random: $(ECO2_RANDOM_OUT)/pass
+
 # Mutants of the idle pattern against runs of the main bench, in the
 # four-state simulator; a survivor or a run that cannot execute fails
 ECO2_MUTANT_JOBS ?= 6
@@ -189,27 +213,29 @@ ECO2_SCAN_NETLISTS := $(ECO2_DIR)/scan_shift/netlist
 .PHONY: eco2-layout-checks eco2-check-floorplan-tile eco2-check-floorplan-top eco2-scan-shift eco2-vt-share eco2-skew \
   eco2-track-usage eco2-route-reports eco2-flat-timing
 
-eco2-layout-checks: eco2-check-floorplan-tile eco2-check-floorplan-top eco2-scan-shift eco2-vt-share eco2-skew \
+eco2-layout-checks: eco2-check-floorplan-tile eco2-check-floorplan-top eco2-check-placement-bad-input eco2-scan-shift eco2-vt-share eco2-skew \
   eco2-track-usage eco2-route-reports spare-check-eco2-tile spare-check-eco2-top spare-check-eco2-bad-input
 
-# The floorplan checks on the routed layouts without their fill, which
-# is what the placed levels held: the ECO moves no cell
-$(ECO2_CHECKS)/floorplan/tile.def: $(ECO2_TILE_RESULTS)/6_final.def eco/unfilled_def.py
-$(ECO2_CHECKS)/floorplan/top.def: $(ECO2_TOP_RESULTS)/6_final.def eco/unfilled_def.py
-$(ECO2_CHECKS)/floorplan/%.def:
-	mkdir -p $(@D)
-	python3 eco/unfilled_def.py $< $@
+# The ECO moves no cell, so its placement is release 1.3's: the
+# floorplan checks run on release 1.3's placed levels, and every cell of
+# the ECO's routed layout is compared with release 1.3's routed layout.
+# The comparison is seen to fail on a copy with one cell moved.
+eco2-check-floorplan-tile: spare-check-floorplan-tile
+	mkdir -p $(ECO2_CHECKS)/floorplan
+	python3 eco/same_placement.py $(SPARE_TILE_RESULTS)/6_final.def $(ECO2_TILE_RESULTS)/6_final.def | tee $(ECO2_CHECKS)/floorplan/tile.rpt
 
-eco2-check-floorplan-tile: $(ECO2_CHECKS)/floorplan/tile.def
-	CHECK_LEVEL=tile CHECK_CONFIG=flow/spare/tile/config.mk CHECK_DEF=$< CHECK_LEFS="$(CELL_LEFS)" \
-	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/check_floorplan.tcl > $(ECO2_CHECKS)/floorplan/tile.log 2>&1; \
-	status=$$?; grep -v "^\[INFO" $(ECO2_CHECKS)/floorplan/tile.log; exit $$status
+eco2-check-floorplan-top: spare-check-floorplan-top
+	mkdir -p $(ECO2_CHECKS)/floorplan
+	python3 eco/same_placement.py $(SPARE_TOP_RESULTS)/6_final.def $(ECO2_TOP_RESULTS)/6_final.def | tee $(ECO2_CHECKS)/floorplan/top.rpt
 
-eco2-check-floorplan-top: $(ECO2_CHECKS)/floorplan/top.def
-	CHECK_LEVEL=top CHECK_CONFIG=flow/spare/top/config.mk CHECK_DEF=$< \
-	CHECK_LEFS="$(CELL_LEFS) $(KIT_LEF)/fakeram7_256x32.lef $(ECO2_TILE_RESULTS)/dstx_tile.lef" \
-	$(OPENROAD) -exit -no_init -no_splash -threads 4 flow/common/check_floorplan.tcl > $(ECO2_CHECKS)/floorplan/top.log 2>&1; \
-	status=$$?; grep -v "^\[INFO" $(ECO2_CHECKS)/floorplan/top.log; exit $$status
+.PHONY: eco2-check-placement-bad-input
+eco2-check-placement-bad-input:
+	mkdir -p $(ECO2_CHECKS)/floorplan
+	sed -E '/^ *- spare_g0_inv0 /s/\( ([0-9]+) ([0-9]+) \)/( \1 999 )/' \
+	  $(ECO2_TILE_RESULTS)/6_final.def > $(ECO2_CHECKS)/floorplan/moved.def
+	! python3 eco/same_placement.py $(SPARE_TILE_RESULTS)/6_final.def $(ECO2_CHECKS)/floorplan/moved.def > $(ECO2_CHECKS)/floorplan/moved.rpt
+	grep "^changed spare_g0_inv0 " $(ECO2_CHECKS)/floorplan/moved.rpt
+	tail -n 1 $(ECO2_CHECKS)/floorplan/moved.rpt
 
 # Scan shift through every chain of both routed levels; the chains are
 # release 1.3's, so their lengths come from its stitch logs
