@@ -75,9 +75,9 @@ early-tile-f1106: grade-place-tile
 
 # Release 1.3's tile through placement, its floorplan check, the spare
 # check on the placed tile and on its bad inputs, early sign-off and
-# equivalence with release 1.1's RTL
+# equivalence with release 1.1's RTL, then ECO 2's bench at both levels
 ci-spare-steps: spare-place-tile spare-check-floorplan-tile spare-check-tile-placed spare-check-bad-input early-tile-spare \
-  spare-equiv-tile-placed
+  spare-equiv-tile-placed bench-eco2
 
 .PHONY: early-tile-spare
 early-tile-spare: spare-place-tile
@@ -102,6 +102,12 @@ bench-tile bench-top:
 bench-eco1: eco-sources
 	$(SIGNOFF) run signoff/dstx_tile-eco1.toml --only lock,design,bench,coverage --out $(CI_OUT)/tile_eco1_bench -j $(SIGNOFF_JOBS)
 
+# ECO 2's bench on the patched RTL at both levels, as sign-off runs it
+.PHONY: bench-eco2
+bench-eco2: eco2-sources
+	$(SIGNOFF) run signoff/dstx_top-eco2.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_eco2_bench -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/dstx_tile-eco2.toml --only lock,design,bench,coverage --out $(CI_OUT)/tile_eco2_bench -j $(SIGNOFF_JOBS)
+
 mutants-tile mutants-top:
 	$(SIGNOFF) run signoff/dstx_$(@:mutants-%=%).toml --only mutants --out $(CI_OUT)/$(@:mutants-%=%)_mutants -j $(SIGNOFF_JOBS)
 
@@ -122,15 +128,17 @@ early-top: place-top
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
 # Releases 1.0 and 1.1 form one stream, the grade a second and release
-# 1.3 a third, which run side by side, each in its own order; the
-# patched sources and the scan check's cell models, which all read, are
-# made first. The grade's and release 1.3's flat timing and views come
-# last, whatever the streams gave, because their views' checks compare
-# the tile LEF with the releases'.
-signoff: eco-sources $(SCAN_MODELS)/cells.f
+# 1.3 with ECO 2 on it (release 1.4) a third, which run side by side,
+# each in its own order; the patched sources and the scan check's cell
+# models, which all read, are made first. The grade's, release 1.3's
+# and release 1.4's flat timing and views come last, whatever the
+# streams gave, because their views' checks compare the tile LEF with
+# the releases'.
+signoff: eco-sources eco2-sources $(SCAN_MODELS)/cells.f
 	$(MAKE) --no-print-directory -j 3 signoff-releases signoff-grade signoff-spare-stream; status=$$?; \
 	$(MAKE) --no-print-directory grade-signoff-views || status=1; \
 	$(MAKE) --no-print-directory spare-signoff-views || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff-views || status=1; \
 	exit $$status
 
 .PHONY: signoff-releases signoff-grade signoff-spare-stream signoff-releases-steps signoff-grade-steps signoff-spare-stream-steps
@@ -141,7 +149,7 @@ signoff-releases-steps: signoff-tile signoff-top signoff-checks signoff-views si
 
 signoff-grade-steps: signoff-f1106
 
-signoff-spare-stream-steps: signoff-spare
+signoff-spare-stream-steps: signoff-spare signoff-eco2
 
 # SIGNOFF_FLAGS=--release runs the release bars.
 SIGNOFF_FLAGS ?=

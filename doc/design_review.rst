@@ -7,8 +7,9 @@ the requirements and the plan, and a second reading of the plan later
 added five cases (SR-1 to SR-5). A reading of the landed design at
 closure added six more (CR-1 to CR-6). ECO 1 (the clip flags of release
 1.1) had a review of its own, which added ECO-1 and ECO-2, and so did
-the 1105.92 MHz speed grade, which added SG-1 to SG-5, and the spare
-cells of release 1.3, which added SP-1 to SP-3. Each row gives the failing case, its
+the 1105.92 MHz speed grade, which added SG-1 to SG-5, the spare
+cells of release 1.3, which added SP-1 to SP-3, and ECO 2 (the idle
+pattern of release 1.4), which added E2-1 to E2-3. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -279,3 +280,38 @@ the bench run or layout run that covers it. Bench runs are named by their
      - scan shift through every chain of both routed levels, and hold in
        ``shift`` at FF in both levels' sign-off
        (`spare.rst <../runs/spare.rst>`_)
+   * - E2-1
+     - The router cannot be held to M1 to M4 on the routed database: with
+       its top layer lowered it stops at the old guides, and left at M6
+       or M7 it also moves neighbouring wires and clock trunks.
+     - high
+     - The changed nets are routed in a scratch session read from the
+       patched DEF, in which every other net is held as special wiring
+       with its own shapes and the global router's layers end at M4, and
+       their wiring is spliced into the patched DEF and from there into
+       the database. A changed net keeps the wiring it had where it still
+       serves, so the detailed router's top layer stays the flow's.
+     - sign-off's ``frozen`` check on M5 to M9 and V4 to V9 and the
+       ``nets_rerouted`` goal at both levels (`eco2.rst <../runs/eco2.rst>`_)
+   * - E2-2
+     - A changed clear or reset net that has wiring on M5 or above loses
+       it when it is routed again in full on M1 to M4.
+     - medium
+     - The script lists every changed net with the layers of its wiring
+       before the ECO. No net that loses a pin may have wiring on M5 or
+       above, so where the D net has, the new logic goes in ahead of the
+       D net's driver (the tile) or becomes the D net's driver (the top).
+       A clear net with such wiring only gains pins: it is held whole, and
+       each new pin is joined to its nearest old pin by a short branch.
+     - the script's net report in the ECO's record, and the ``frozen``
+       check (`eco2.rst <../runs/eco2.rst>`_)
+   * - E2-3
+     - The plan left the old D driver with an open output while the new
+       OR reads it.
+     - low
+     - The old D logic's output feeds the new logic alone: the data net
+       feeds only the spare inverter (or NOR2), and the register's D net
+       is driven by the new logic or passes it through its old buffer.
+     - equivalence with the patched RTL's synthesis and the patched RTL
+       at both levels, and the spare check's used list
+       (`eco2.rst <../runs/eco2.rst>`_)
