@@ -279,3 +279,43 @@ eco2-route-reports: $(ECO2_TILE_RESULTS)/slice_sites.tsv
 # Flat timing of the top with eight ECO tiles, from the sign-off runs
 eco2-flat-timing:
 	$(ON_ECO2) flat-timing FLAT_OUT=$(ECO2_DIR)/flat FLAT_TILE_SIGNOFF=$(ECO2_SIGNOFF_TILE) FLAT_TOP_SIGNOFF=$(ECO2_SIGNOFF_TOP)
+
+# Hand-off views of release 1.4 beside the others', with release 1.3's
+# view rules on the ECO layouts and sign-off runs, the spare maps with
+# their used list, and the tile LEF compared with release 1.1's
+ECO2_VIEWS_OUT := build/views/eco2
+ECO2_VIEWS_VARIABLES = VIEWS_OUT=$(ECO2_VIEWS_OUT) \
+  VIEWS_TILE_SIGNOFF=$(ECO2_SIGNOFF_TILE) VIEWS_TOP_SIGNOFF=$(ECO2_SIGNOFF_TOP) \
+  VIEWS_TILE_RESULTS=$(ECO2_TILE_RESULTS) VIEWS_TILE_REPORTS=$(ECO2_TILE_REPORTS) VIEWS_TOP_RESULTS=$(ECO2_TOP_RESULTS) \
+  VIEWS_FLAT=$(ECO2_DIR)/flat VIEWS_MANIFEST_SCRIPT="eco/idle_views.py manifest" \
+  VIEWS_CHECK_SCRIPT="eco/idle_views.py check $(foreach lef,$(SPARE_RELEASE_LEFS),--release-lef $(lef))"
+ECO2_MAP_VIEWS := $(ECO2_VIEWS_OUT)/spare/dstx_tile_spare_map.csv $(ECO2_VIEWS_OUT)/spare/dstx_top_spare_map.csv
+
+.PHONY: eco2-views eco2-views-check
+eco2-views: $(ECO2_MAP_VIEWS)
+	$(MAKE) --no-print-directory views $(ECO2_VIEWS_VARIABLES)
+
+$(ECO2_VIEWS_OUT)/spare/dstx_tile_spare_map.csv: $(ECO2_TILE_RESULTS)/spare_map.csv
+$(ECO2_VIEWS_OUT)/spare/dstx_top_spare_map.csv: $(ECO2_TOP_RESULTS)/spare_map.csv
+$(ECO2_MAP_VIEWS):
+	mkdir -p $(@D)
+	test -s $<
+	cp $< $@
+
+eco2-views-check:
+	$(MAKE) --no-print-directory views-check $(ECO2_VIEWS_VARIABLES)
+
+# make views, run by hand, builds release 1.4's views too
+ifeq ($(MAKELEVEL),0)
+views: eco2-views
+endif
+
+# Flat timing, views and their check, once both sign-off runs are there
+eco2-signoff-views:
+	$(MAKE) --no-print-directory -k eco2-flat-timing eco2-views eco2-views-check
+
+# Release 1.4: ECO 2 on release 1.3's levels, its sign-off with the
+# release bars and the own checks on its layouts
+signoff-eco2: signoff-tile-eco2 signoff-top-eco2 eco2-checks
+
+eco2-checks: eco2-layout-checks
