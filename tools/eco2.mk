@@ -319,3 +319,19 @@ eco2-signoff-views:
 signoff-eco2: signoff-tile-eco2 signoff-top-eco2 eco2-checks
 
 eco2-checks: eco2-layout-checks
+
+# The top's share of the lane paths from the tiles' ser_data pins, before
+# and after the ECO, at the slow corner with sign-off's extraction
+ECO2_SHARE := $(ECO2_CHECKS)/lane_share
+define eco2_lane_share
+	mkdir -p $(ECO2_SHARE)
+	$(1) run RUN_SCRIPT=$(abspath eco/lane_share.tcl) RUN_LOG_NAME_STEM=lane_share \
+	  SHARE_SDC=$(abspath constraints/dstx_top_func.sdc) SHARE_SPEF=$(abspath $(2)/parasitics/SS.spef) \
+	  SHARE_REPORT=$(abspath $(ECO2_SHARE)/$(3).rpt) > $(ECO2_SHARE)/$(3).log 2>&1 || { tail -5 $(ECO2_SHARE)/$(3).log; exit 1; }
+	tail -n 1 $(ECO2_SHARE)/$(3).rpt
+endef
+
+.PHONY: eco2-lane-share
+eco2-lane-share:
+	$(call eco2_lane_share,$(ORFS) DESIGN_CONFIG=$(abspath flow/spare/top/config.mk) WORK_HOME=$(SPARE_TOP_WORK) TILE_VIEWS=$(SPARE_TILE_RESULTS),$(SPARE_SIGNOFF_TOP),release13)
+	$(call eco2_lane_share,$(ORFS_ECO2_TOP),$(ECO2_SIGNOFF_TOP),eco2)
