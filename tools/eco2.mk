@@ -273,7 +273,11 @@ eco2-track-usage:
 $(ECO2_TILE_RESULTS)/slice_sites.tsv: $(SPARE_TILE_RESULTS)/slice_sites.tsv $(ECO2_TILE_RESULTS)/6_final.odb
 	cp $< $@
 
-eco2-route-reports: $(ECO2_TILE_RESULTS)/slice_sites.tsv
+# The top's clock tree report is release 1.3's: the ECO leaves the tree
+$(ECO2_TOP_REPORTS)/clock_tree_repaired.rpt: $(SPARE_TOP_REPORTS)/clock_tree_repaired.rpt $(ECO2_TOP_RESULTS)/6_final.odb
+	cp $< $@
+
+eco2-route-reports: $(ECO2_TILE_RESULTS)/slice_sites.tsv $(ECO2_TOP_REPORTS)/clock_tree_repaired.rpt
 	$(ON_ECO2) route-tile-reports route-top-reports
 
 # Flat timing of the top with eight ECO tiles, from the sign-off runs
