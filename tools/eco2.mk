@@ -322,7 +322,7 @@ eco2-signoff-views:
 # release bars and the own checks on its layouts
 signoff-eco2: signoff-tile-eco2 signoff-top-eco2 eco2-checks
 
-eco2-checks: eco2-layout-checks
+eco2-checks: eco2-layout-checks eco2-reset-x eco2-latency eco2-reset-random eco2-mutants eco2-lane-share eco2-masks
 
 # The top's share of the lane paths from the tiles' ser_data pins, before
 # and after the ECO, at the slow corner with sign-off's extraction
@@ -339,3 +339,17 @@ endef
 eco2-lane-share:
 	$(call eco2_lane_share,$(ORFS) DESIGN_CONFIG=$(abspath flow/spare/top/config.mk) WORK_HOME=$(SPARE_TOP_WORK) TILE_VIEWS=$(SPARE_TILE_RESULTS),$(SPARE_SIGNOFF_TOP),release13)
 	$(call eco2_lane_share,$(ORFS_ECO2_TOP),$(ECO2_SIGNOFF_TOP),eco2)
+
+# The mask layers that differ between release 1.3's and ECO 2's GDS at
+# each level, read from the layouts
+ECO2_MASKS := $(ECO2_CHECKS)/masks
+.PHONY: eco2-masks
+eco2-masks: $(ECO2_MASKS)/tile.rpt $(ECO2_MASKS)/top.rpt
+$(ECO2_MASKS)/tile.rpt: $(SPARE_TILE_RESULTS)/6_final.gds $(ECO2_TILE_RESULTS)/6_final.gds eco/mask_diff.py
+$(ECO2_MASKS)/top.rpt: $(SPARE_TOP_RESULTS)/6_final.gds $(ECO2_TOP_RESULTS)/6_final.gds eco/mask_diff.py
+$(ECO2_MASKS)/%.rpt:
+	mkdir -p $(@D)
+	$(VIEWS_PYTHON) eco/mask_diff.py $(word 1,$^) $(word 2,$^) --threads 4 \
+	  --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@.tmp
+	mv $@.tmp $@
+	grep "changed$$\|changed," $@; tail -n 1 $@
