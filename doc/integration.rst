@@ -9,9 +9,10 @@ hardened chain ``dstx_tile`` stand in a row along its north edge and eight
 standard cells between them holds the DFE input registers, the feeder
 spine, the chain buffers, the top's ring segment and the output
 registers. The chip reaches the block through 245 signal pins on its
-south and west edges and through VDD and VSS on M9. Four parts are
-delivered: releases 1.0, 1.1 (ECO 1, clip flags) and 1.3 (spare cells,
-being built) at 983.04 MHz, and release 1.2 at 1105.92 MHz. They share
+south and west edges and through VDD and VSS on M9. Five parts are
+delivered: releases 1.0, 1.1 (ECO 1, clip flags), 1.3 (spare cells) and
+1.4 (ECO 2, idle pattern) at 983.04 MHz, and release 1.2 at
+1105.92 MHz. They share
 the pins, the pin order, both outlines, the macro placement and the bump
 map, so the chip changes part by taking that part's views. The ports and
 ring registers are specified in the interface specification.
@@ -30,7 +31,8 @@ folder of its own, from that release's routed levels and sign-off runs.
    1.0, 983.04 MHz, ``build/views``, ``build/tile`` and ``build/top``, ``dstx_tile`` and ``dstx_top``, commit ``8341f65``
    1.1, "983.04 MHz, ECO 1", ``build/views/eco1``, ``build/eco1/tile`` and ``build/eco1/top``, ``dstx_tile-eco1`` and ``dstx_top-eco1``, commit ``563d5b8``
    1.2, 1105.92 MHz, ``build/views/f1106``, ``build/f1106/tile`` and ``build/f1106/top``, ``dstx_tile-f1106`` and ``dstx_top-f1106``, commit ``6b7b3df``
-   1.3, "983.04 MHz, spare cells", ``build/views/spare``, ``build/spare/tile`` and ``build/spare/top``, ``dstx_tile-spare`` and ``dstx_top-spare``, see the README
+   1.3, "983.04 MHz, spare cells", ``build/views/spare``, ``build/spare/tile`` and ``build/spare/top``, ``dstx_tile-spare`` and ``dstx_top-spare``, commit ``b404e6d``
+   1.4, "983.04 MHz, ECO 2", ``build/views/eco2``, ``build/eco2/tile`` and ``build/eco2/top``, ``dstx_tile-eco2`` and ``dstx_top-eco2``, see the README
 
 .. csv-table:: Hand-off views, the same files in every folder
    :header-rows: 1
@@ -49,8 +51,8 @@ folder of its own, from that release's routed levels and sign-off runs.
    index, ``MANIFEST``, "source, size and hash of every file, and the sign-off runs' verdicts"
 
 ``make views-check`` holds each folder's views against each other and
-against the sign-off runs. No view holds SRAM timing, and the top's SDCs
-derate the SRAM's typical-only model by 10% (0.90 early, 1.10 late).
+the sign-off runs. The top's SDCs derate the SRAM's typical-only model
+by 10% (0.90 early, 1.10 late).
 
 Release 1.0
 -----------
@@ -75,17 +77,11 @@ as an ECO on release 1.0's routed tile (run record ECO 1: clip flags
    104, ``clip_i``, 0, status, the correction or a half-band of the I rail clamped a result
    105, ``clip_q``, 0, status, the same on the Q rail
 
-Each tile segment grows from 104 to 106 bits, so the ring grows from 914
-to 930 bits. Bits 0 to 103 keep their meaning and their place, and
-``ring_sdi`` now enters each tile segment at bit 105. Software that
-shifts release 1.0's 914-bit image into a release 1.1 block lands every
-tile's settings two bits off per tile, so the image must follow the
-release. The tile's scan chains grow to 1,705, 1,705 and 219 flops.
-
-The ECO added 43 cells to the tile and kept its pins, outline and LEF.
-The top's GDS is release 1.0's top merged with the ECO tile, and the
-top's netlist and SPEF, the tile's LEF and the pin order files are
-release 1.0's. The tile's Liberty comes from sign-off's extraction.
+Each tile segment grows from 104 to 106 bits (bits 0 to 103 keep their
+place, and ``ring_sdi`` enters at bit 105), so the ring image grows from
+914 to 930 bits and must follow the release. The ECO added 43 cells to
+the tile and kept its pins, outline and LEF. The top's database is
+release 1.0's, merged with the ECO tile.
 
 Release 1.2, the 1105.92 MHz grade
 ----------------------------------
@@ -99,11 +95,8 @@ afresh), so its layouts, netlists, Liberty, parasitics and SDCs are
 new. The tile's LEF equals release 1.1's byte for byte, and the views'
 check fails otherwise.
 
-Everything else the chip sees is release 1.1's: pins, outlines, macro
-placement, bump map, the 930-bit ring, the scan chains, L = 24, and the
-reset lengths and ring timing, which are stated in cycles of their own
-clocks (now 22.12 core cycles per ring cycle). The SDCs take the
-crossing and reset bounds from 904.22 ps.
+Everything else the chip sees is release 1.1's, the ring, L = 24 and
+the reset lengths in cycles of their own clocks among it.
 
 Release 1.3, spare cells
 ------------------------
@@ -111,10 +104,9 @@ Release 1.3, spare cells
 Release 1.3 is the 983.04 MHz part again with release 1.1's function,
 laid out afresh at both levels with spare cells in both, so that a fix
 after tape-out can be made in metal and via layers alone (see `Spare
-cells`_). It is a drop-in part for release 1.1. The tile's outline, pins
-and LEF stay release 1.1's, the top's outline, pin order, macro placement
-and bump map do not change, and every target and locked limit of the
-983.04 MHz part stands. Against release 1.0 it differs as follows:
+cells`_). It is a drop-in part for release 1.1, with its tile LEF, pins,
+outlines, macro placement and bump map. Against release 1.0 it differs
+as follows:
 
 * The ring is release 1.1's, 930 bits with the clip flags.
 * Its layouts, netlists, Liberty, parasitics and SDCs are new. The tile
@@ -122,22 +114,45 @@ and bump map do not change, and every target and locked limit of the
 * The scan chains are longer, because each spare flop joins a chain of
   its own clock: the tile's are 1,725, 1,725 and 223 flops long, the
   top's own 2,310 (four chains) and 189.
-* The top's clock tree counts each tile at its registers' mean arrival
-  behind the clock pin, measured on sign-off's extraction, so the tiles'
-  registers arrive with the top's own (core taps within 6.6 ps at SS).
+* The top's clock tree counts each tile at its registers' measured mean
+  arrival behind the clock pin (core taps within 6.6 ps at SS).
 * A new view, the spare map (``spare/dstx_tile_spare_map.csv`` and
   ``spare/dstx_top_spare_map.csv``), lists every spare cell.
 
-Its netlists prove equivalent to release 1.1's RTL in functional mode,
-because a spare's output reaches nothing but a scan input. Figures are
-in the release 1.3 run record (``runs/spare.rst``).
+Its netlists prove equivalent to release 1.1's RTL (``runs/spare.rst``).
+
+Release 1.4, ECO 2
+------------------
+
+Release 1.4 is release 1.3 with ECO 2 made in metal and via layers
+alone. A lane that carries no modulator output shows the pattern 1, 0,
+1, 0 in time (``ser_data`` bits 4k and 4k+2 at 1) where it showed 0, so
+an AC-coupled serializer sees no DC and nothing at the carrier. The
+pattern stands from the same edges as the zeros did, and throughput, L,
+the ring and every other output are unchanged.
+
+The tile uses four spares of one group and the top four of one group a
+lane, 32 in all (INVx2 and NAND2x1). No cell, macro, fill cell or pin
+moves, and no wire or via on M5 and above changes at either level. The
+masks that change are M2, M3 and M4 with V1, V2 and V3 (the record
+``runs/eco2.rst`` gives each level's list, read from the GDS). The tile's
+outline, pins and LEF are release 1.1's, so release 1.3's top
+floorplan, pin order and bump map serve unchanged.
+
+The views that change are both levels' GDS and netlists, the tile's
+Liberty at the three corners (written from sign-off's extraction of the
+ECO tile), the SPEF, and the spare maps, whose used spares carry two
+more columns, ``use`` and ``connections`` (each pin and its net). They
+stand in ``build/views/eco2``. The lane path from a tile's ``ser_data``
+pin to the top's output register now takes up to 73 ps of the 300 ps
+that the tile's output budget leaves the top.
 
 Pins
 ====
 
 Both levels keep a margin of four rows (1.08 um) between die and core on
 every side. Positions in this section are from release 1.0's routed
-layouts, which releases 1.1, 1.2 and 1.3 keep.
+layouts, which releases 1.1 to 1.4 keep.
 
 .. csv-table:: Outlines
    :header-rows: 1
@@ -177,8 +192,7 @@ and scan are on the west edge on M4. Positions are pin centers.
    west, "``scan_in[i]`` then ``scan_out[i]`` for i = 0 to 28", 58, M4, y = 51.852 to 141.372
 
 The floorplan places every pin from the committed pin order files
-(``flow/pins``). The chip should take the pin order view, which lists
-every routed pin with its side, layer and position.
+(``flow/pins``), and the pin order view lists every routed pin.
 
 .. csv-table:: Routing layers
    :header-rows: 1
@@ -222,13 +236,10 @@ SDC, so the chip's own latency up to the port comes on top.
    ``ring_clk``, 496.8, 370.9, 299.0
 
 The skew check times the whole hierarchy at SS with the routed tile under
-each tap. Release 1.0 has 52.2 ps of skew on ``core_clk`` across the
-hierarchy and 10.4 ps inside a tile, and 42.7 ps and 8.8 ps on
-``ring_clk``. Release 1.2 has 70.0 ps and 12.9 ps on ``core_clk`` and
-41.1 ps across the hierarchy on ``ring_clk``, and its taps arrive at
-380.9 to 399.5 ps at SS (run record Speed grade 1105.92 MHz: both levels
-afresh). Its SDCs name their own reference registers. The limits are
-100 ps across the hierarchy and 80 ps in a tile.
+each tap, against limits of 100 ps across the hierarchy and 80 ps in a
+tile. Release 1.0 has 52.2 ps and 10.4 ps on ``core_clk``, and each
+release's figures are in the README. Release 1.2's SDCs name their own
+reference registers.
 
 Resets
 ======
@@ -246,11 +257,12 @@ Handshake, gives the full behavior.
    :widths: 12 16 10 62
 
    Reset, Minimum length, Synchronizer, First transfer after release
-   ``core_rst_n``, 16 ``core_clk`` cycles, 3 stages, "The top leaves reset after edge e0+4 and the tiles after e0+5. No DFE word is taken until a ``ring_update`` sets ``run``, and the first word may come no earlier than 6 ``core_clk`` cycles after the ring edge that takes that update. ``ser_data`` is 0 until it shows the model's cycle 0 of every chain after edge e0+29."
+   ``core_rst_n``, 16 ``core_clk`` cycles, 3 stages, "The top leaves reset after edge e0+4 and the tiles after e0+5. No DFE word is taken until a ``ring_update`` sets ``run``, and the first word may come no earlier than 6 ``core_clk`` cycles after the ring edge that takes that update. ``ser_data`` is 0 (from release 1.4 each lane's idle pattern) until it shows the model's cycle 0 of every chain after edge e0+29."
    ``ring_rst_n``, 4 ``ring_clk`` cycles, 2 stages, "A shift, update or capture (with ``ring_sdi``) is taken from the 2nd ``ring_clk`` edge after e0."
 
 An asserted core reset reaches every core register 5 edges after it is
-first sampled, and ``ser_data`` is 0 from the 6th edge. A core reset
+first sampled, and ``ser_data`` is 0 (release 1.4: the idle pattern) from
+the 6th edge. A core reset
 alone returns the working registers to their reset values and ``run`` to
 0, and an update pending across it is applied afterwards. A ring reset
 alone leaves the core's working registers unchanged. A capture at edge
@@ -302,11 +314,9 @@ at the registers of both clocks. With the synchronizers bypassed, the
 tester drives both resets as test inputs, and they must be steady around
 every capture edge.
 
-Release 1.2 keeps the top's budgets. The tile keeps release 1.1's,
-300 ps on each side of the band, 9.5 ns on the ring and 700 ps on the
-scan outputs, because the paths outside it (about 170 ps to its feed and
-80 ps from its lane at SS) do not shrink with the period. Flat timing
-with eight grade tiles confirms them.
+Release 1.2 keeps the top's budgets and the tile's (300 ps on each side
+of the band), because the paths outside the tile do not shrink with the
+period. Flat timing with eight grade tiles confirms them.
 
 Power
 =====
@@ -342,10 +352,8 @@ since their drops add. Each SRAM is counted with the specification's
    "tile drop, worst rail", 0.255% (VSS), 0.26%, 0.299%, 0.5%
 
 Added up, release 1.0's worst rail drops 1.50% and release 1.2's 1.65%,
-against 2%. The top's power and drop are estimates, because the SRAMs'
-power is only what their Liberty view and the specification's 1.5 mW
-give. The figures of releases 1.1 and 1.2 are in the grade's run record,
-section Sign-off.
+against 2%. The top's figures are estimates, because the SRAMs' power is
+only what their Liberty view and the specification's 1.5 mW give.
 
 Scan
 ====
@@ -443,9 +451,8 @@ at both ends of it:
    "worst and mean distance, ``core_clk`` register to a spare flop", "12.53 um, 5.64 um", "14.42 um, 8.06 um"
    "worst and mean distance, ``ring_clk`` register to a spare flop", "89.37 um, 8.60 um", "92.07 um, 51.04 um"
 
-The ``ring_clk`` spare flops are few, and at the top they stand about
-50 um from most ring registers, so a ring fix there may need a long
-wire or a ``core_clk`` flop with a synchronizer.
+At the top the ``ring_clk`` spare flops stand about 50 um from most ring
+registers, so a ring fix there may need a long wire.
 
 The spare map
 -------------
@@ -465,17 +472,10 @@ spare cell of a level:
    "``x_um``, ``y_um``, ``orient``", the cell's placement in the level
    ``domain``, the clock of a spare flop
 
-A metal-only ECO on release 1.3's routed database reads the map to pick
-the nearest spare of each kind to the logic that it changes. Say a fix
-needs the AND of two existing nets in the tile. It takes a NAND2 and an
-inverter of the nearest group and takes the tie off the inputs that it
-uses. It then connects the NAND2's inputs to the two nets, its output to
-the inverter and the inverter's output to the load, and routes the new
-wires. Such an ECO uses only spares and adds no cell. It changes only
-metal and via layers, and its sign-off configuration has a ``[frozen]``
-table that keeps the base layers, with only the spares that it uses
-excepted. A fix in the tile changes all eight instances, because they
-share one layout.
+A metal-only ECO reads the map to pick the nearest spare of each kind
+to the logic that it changes, and adds no cell. ECO 2 below is such an
+ECO. A fix in the tile changes all eight instances, because they share
+one layout.
 
 What the checks leave out
 =========================
