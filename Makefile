@@ -77,7 +77,7 @@ early-tile-f1106: grade-place-tile
 # check on the placed tile and on its bad inputs, early sign-off and
 # equivalence with release 1.1's RTL, then ECO 2's bench at both levels
 ci-spare-steps: spare-place-tile spare-check-floorplan-tile spare-check-tile-placed spare-check-bad-input early-tile-spare \
-  spare-equiv-tile-placed bench-eco2
+  spare-equiv-tile-placed eco2-model-test bench-eco2
 
 .PHONY: early-tile-spare
 early-tile-spare: spare-place-tile
