@@ -322,7 +322,7 @@ eco2-signoff-views:
 # release bars and the own checks on its layouts
 signoff-eco2: signoff-tile-eco2 signoff-top-eco2 eco2-checks
 
-eco2-checks: eco2-layout-checks eco2-reset-x eco2-latency eco2-reset-random eco2-mutants eco2-lane-share eco2-masks
+eco2-checks: eco2-layout-checks eco2-model-test eco2-reset-x eco2-latency eco2-reset-random eco2-mutants eco2-lane-share eco2-masks
 
 # The top's share of the lane paths from the tiles' ser_data pins, before
 # and after the ECO, at the slow corner with sign-off's extraction
@@ -353,3 +353,13 @@ $(ECO2_MASKS)/%.rpt:
 	  --names $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp > $@.tmp
 	mv $@.tmp $@
 	grep "changed$$\|changed," $@; tail -n 1 $@
+
+# The patched model's tests, the idle pattern's among them, in a copy of
+# the patched sources that also holds the vectors, which the patched
+# model must still give
+.PHONY: eco2-model-test
+eco2-model-test: $(ECO2_SRC)/.applied
+	rm -rf $(ECO2_DIR)/model_test
+	cp -r $(ECO2_SRC) $(ECO2_DIR)/model_test
+	cp -r tests/cases $(ECO2_DIR)/model_test/tests/
+	cd $(ECO2_DIR)/model_test && python3 -m pytest -q tests/test_model.py
