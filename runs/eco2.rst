@@ -1,0 +1,206 @@
+=======================================================
+ECO 2: the idle pattern on a quiet lane (release 1.4)
+=======================================================
+
+Release 1.4 is release 1.3 with one functional change, made in metal and
+via layers alone on release 1.3's routed tile and top with release 1.3's
+spare cells. A lane that carries no modulator output now shows the
+pattern 1, 0, 1, 0 in time (``ser_data`` bits 4k and 4k+2 at 1, the
+tile's bits 0 and 2) wherever it showed 0: from the 6th edge of a core
+reset, through it until the first sample's bits reach the output
+register, and in the four cycles of every frame taken with the tile's
+``enable`` at 0. A period-two pattern has no DC and all its energy at
+1.966 GHz, so the AC-coupled serializers keep their baseline and nothing
+lands at the carrier.
+
+The RTL change is two reset values (``eco/idle_pattern/idle_pattern_rtl.patch``):
+the tile's mixer register loads ``4'b0101`` where it loaded 0, and so do
+the top's lane registers in reset. The model, bench and tests patches
+beside it make the same change in the reference and check it, and make
+applies all four to a copy of release 1.3's sources in ``build/eco2/src``.
+Release 1.3's files are not touched, and ``make`` still rebuilds its
+databases, from which the ECO starts.
+
+The ECO
+=======
+
+One script a level (``eco/idle_tile.tcl``, ``eco/idle_top.tcl``, with
+the procedures of ``eco/idle_common.tcl``) works on release 1.3's
+``6_final.odb`` and finds everything by query:
+
+* the output register behind each changed port, through the port's
+  buffers and inverters, and the value its D must hold in a quiet cycle;
+* the register's D logic, and the nets of the clear logic (the core
+  reset and, in the tile, no modulator output), found by truth table
+  among the nets near the clear registers;
+* the nearest group, from the spare map and the database, that holds an
+  unused INVx2 and NAND2x1 (or NOR2x1) for each changed bit.
+
+The new D is the old D logic's output ORed with the clear, an inverter
+and a NAND2 a bit. Where the register's D net has no wiring on M5 or
+above, the D pin moves to the NAND2's output, as the plan has it. Both
+tile D nets and 15 of the top's 16 run on M5 to M7 from the modulators
+or the tile pins down to the registers, and a net that loses a pin is
+routed again where it leaves it. So the script puts the new logic where
+that net keeps its wiring:
+
+.. list-table:: Where the new logic goes in
+   :header-rows: 1
+
+   * - Level, bits
+     - D net
+     - New logic
+   * - tile, bit 2
+     - ``net336``, M1 to M6, from buffer ``rebuffer339``
+     - ahead of the buffer: the NOR3's output ``_05834_`` feeds the
+       inverter, the NAND2 drives the buffer's input
+   * - tile, bit 0
+     - ``_05830_``, M1 to M5, from AND2 ``_21721_`` of the decision and
+       the run net
+     - ahead of the AND2: the decision's copy ``_05827_`` feeds the
+       inverter, the NAND2 takes the run net and drives both AND2 inputs
+   * - top, bit 2 of lane 0
+     - ``_11295_``, M1 to M3
+     - at the D pin, as planned
+   * - top, the other 15 bits
+     - AND2 output to the register, M1 to M7
+     - the D net keeps its wiring and register and takes the NAND2 as its
+       driver; the AND2 feeds the inverter on a short net of its own
+
+The modulators' decision nets take no load. Each changed bit's new D is
+checked by truth table against the old D and the clear before anything
+is written, and the run table of the clear nets is checked against the
+clear registers.
+
+Spares used
+-----------
+
+.. list-table:: Spare cells used (the distance is from the spare to the register it serves)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Cells
+     - Registers, distance
+   * - tile
+     - 21
+     - ``spare_g21_inv0``, ``_nand0`` (bit 0); ``spare_g21_inv1``,
+       ``_nand1`` (bit 2)
+     - ``ser_q[0]`` 70.6 and 70.1 um; ``ser_q[2]`` 73.0 and 72.4 um
+   * - top, lane 0
+     - 57
+     - ``inv0``, ``nand0`` (bit 0); ``inv1``, ``nand1`` (bit 2)
+     - 36.6 and 37.1 um; 13.6 and 13.0 um
+   * - top, lane 1
+     - 67
+     - the same four cells
+     - 15.9 and 15.4 um; 19.7 and 19.1 um
+   * - top, lane 2
+     - 77
+     - the same
+     - 26.7 and 26.2 um; 36.1 and 36.4 um
+   * - top, lane 3
+     - 87
+     - the same
+     - 30.3 and 29.8 um; 19.0 and 18.4 um
+   * - top, lane 4
+     - 97
+     - the same
+     - 21.0 and 20.5 um; 36.4 and 35.8 um
+   * - top, lane 5
+     - 107
+     - the same
+     - 41.5 and 41.0 um; 26.1 and 25.5 um
+   * - top, lane 6
+     - 117
+     - the same
+     - 39.9 and 39.4 um; 38.0 and 37.5 um
+   * - top, lane 7
+     - 127
+     - the same
+     - 44.7 and 44.2 um; 38.5 and 37.9 um
+
+The spares stand next to the D logic, not the registers, because that
+is where the new logic joins: the group nearest the lane's AND2 gates is
+1.6 to 9.1 um from them, and the tile's group 8.9 um from its AND2 and
+buffer. The full list with each pin's net is the ``use`` and
+``connections`` columns of release 1.4's spare maps
+(``spare_map.csv`` beside each ECO database, and ``spare/`` in the
+views).
+
+Routing
+-------
+
+The changed nets are routed in a scratch session read from the patched
+DEF (``eco/idle_route.tcl``). Every other net is made special, its wiring
+copied into special wiring shape by shape, so the router holds it as
+fixed metal. The global router's layers end at M4. A changed net keeps
+its old wiring, which the router trims where no pin needs it and joins
+to the new pins. A clear net with wiring on M5 or above only gains pins:
+it is held whole, and each new pin gets a tap net to the nearest old pin
+of the net on a standard cell (5.4 to 7.2 um away at the top), whose
+wiring the splice (``eco/splice_nets.py``) adds to the net. The changed
+nets' wiring then goes from the spliced DEF into the patched database
+(``eco/idle_finish.tcl``), and the flow's final report, extraction and
+GDS follow.
+
+.. list-table:: Changed nets, from the script's report (``eco2_nets.txt``)
+   :header-rows: 1
+
+   * - Level
+     - New
+     - Existing
+     - Existing with wiring on M5 or above
+     - Layers of the new wiring
+   * - tile
+     - 4
+     - 4 (``_05827_``, ``_05829_``, ``_05834_``, tie net
+       ``spare_g21_low``), all on M1 to M3
+     - none
+     - M1 to M4
+   * - top
+     - 32
+     - 32: 15 D nets that take a new driver, lane 0's D net ``_11295_``,
+       8 clear nets that gain two inputs, 8 tie nets
+     - the 15 D nets and the 8 clear nets, whose wiring on M5 and above
+       is kept whole
+     - M1 to M4
+
+The routes left no violation and no antenna. The comparison of each
+level's GDS with release 1.3's, layer by layer over the flattened top
+cell (``make eco2-masks``), reads:
+
+.. list-table:: Mask layers that differ from release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Changed
+     - Unchanged
+   * - tile
+     - M2, V1, V2, M3, V3, M4 (15, 20, 15, 12, 10 and 5 polygons of XOR)
+     - M1, V4 to V9, M5 to M9, and every base layer (34 layers read)
+   * - top, tiles included
+     - M2, V1, V2, M3, V3, M4 (261, 328, 270, 206, 148 and 75)
+     - M1, V4 to V9, M5 to M9, and every base layer (45 layers read)
+
+Runs that decided the method
+----------------------------
+
+The first edit moved each D pin as the plan has it and routed the
+changed nets in the scratch session with the router's layers as the
+flow's and ``set_net_routing`` at M2 to M4. The tile's two D nets lost
+the end of their M5 runs, because the new load stood 5 um from where the
+run came down to the register, so the frozen M5 and V4 would fail. With
+the new logic ahead of the driver, the tile changed only nets on M1 to
+M3. At the top the same first edit, and a second with the global router
+held at M4 but clear nets taken below M5 wherever they lay, added 135 to
+172 shapes on M5 to M7: the router took a 27 um branch to a far clear net
+over M6, and a clear net that also feeds a tile pin on M5 stopped the
+global router at M4 (GRT-0029). With the D nets given a new driver and
+the clear nets held whole with tap nets, no shape on M5 or above
+differs.
+
+The first database was read from the spliced DEF, which put VDD and VSS
+first among the ports, so the tile's LEF listed them first and differed
+from release 1.1's. Encoding the changed nets' wiring into the patched
+database keeps the release's order, and the LEF is equal byte for byte.
