@@ -29,6 +29,21 @@ dstx_tile-eco1,setup_slack_ns,0.059461
 dstx_tile-eco1,synth_cells,19640
 dstx_tile-eco1,timed_endpoints,18197
 dstx_tile-eco1,wire_length_um,63148.1
+dstx_tile-eco2,bench_cycles,56673
+dstx_tile-eco2,bench_dfe_words_per_cycle,2
+dstx_tile-eco2,cell_area_um2,2931.66
+dstx_tile-eco2,core_area_um2,4766
+dstx_tile-eco2,die_area_um2,5087.11
+dstx_tile-eco2,excepted_endpoints,8459
+dstx_tile-eco2,exceptions,10
+dstx_tile-eco2,hold_slack_ns,0.008703
+dstx_tile-eco2,max_delays_ns,11.0173
+dstx_tile-eco2,period_ns,1.01725
+dstx_tile-eco2,power_mw,3.61206
+dstx_tile-eco2,setup_slack_ns,0.051131
+dstx_tile-eco2,synth_cells,19647
+dstx_tile-eco2,timed_endpoints,18329
+dstx_tile-eco2,wire_length_um,63830.4
 dstx_tile-f1106,bench_cycles,63643
 dstx_tile-f1106,bench_dfe_words_per_cycle,2
 dstx_tile-f1106,cell_area_um2,2887.09
@@ -89,6 +104,21 @@ dstx_top-eco1,setup_slack_ns,0.049036
 dstx_top-eco1,synth_cells,20549
 dstx_top-eco1,timed_endpoints,48389
 dstx_top-eco1,wire_length_um,459868
+dstx_top-eco2,bench_cycles,56673
+dstx_top-eco2,bench_dfe_words_per_cycle,2
+dstx_top-eco2,cell_area_um2,5261.92
+dstx_top-eco2,core_area_um2,86300.2
+dstx_top-eco2,die_area_um2,87896.5
+dstx_top-eco2,excepted_endpoints,20195
+dstx_top-eco2,exceptions,16
+dstx_top-eco2,hold_slack_ns,0.009214
+dstx_top-eco2,max_delays_ns,14.0173
+dstx_top-eco2,period_ns,1.01725
+dstx_top-eco2,power_mw,71.6807
+dstx_top-eco2,setup_slack_ns,0.106406
+dstx_top-eco2,synth_cells,20562
+dstx_top-eco2,timed_endpoints,48794
+dstx_top-eco2,wire_length_um,468238
 dstx_top-f1106,bench_cycles,63643
 dstx_top-f1106,bench_dfe_words_per_cycle,2
 dstx_top-f1106,cell_area_um2,5079.72
