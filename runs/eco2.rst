@@ -204,3 +204,173 @@ The first database was read from the spliced DEF, which put VDD and VSS
 first among the ports, so the tile's LEF listed them first and differed
 from release 1.1's. Encoding the changed nets' wiring into the patched
 database keeps the release's order, and the LEF is equal byte for byte.
+
+Before and after
+================
+
+Release 1.3's figures come from its routed levels and sign-off runs,
+release 1.4's from the ECO layouts in the recording runs of
+``dstx_tile-eco2`` and ``dstx_top-eco2`` and the own checks of the same
+build (commit ``7e47564``). Route reports time one mode at one corner a
+session with the flow's extraction, sign-off with its own.
+
+.. list-table:: Worst slack by mode and corner, route reports (ps)
+   :header-rows: 1
+
+   * - Level, mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - tile ``func``, 1.3 / 1.4
+     - 34.2 / 34.2
+     - 188.6 / 188.7
+     - 215.5 / 215.5
+     - 29.2 / 29.3
+     - 17.3 / 17.3
+     - 8.2 / 8.2
+   * - tile ``shift``, 1.3 / 1.4
+     - 801.7 / 801.7
+     - 877.9 / 877.9
+     - 917.2 / 917.2
+     - 29.2 / 29.3
+     - 17.3 / 17.3
+     - 8.2 / 8.2
+   * - top ``func``, 1.3 / 1.4
+     - 85.7 / 85.7
+     - 222.5 / 221.8
+     - 292.4 / 292.4
+     - 40.5 / 40.5
+     - 23.2 / 23.2
+     - 10.1 / 10.1
+   * - top ``shift``, 1.3 / 1.4
+     - 242.8 / 242.8
+     - 465.3 / 465.3
+     - 582.5 / 582.5
+     - 40.5 / 40.5
+     - 23.2 / 23.2
+     - 10.1 / 10.1
+
+.. list-table:: Other figures
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - sign-off setup at SS, hold at FF
+     - tile +51.1 / +8.7 ps, top +106.4 / +9.2 ps
+     - tile +51.1 / +8.7 ps, top +106.4 / +9.2 ps
+   * - loop slack, slice report
+     - +50.3 ps, 216 registers at 0.000 um
+     - +50.3 ps, 216 registers at 0.000 um
+   * - the top's share of a lane path, worst of 32 (limit 300 ps)
+     - -12.7 ps (``ser_data[10]`` and ``[13]``)
+     - 72.9 ps (``ser_data[10]``): pin to D 129.4 ps, of it two
+       gates and the NAND2x1's slower edge on the long D net
+   * - lane path slack at SS, worst
+     - 717.9 ps
+     - 632.3 ps
+   * - power at TT with the workload, top (tile)
+     - 71.65 mW (3.61 mW)
+     - 71.68 mW (3.61 mW)
+   * - static drop, worst rail
+     - tile 0.209%, top 1.250%
+     - tile 0.209%, top 1.251%
+   * - flat timing, eight tiles
+     - setup +50.7 ps at SS, hold +8.6 ps at FF
+     - setup +50.7 ps at SS, hold +8.6 ps at FF
+   * - skew, tile and across the hierarchy
+     - 10.0 ps, 47.9 ps
+     - 10.0 ps, 47.9 ps
+
+The lane share counts the path from the tile's ``ser_data`` pin to the
+register's D, the register's setup and the uncertainty, less the capture
+clock's lead over the launch clock at the tile's clock pin, with
+reconvergence credit, at SS in ``func`` (``eco/lane_share.tcl``, ``make
+eco2-lane-share``). Both the pin-to-D delay and the setup grew, because
+the NAND2x1 now drives the long D wire (117 ps of slew at D on lane 0).
+
+Checks
+======
+
+.. list-table:: Own checks on the ECO layouts (``make eco2-checks``, ``make eco2-signoff-views``)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - placement against release 1.3's routed layouts, every cell
+     - PASS at both levels (40,317 and 127,892 cells); fails, as it
+       should, on a copy with one spare moved. The floorplan checks pass
+       on release 1.3's placed levels, which the ECO keeps.
+   * - scan shift, every chain of both routed levels
+     - PASS, 29 chains
+   * - four-state reset, latency
+     - every ``ser_data`` bit known and at the pattern after reset; L = 24
+       on all eight lanes
+   * - the main bench's reset runs from random start states
+     - six runs pass
+   * - skew, SLVT share, track usage, clock slew by mode and corner
+     - 10.0 and 47.9 ps; 1.8% and 3.1%; M2 at 27.1%; no clock pin over
+       the limit
+   * - slice report
+     - PASS, loop +50.3 ps
+   * - spare check with the used list
+     - PASS at both levels (4 and 32 used spares, every listed pin on its
+       net, every other spare as in release 1.3); fails, as it should,
+       on a used spare with a pin off its net and on a rewired spare that
+       the map does not list
+   * - after the ECO, no bar
+     - a complete group within 14.36 um (mean 5.62) of every tile cell and
+       23.09 um (mean 9.92) of every top cell; an unused inverter within
+       13.74 and 23.36 um, an unused NAND2 within 14.23 and 23.49 um
+   * - flat timing, eight ECO tiles, both modes at every corner
+     - PASS, setup +50.7 ps at SS, hold +8.6 ps at FF
+   * - mutants of the idle pattern
+     - 15 of 15 killed by main bench runs
+   * - views and their check
+     - PASS (``build/views/eco2``), the tile LEF equal to release 1.1's
+       byte for byte and both spare maps with their used list
+   * - patched model's tests, with the vectors
+     - 46 pass
+
+Sign-off of the recording runs: ``dstx_tile-eco2`` SIGNOFF PASS with 28
+checks and ``dstx_top-eco2`` with 30. The ``frozen`` check passes at
+both levels (17 items each, M5 to M9 and V4 to V9 among them), and the
+goals read 0 cells added, removed, resized and moved, 8 nets rerouted in
+the tile and 64 at the top, each at its ceiling. Equivalence holds
+against the patched RTL's synthesis, and the rtl check against the
+patched RTL. Sign-off's mutants leave the tile's five survivors of
+release 1.1 (31, 101, 103, 104, 111) and none at the top.
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile-eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS dstx_top-eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  frozen       17 of 17 items passed
+   figures (top): power_mw=71.681 setup_slack_ns=0.10641 hold_slack_ns=0.009214
+
+Open
+====
+
+* The plan moves each D pin to the new logic. That holds for one bit of
+  the 18. The tile's two bits take the new logic ahead of the D net's
+  driver, and 15 of the top's take it as the D net's new driver,
+  because those D nets run on M5 to M7 and would lose that wiring.
+* A changed clear net with wiring on M5 and above keeps it whole and
+  gains a tap net to its nearest old pin, merged in the splice. In the
+  scratch session the tap's pin is shared with the held net, which the
+  router reports as 16 M1 shorts and 16 M1 areas there. After the
+  merge the net is one, and sign-off's routing check and the router's
+  own check of the spliced DEF find nothing.
+* After the ECO the top's worst distance to a complete group is
+  23.09 um, over the 15 um rule of release 1.3, because eight groups
+  now have used cells. It has no bar.
+* The bench's enable-phase check rests on every update fitting one
+  sample boundary of a two-cycle window, and mutant 12 is first killed
+  by the older enable toggles of the same run. The two tiles disabled in
+  ``test_mode`` and the ring reset's first-cycle case have no mutant of
+  their own. The idle-pattern mutants run in the project's four-state
+  simulator, not in sign-off's.
+* Release 1.1's tile mutant survivors 31, 101, 103, 104 and 111 remain.
