@@ -473,6 +473,78 @@ cell area in um2, without macros.
      - n/a
      - n/a
      - `trace_flat.rst`_
+   * - ECO 2 first edit, D pins moved as planned, scratch route at the
+       flow's layers with M2 to M4 asked of the changed nets
+     - dstx_tile-eco2
+     - ECO layout; both D nets lose the south end of their M5 run and a
+       V4, so the frozen layers would fail
+     - not timed
+     - n/a
+     - not timed
+     - 0
+     - 0 (router)
+     - 2932
+     - `eco2.rst`_
+   * - ECO 2 tile, new logic ahead of the D nets' drivers
+     - dstx_tile-eco2
+     - ECO layout, 8 nets changed, all below M5; sign-off (first form,
+       no bench) passes frozen, equiv, routing, DRC and timing
+     - +51.1
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 2932
+     - `eco2.rst`_
+   * - ECO 2 top, D pins moved, then global routes held at M4 with clear
+       nets below M5 taken wherever they lay
+     - dstx_top-eco2
+     - scratch routes only; 172 and 135 shapes added on M5 to M7, and
+       GRT-0029 on a clear net that feeds a tile pin on M5
+     - not timed
+     - n/a
+     - not timed
+     - 0
+     - 16 M1 shorts and 16 M1 areas in the scratch session
+     - n/a
+     - `eco2.rst`_
+   * - ECO 2 top, D nets given a new driver, clear nets held whole with
+       tap nets
+     - dstx_top-eco2
+     - ECO layout, 64 nets changed, no shape on M5 and above differs;
+       the router's check of the spliced DEF finds nothing
+     - +106.4
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 5262
+     - `eco2.rst`_
+   * - ECO 2 database read from the spliced DEF
+     - dstx_tile-eco2
+     - ECO layout; VDD and VSS come first among the ports, so the tile LEF
+       differs from release 1.1's; the wiring is encoded into the patched
+       database instead
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2932
+     - `eco2.rst`_
+   * - ECO 2 recording runs (``SIGNOFF_FLAGS=--record``), build of commit
+       7e47564
+     - dstx_tile-eco2, dstx_top-eco2
+     - SIGNOFF PASS (28 and 30 checks), every own check on the ECO
+       layouts, flat timing; the views' check after the fix of its
+       script (commit 77d546c)
+     - tile +51.1, top +106.4
+     - 0
+     - tile +8.7, top +9.2 (FF)
+     - 0
+     - 0
+     - tile 2932, top 5262
+     - `eco2.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -512,3 +584,4 @@ in `closure.rst`_.
 .. _eco1.rst: eco1.rst
 .. _f1106_start.rst: f1106_start.rst
 .. _f1106.rst: f1106.rst
+.. _eco2.rst: eco2.rst
