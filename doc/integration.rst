@@ -32,7 +32,7 @@ folder of its own, from that release's routed levels and sign-off runs.
    1.1, "983.04 MHz, ECO 1", ``build/views/eco1``, ``build/eco1/tile`` and ``build/eco1/top``, ``dstx_tile-eco1`` and ``dstx_top-eco1``, commit ``563d5b8``
    1.2, 1105.92 MHz, ``build/views/f1106``, ``build/f1106/tile`` and ``build/f1106/top``, ``dstx_tile-f1106`` and ``dstx_top-f1106``, commit ``6b7b3df``
    1.3, "983.04 MHz, spare cells", ``build/views/spare``, ``build/spare/tile`` and ``build/spare/top``, ``dstx_tile-spare`` and ``dstx_top-spare``, commit ``b404e6d``
-   1.4, "983.04 MHz, ECO 2", ``build/views/eco2``, ``build/eco2/tile`` and ``build/eco2/top``, ``dstx_tile-eco2`` and ``dstx_top-eco2``, see the README
+   1.4, "983.04 MHz, ECO 2", ``build/views/eco2``, ``build/eco2/tile`` and ``build/eco2/top``, ``dstx_tile-eco2`` and ``dstx_top-eco2``, commit ``77d546c``
 
 .. csv-table:: Hand-off views, the same files in every folder
    :header-rows: 1

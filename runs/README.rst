@@ -545,6 +545,19 @@ cell area in um2, without macros.
      - 0
      - tile 2932, top 5262
      - `eco2.rst`_
+   * - release 1.4, commit 77d546c
+     - all ten: the eight of release 1.3 and dstx_tile-eco2,
+       dstx_top-eco2
+     - one clean ``make -k signoff SIGNOFF_FLAGS=--release`` (13,066 s,
+       beside a CI run); SIGNOFF PASS at all ten, every own check and the
+       views' check of all five releases
+     - eco2 tile +51.1, top +106.4 (others as before)
+     - 0
+     - eco2 tile +8.7, top +9.2 (FF)
+     - 0
+     - 0
+     - eco2 tile 2932, top 5262
+     - `eco2.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of

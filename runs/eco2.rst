@@ -374,3 +374,35 @@ Open
   their own. The idle-pattern mutants run in the project's four-state
   simulator, not in sign-off's.
 * Release 1.1's tile mutant survivors 31, 101, 103, 104 and 111 remain.
+
+Release run
+===========
+
+One ``make -k signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=5`` on a
+fresh clone with ``build/`` empty built releases 1.0 to 1.4 in three
+streams, release 1.4's ECO after release 1.3's levels in the third, and
+gave SIGNOFF PASS with the release bars on all ten configurations
+(tiles 27, 28, 27, 27 and 28 checks, tops 29, 30, 29, 29 and 30, for releases 1.0 to 1.4), with
+every own check of each release passing on its routed layouts, flat
+timing and the views' checks of all five releases, and make's exit 0. It
+took 13,066 s (3 hours 38 minutes, 18:22 to 21:59), beside one CI run.
+
+The clone was made at commit ``4f48d46`` and moved forward twice while it
+ran, each time before any step read what changed: at 19:28 to
+``7e47564``, which adds the two ECO configurations' rows to
+``runs/signoff.csv`` (their recording runs had not finished when the
+clone was made; ECO 2's sign-off started at 20:33), and at 19:42 to
+``77d546c``, which changes the README and ``eco/idle_views.py``, read
+only by release 1.4's views at the very end. So the run is that of
+commit ``77d546c``. Later commits change documents only.
+
+.. code-block:: text
+
+   SIGNOFF PASS dstx_tile-eco2: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dstx_top-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   PASS func slow: setup +50.7 ps, hold +30.1 ps, 0 nets without parasitics
+   PASS lef/release: build/views/eco2/dstx_tile.lef (10292 bytes) byte for byte: same as .../eco1/tile/.../dstx_tile.lef
+   SPARE ECO2 BAD INPUT PASS: the check failed on both bad inputs as expected
+   ECO2 MUTANTS 15 of 15 killed in 104 s
+
+Every figure of release 1.4 equals the recording runs' above.
