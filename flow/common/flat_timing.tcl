@@ -197,6 +197,152 @@ if {$mode eq "shift"} {
   }
 }
 
+# Clock slew across the hierarchy, only when FLAT_CLOCK_SLEW_LIMIT is set
+# The walk starts at the clock ports, passes buffers, inverters and clock
+# gates, enters each tile at its clock pins and ends at the register,
+# gate and macro clock pins. The timer gives a tile's clock pin the slew
+# of the top's driver, so the tile's first pins inside are listed with it,
+# since they also see the wire on both sides of the boundary.
+set slew_limit [expr {[info exists ::env(FLAT_CLOCK_SLEW_LIMIT)] ? $::env(FLAT_CLOCK_SLEW_LIMIT) : ""}]
+if {$slew_limit ne ""} {
+  if {![string is double -strict $slew_limit]} {
+    error "flat timing: FLAT_CLOCK_SLEW_LIMIT is '$slew_limit', not a slew in ps"
+  }
+  set slew_groups [dict create]
+  set slew_over {}
+  set slew_faults {}
+  set tile_clock_pins {}
+  set seen [dict create]
+  set frontier [get_nets -of_objects [get_ports [lmap clock [all_clocks] {get_name [get_property $clock sources]}]]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net] {
+        set pin_name [get_full_name $pin]
+        if {[dict exists $seen $pin_name]} {
+          continue
+        }
+        dict set seen $pin_name 1
+        set cell [get_cells -of_objects $pin]
+        set rise [get_property $pin slew_max_rise]
+        set fall [get_property $pin slew_max_fall]
+        if {![string is double -strict $rise] || ![string is double -strict $fall]} {
+          lappend slew_faults "$pin_name has no slew"
+          continue
+        }
+
+        # Tile clock pin, then the net behind it inside the tile
+        if {[get_property $cell ref_name] eq $tile_cell} {
+          set group "tile clock pins"
+          if {[get_property $pin direction] eq "input"} {
+            set inner [get_nets -quiet [string map {[ \\[ ] \\]} $pin_name]]
+            if {$inner eq ""} {
+              lappend slew_faults "no net inside $pin_name"
+            } else {
+              lappend next $inner
+              set first 0.0
+              foreach load [get_pins -quiet -of_objects $inner] {
+                set first [expr {max($first, [get_property $load slew_max])}]
+              }
+              lappend tile_clock_pins [list $pin_name $rise $fall $first]
+            }
+          }
+        } else {
+          set group [level_of $pin_name]
+        }
+
+        if {![dict exists $slew_groups $group]} {
+          dict set slew_groups $group [list 0 0.0 "" 0.0 "" 0]
+        }
+        lassign [dict get $slew_groups $group] count worst_rise rise_pin worst_fall fall_pin over_count
+        incr count
+        if {$rise > $worst_rise} {
+          set worst_rise $rise
+          set rise_pin $pin_name
+        }
+        if {$fall > $worst_fall} {
+          set worst_fall $fall
+          set fall_pin $pin_name
+        }
+        if {max($rise, $fall) > $slew_limit} {
+          incr over_count
+          lappend slew_over [list $pin_name $rise $fall [expr {max($rise, $fall)}] $group]
+        }
+        dict set slew_groups $group [list $count $worst_rise $rise_pin $worst_fall $fall_pin $over_count]
+
+        if {$group eq "tile clock pins" || [get_property $pin direction] ne "input"} {
+          continue
+        }
+        if {![regexp {^(BUF|INV|CKINV|HB|ICG)} [get_name [get_lib_cells -of_objects $cell]]]} {
+          continue
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net ne ""} {
+            lappend next $output_net
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  # Every level must show a clock network.
+  line "Clock slew (max corner, rise / fall), limit $slew_limit ps"
+  set slew_worst 0.0
+  foreach group [concat top $tile_names [list "tile clock pins"]] {
+    if {![dict exists $slew_groups $group]} {
+      lappend slew_faults "no clock pins found in $group"
+      line [format "  %-15s no clock pins found" $group]
+      continue
+    }
+    lassign [dict get $slew_groups $group] count worst_rise rise_pin worst_fall fall_pin over_count
+    set slew_worst [expr {max($slew_worst, $worst_rise, $worst_fall)}]
+    line [format "  %-15s %6d pins, worst rise %5.1f ps at %s, worst fall %5.1f ps at %s, %d over" \
+      $group $count $worst_rise $rise_pin $worst_fall $fall_pin $over_count]
+  }
+
+  # Slew that the top's tree delivers at the tiles' clock pins
+  foreach port [lsort -unique [lmap entry $tile_clock_pins {lindex [split [lindex $entry 0] /] end}]] {
+    set rows [lsort -real -decreasing -index 1 [lmap entry $tile_clock_pins {
+      lassign $entry pin_name rise fall first
+      if {[lindex [split $pin_name /] end] ne $port} {
+        continue
+      }
+      list $pin_name [expr {max($rise, $fall)}] $first
+    }]]
+    lassign [lindex $rows 0] worst_pin worst_tap
+    line [format "  tiles' %s pins: worst %.1f ps at %s, %.1f ps at the first pins inside" \
+      $port $worst_tap $worst_pin [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]]
+    line "    at the pin / inside: [join [lmap row [lsort -dictionary -index 0 $rows] {
+      format {%s %.1f / %.1f} [lindex [split [lindex $row 0] /] 0] [lindex $row 1] [lindex $row 2]
+    }] {, }]"
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 3 $slew_over] 0 19] {
+    line [format "  over the limit: %s %.1f / %.1f" {*}[lrange $entry 0 2]]
+  }
+  foreach entry $slew_faults {
+    line "  fault: $entry"
+  }
+  # The limit binds inside the tiles and at their clock pins. The top's
+  # own network is reported beside it, since its trunk was never built
+  # to the tile's limit.
+  set tile_worst 0.0
+  set tile_over 0
+  dict for {group values} $slew_groups {
+    if {$group ne "top"} {
+      set tile_worst [expr {max($tile_worst, [lindex $values 1], [lindex $values 3])}]
+      incr tile_over [lindex $values 5]
+    }
+  }
+  line [format "%s %s clock slew: worst %.1f ps in the tiles and at their pins, %d pins over %s ps, %d faults; top's own network %d pins over" \
+    $mode $corner $tile_worst $tile_over $slew_limit [llength $slew_faults] [expr {[llength $slew_over] - $tile_over}]]
+  if {$tile_over > 0 || [llength $slew_faults] > 0} {
+    incr failed
+  }
+  lappend figures [format "clock slew %.1f ps in the tiles" $tile_worst]
+}
+
 # Paths through the tiles' ports
 # The worst path through each port of each tile is found on its own,
 # and the list keeps the worst bit of the worst tile for each port, so
