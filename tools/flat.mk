@@ -7,6 +7,7 @@ FLAT_OUT ?= build/flat
 FLAT_THREADS ?= 8
 FLAT_PATHS ?= 20
 FLAT_TILE_COUNT ?= 8
+FLAT_CLOCK_SLEW_LIMIT ?=
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
 FLAT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -50,12 +51,14 @@ $(FLAT_OUT)/top/extracted.spef $(FLAT_OUT)/tile/extracted.spef:
 # One session (1: mode, 2: corner, 3: top SPEF, 4: tile SPEF, 5: report,
 # 6 and 7: whose extraction each SPEF is).
 # The report is kept with its verdict, PASS or FAIL; a session that
-# ends without one fails here.
+# ends without one fails here. A clock slew limit in ps, when given,
+# adds the slew at every clock pin of both levels to the verdict.
 flat_session = mkdir -p $(dir $(5)) && \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call flat_libs,$(call flat_tag,$(2)))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_SIGNOFF)/layout/final.v FLAT_TILE_NETLIST=$(FLAT_TILE_SIGNOFF)/layout/final.v \
 	FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(4) FLAT_TOP_ORIGIN="$(6)" FLAT_TILE_ORIGIN="$(7)" FLAT_SDC=$(SDC_DIR)/dstx_top_$(1).sdc \
 	FLAT_TILE_CELL=dstx_tile FLAT_TILE_COUNT=$(FLAT_TILE_COUNT) FLAT_PATHS=$(FLAT_PATHS) FLAT_REPORT=$(5) \
+	$(if $(FLAT_CLOCK_SLEW_LIMIT),FLAT_CLOCK_SLEW_LIMIT=$(FLAT_CLOCK_SLEW_LIMIT)) \
 	$(PNR) -exit -no_init -threads $(FLAT_THREADS) flow/common/flat_timing.tcl > $(5:.rpt=.log) 2>&1; \
 	grep -q "^PASS \|^FAIL " $(5) 2>/dev/null || { tail -5 $(5:.rpt=.log); rm -f $(5); echo "flat timing: $(1) $(2) ended without a verdict"; exit 1; }
 

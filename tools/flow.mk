@@ -100,7 +100,8 @@ route-tile-reports: $(TILE_ROUTE_REPORTS) $(TILE_REPORTS)/slice_6_final.rpt
 $(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/route_report.tcl $(SDC_DIR)/dstx_tile_func.sdc $(SDC_DIR)/dstx_tile_shift.sdc
 	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
 	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
-	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) > /dev/null \
+	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(if $(TILE_PIN_SLEW_$(word 2,$(subst _, ,$*))),REPORT_PIN_SLEW="$(TILE_PIN_SLEW_$(word 2,$(subst _, ,$*)))") > /dev/null \
 	  || { grep -h "over the limit" $@; rm -f $@; exit 1; }
 
 $(TILE_REPORTS)/slice_6_final.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/slice_report.tcl $(SDC_DIR)/dstx_tile_func.sdc
