@@ -18,6 +18,9 @@ include tools/spare.mk
 include tools/spare_views.mk
 include tools/spare_checks.mk
 include tools/eco2.mk
+include tools/lp.mk
+include flow/lp/power.mk
+include flow/lp/checks.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 
