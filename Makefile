@@ -130,18 +130,20 @@ early-top: place-top
 # as 'make -k signoff' to reach every check past a failing one.
 .PHONY: signoff signoff-tile signoff-top signoff-checks
 
-# Releases 1.0 and 1.1 form one stream, the grade a second and release
-# 1.3 with ECO 2 on it (release 1.4) a third, which run side by side,
-# each in its own order; the patched sources and the scan check's cell
-# models, which all read, are made first. The grade's, release 1.3's
-# and release 1.4's flat timing and views come last, whatever the
-# streams gave, because their views' checks compare the tile LEF with
-# the releases'.
+# Releases 1.0 and 1.1 form one stream, the grade and then release 1.5
+# a second, and release 1.3 with ECO 2 on it (release 1.4) a third,
+# which run side by side, each in its own order; the grade's stream is
+# the shortest by about an hour and a half, so release 1.5 follows it.
+# The patched sources and the scan check's cell models, which all read,
+# are made first. The grade's and later releases' flat timing and views
+# come last, whatever the streams gave, because their views' checks
+# compare the tile LEF with the releases'.
 signoff: eco-sources eco2-sources $(SCAN_MODELS)/cells.f
 	$(MAKE) --no-print-directory -j 3 signoff-releases signoff-grade signoff-spare-stream; status=$$?; \
 	$(MAKE) --no-print-directory grade-signoff-views || status=1; \
 	$(MAKE) --no-print-directory spare-signoff-views || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff-views || status=1; \
+	$(MAKE) --no-print-directory lp-signoff-views || status=1; \
 	exit $$status
 
 .PHONY: signoff-releases signoff-grade signoff-spare-stream signoff-releases-steps signoff-grade-steps signoff-spare-stream-steps
@@ -150,7 +152,7 @@ signoff-releases signoff-grade signoff-spare-stream:
 
 signoff-releases-steps: signoff-tile signoff-top signoff-checks signoff-views signoff-eco1
 
-signoff-grade-steps: signoff-f1106
+signoff-grade-steps: signoff-f1106 signoff-lp
 
 signoff-spare-stream-steps: signoff-spare signoff-eco2
 
