@@ -57,7 +57,7 @@ PLACED_TOP_DEF := build/top/results/asap7/dstx_top/base/3_place.def
 
 # The releases' steps, the grade's and release 1.3's run side by side,
 # each in order; the patched sources that all read are made first.
-ci: eco-sources
+ci: eco-sources eco2-sources
 	$(MAKE) --no-print-directory -j 3 ci-release ci-grade ci-spare
 
 .PHONY: ci-release ci-grade ci-spare ci-release-steps ci-grade-steps ci-spare-steps
@@ -69,12 +69,18 @@ ci-release-steps: lock model-test bench-top bench-tile bench-eco1 bench-four-sta
 	mutants
 
 # The grade's tile through placement, its floorplan check, early
-# sign-off and equivalence with release 1.1's RTL
-ci-grade-steps: grade-place-tile grade-check-floorplan-tile early-tile-f1106 grade-equiv-tile-placed
+# sign-off and equivalence with release 1.1's RTL, then release 1.5's
+# tile the same way against release 1.4's RTL
+ci-grade-steps: grade-place-tile grade-check-floorplan-tile early-tile-f1106 grade-equiv-tile-placed \
+  lp-place-tile lp-check-floorplan-tile early-tile-lp lp-equiv-tile-placed
 
 .PHONY: early-tile-f1106
 early-tile-f1106: grade-place-tile
 	$(SIGNOFF) run signoff/dstx_tile-f1106.toml --early $(GRADE_TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_f1106_early -j $(SIGNOFF_JOBS)
+
+.PHONY: early-tile-lp
+early-tile-lp: lp-place-tile
+	$(SIGNOFF) run signoff/dstx_tile-lp.toml --early $(LP_TILE_RESULTS)/3_place.def --out $(CI_OUT)/tile_lp_early -j $(SIGNOFF_JOBS)
 
 # Release 1.3's tile through placement, its floorplan check, the spare
 # check on the placed tile and on its bad inputs, early sign-off and

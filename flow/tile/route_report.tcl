@@ -25,13 +25,6 @@ read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-
-# Slew at the clock ports from the top's taps, where it is given
-if {[info exists ::env(REPORT_PIN_SLEW)]} {
-  foreach {clock slew} $::env(REPORT_PIN_SLEW) {
-    set_input_transition $slew [get_ports $clock]
-  }
-}
 read_spef $spef
 
 set report [open $::env(REPORTS_DIR)/route_${mode}_${report_corner}.rpt w]
