@@ -8,6 +8,7 @@ FLAT_THREADS ?= 8
 FLAT_PATHS ?= 20
 FLAT_TILE_COUNT ?= 8
 FLAT_CLOCK_SLEW_LIMIT ?=
+FLAT_SCRIPT ?= flow/common/flat_timing.tcl
 FLAT_MODES := func shift
 FLAT_CORNERS := slow typical fast
 FLAT_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -59,13 +60,13 @@ flat_session = mkdir -p $(dir $(5)) && \
 	FLAT_TOP_SPEF=$(3) FLAT_TILE_SPEF=$(4) FLAT_TOP_ORIGIN="$(6)" FLAT_TILE_ORIGIN="$(7)" FLAT_SDC=$(SDC_DIR)/dstx_top_$(1).sdc \
 	FLAT_TILE_CELL=dstx_tile FLAT_TILE_COUNT=$(FLAT_TILE_COUNT) FLAT_PATHS=$(FLAT_PATHS) FLAT_REPORT=$(5) \
 	$(if $(FLAT_CLOCK_SLEW_LIMIT),FLAT_CLOCK_SLEW_LIMIT=$(FLAT_CLOCK_SLEW_LIMIT)) \
-	$(PNR) -exit -no_init -threads $(FLAT_THREADS) flow/common/flat_timing.tcl > $(5:.rpt=.log) 2>&1; \
+	$(PNR) -exit -no_init -threads $(FLAT_THREADS) $(FLAT_SCRIPT) > $(5:.rpt=.log) 2>&1; \
 	grep -q "^PASS \|^FAIL " $(5) 2>/dev/null || { tail -5 $(5:.rpt=.log); rm -f $(5); echo "flat timing: $(1) $(2) ended without a verdict"; exit 1; }
 
 define flat_report
 $(FLAT_OUT)/$(1)_$(2).rpt: $(FLAT_TOP_SIGNOFF)/layout/final.v $(FLAT_TILE_SIGNOFF)/layout/final.v \
   $(call flat_spef,$(FLAT_TOP_SIGNOFF),top,$(2)) $(call flat_spef,$(FLAT_TILE_SIGNOFF),tile,$(2)) \
-  flow/common/flat_timing.tcl $(SDC_DIR)/dstx_top_$(1).sdc
+  $(FLAT_SCRIPT) $(SDC_DIR)/dstx_top_$(1).sdc
 	@$$(call flat_session,$(1),$(2),$(call flat_spef,$(FLAT_TOP_SIGNOFF),top,$(2)),$(call flat_spef,$(FLAT_TILE_SIGNOFF),tile,$(2)),$$@,$(call flat_origin,$(FLAT_TOP_SIGNOFF),top,$(2)),$(call flat_origin,$(FLAT_TILE_SIGNOFF),tile,$(2)))
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_report,$(mode),$(corner)))))

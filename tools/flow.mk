@@ -85,6 +85,7 @@ ROUTE_STAGES := 4_cts 5_1_grt 5_2_route 5_route
 ROUTE_MODES := func shift
 ROUTE_CORNERS := slow typical fast
 CLOCK_SLEW_LIMIT ?= 60
+TILE_ROUTE_REPORT_TCL ?= flow/tile/route_report.tcl
 TILE_ROUTE_REPORTS := $(foreach mode,$(ROUTE_MODES),$(foreach corner,$(ROUTE_CORNERS),$(TILE_REPORTS)/route_$(mode)_$(corner).rpt))
 
 .PHONY: route-tile route-tile-reports
@@ -97,8 +98,8 @@ route-tile-reports: $(TILE_ROUTE_REPORTS) $(TILE_REPORTS)/slice_6_final.rpt
 	@head -3 $(TILE_REPORTS)/slice_6_final.rpt
 
 # One mode at one corner a session; a clock pin over the slew limit fails
-$(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb flow/tile/route_report.tcl $(SDC_DIR)/dstx_tile_func.sdc $(SDC_DIR)/dstx_tile_shift.sdc
-	$(ORFS_TILE) run RUN_SCRIPT=$(abspath flow/tile/route_report.tcl) RUN_LOG_NAME_STEM=route_$* \
+$(TILE_REPORTS)/route_%.rpt: $(TILE_RESULTS)/6_final.odb $(TILE_ROUTE_REPORT_TCL) $(SDC_DIR)/dstx_tile_func.sdc $(SDC_DIR)/dstx_tile_shift.sdc
+	$(ORFS_TILE) run RUN_SCRIPT=$(abspath $(TILE_ROUTE_REPORT_TCL)) RUN_LOG_NAME_STEM=route_$* \
 	  REPORT_STAGE=6_final REPORT_MODE=$(word 1,$(subst _, ,$*)) REPORT_CORNER=$(word 2,$(subst _, ,$*)) \
 	  REPORT_SDC=$(abspath $(SDC_DIR)/dstx_tile_$(word 1,$(subst _, ,$*)).sdc) CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
 	  $(if $(TILE_PIN_SLEW_$(word 2,$(subst _, ,$*))),REPORT_PIN_SLEW="$(TILE_PIN_SLEW_$(word 2,$(subst _, ,$*)))") > /dev/null \

@@ -16,7 +16,7 @@ LP_TILE_PIN_SLEW_slow := core_clk 28 ring_clk 43
 LP_TILE_PIN_SLEW_typical := core_clk 21 ring_clk 32
 LP_TILE_PIN_SLEW_fast := core_clk 18 ring_clk 28
 LP_VARIABLES = TILE_PIN_SLEW_slow="$(LP_TILE_PIN_SLEW_slow)" TILE_PIN_SLEW_typical="$(LP_TILE_PIN_SLEW_typical)" \
-  TILE_PIN_SLEW_fast="$(LP_TILE_PIN_SLEW_fast)" TILE_WORK=$(LP_TILE_WORK) TOP_WORK=$(LP_TOP_WORK) \
+  TILE_PIN_SLEW_fast="$(LP_TILE_PIN_SLEW_fast)" TILE_ROUTE_REPORT_TCL=flow/lp/tile/route_report.tcl TILE_WORK=$(LP_TILE_WORK) TOP_WORK=$(LP_TOP_WORK) \
   TILE_NETLIST=$(ECO2_SYNTH)/tile/synth.v TOP_NETLIST=$(ECO2_SYNTH)/top/synth.v \
   TILE_CONFIG=flow/lp/tile/config.mk TOP_CONFIG=flow/lp/top/config.mk \
   PLACED_TILE=$(LP_TILE_RESULTS) PLACED_TOP=$(LP_TOP_RESULTS) TOP_ROUTE_REPORT_TCL=flow/spare/top/route_report.tcl
@@ -189,7 +189,7 @@ lp-spare-check-top:
 # runs, with the clock slew at every clock pin inside the tiles
 lp-flat-timing:
 	$(ON_LP) flat-timing FLAT_OUT=$(LP_DIR)/flat FLAT_TILE_SIGNOFF=$(LP_SIGNOFF_TILE) FLAT_TOP_SIGNOFF=$(LP_SIGNOFF_TOP) \
-	  FLAT_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT)
+	  FLAT_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLAT_SCRIPT=flow/lp/flat_timing.tcl
 
 # Hand-off views of release 1.5 beside the others', with release 1.3's
 # view rules and the tile LEF compared with release 1.1's
@@ -227,3 +227,14 @@ lp-signoff-views:
 # The placed levels' DEFs, which the routing targets do not write
 $(LP_TILE_RESULTS)/3_place.def: $(LP_TILE_RESULTS)/3_place.odb
 $(LP_TOP_RESULTS)/3_place.def: $(LP_TOP_RESULTS)/3_place.odb
+
+# Equivalence of the placed tile with release 1.4's RTL, on a copy
+# without the spare cells, as for release 1.3
+LP_EQUIV_PLACED := $(LP_DIR)/equiv_placed
+
+.PHONY: lp-equiv-tile-placed
+lp-equiv-tile-placed:
+	$(ON_LP) equiv-tile-placed TILE_OUT=$(ECO2_SYNTH)/tile TILE_RTL="$(ECO2_TILE_RTL)" \
+	  EQUIV_NETLIST_FILTER="python3 flow/spare/equiv_netlist.py" \
+	  PLACED_NETLIST_DIR=$(LP_EQUIV_PLACED) EQUIV_PLACED=$(LP_EQUIV_PLACED) PLACED_NETLIST=$(LP_EQUIV_PLACED)/dstx_tile_placed.v \
+	  -o $(ECO2_SYNTH)/tile/synth.v -o $(LOOP_OUT)/synth.v
