@@ -85,6 +85,7 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(DESIGN_CONFIG) $(PRE_FLOORPLAN_TCL) $(POST
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_ROOT)/top/geometry.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(PRE_GLOBAL_PLACE_SKIP_IO_TCL) $(POST_GLOBAL_PLACE_SKIP_IO_TCL) \
   $(FLOW_ROOT)/spare/spares.tcl $(FLOW_COMMON)/scan_stitch.tcl $(FLOW_COMMON)/netlist.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(DESIGN_CONFIG)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
 
 # Clock tree, routing and finishing
@@ -110,7 +111,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/spare/top/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 30
+# Repair behind the tree aims 80 ps past the clock, so that every path
+# keeps the 60 ps reserve that a metal-only fix on the spares needs once
+# it is routed. At release 1.3's 30 ps, a chain buffer's read pointer
+# path ended at 21 ps.
+export SETUP_SLACK_MARGIN = 80
 export TOP_MAX_WIRE_LENGTH = 150
 
 # Routing: the clocks' upper levels on M6 and M7. Repair stops at the
