@@ -21,6 +21,7 @@ include tools/eco2.mk
 include tools/lp.mk
 include flow/lp/power.mk
 include flow/lp/checks.mk
+include flow/lp/images.mk
 
 .PHONY: synth-tile synth-tile-taps synth-top equiv-tile equiv-tile-placed reset-x
 

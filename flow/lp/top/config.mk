@@ -111,11 +111,12 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_ROOT)/spare/top/clock_finish.tcl
 export HOLD_SLACK_MARGIN = 10
-# Repair behind the tree aims 80 ps past the clock, so that every path
+# Repair behind the tree aims 120 ps past the clock, so that every path
 # keeps the 60 ps reserve that a metal-only fix on the spares needs once
-# it is routed. At release 1.3's 30 ps, a chain buffer's read pointer
-# path ended at 21 ps.
-export SETUP_SLACK_MARGIN = 80
+# it is routed. At release 1.3's 30 ps, and at 80 ps, the chain buffers'
+# underflow and starved flags ended at 26 to 52 ps, and the repair on
+# the routes could not lift them.
+export SETUP_SLACK_MARGIN = 120
 export TOP_MAX_WIRE_LENGTH = 150
 
 # Routing: the clocks' upper levels on M6 and M7. Repair stops at the
@@ -125,8 +126,9 @@ export TOP_MAX_WIRE_LENGTH = 150
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/top/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/top/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/lp_route_repair.tcl
 export TOP_ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export TOP_ROUTE_SETUP_MARGIN = 70
 
 # Finishing: the tile's layout goes into the GDS, and the grid's drop
 # report needs resistance on M8 and M9
@@ -143,7 +145,7 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_VIEWS)/dstx_t
 TOP_CTS_SETTINGS = FLOW_SDC PRE_CTS_TCL TOP_CLOCK_BUFFER TOP_DELAY_BUFFER TOP_TRUNK_STEP TOP_LEAF_DELAY TOP_GATED_DELAY \
   TOP_DELAY_STEP TOP_ROW_END_KEEP CTS_BUF_LIST SKIP_CTS_REPAIR_TIMING POST_CTS_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN TOP_MAX_WIRE_LENGTH
 TOP_GRT_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER HOLD_SLACK_MARGIN PRE_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR GLOBAL_ROUTE_ARGS
-TOP_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_DETAIL_ROUTE_TCL TOP_ROUTE_HOLD_MARGIN
+TOP_ROUTE_SETTINGS = MIN_ROUTING_LAYER MAX_ROUTING_LAYER POST_DETAIL_ROUTE_TCL TOP_ROUTE_HOLD_MARGIN TOP_ROUTE_SETUP_MARGIN
 
 define top_stage_settings
 $(STAGE_RESULTS)/$(1).settings: top_settings
