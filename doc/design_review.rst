@@ -8,8 +8,9 @@ added five cases (SR-1 to SR-5). A reading of the landed design at
 closure added six more (CR-1 to CR-6). ECO 1 (the clip flags of release
 1.1) had a review of its own, which added ECO-1 and ECO-2, and so did
 the 1105.92 MHz speed grade, which added SG-1 to SG-5, the spare
-cells of release 1.3, which added SP-1 to SP-3, and ECO 2 (the idle
-pattern of release 1.4), which added E2-1 to E2-3. Each row gives the failing case, its
+cells of release 1.3, which added SP-1 to SP-3, ECO 2 (the idle
+pattern of release 1.4), which added E2-1 to E2-3, and the power
+recovery of release 1.5, which added LP-1 to LP-7. Each row gives the failing case, its
 severity, the fix now in the specification or the reason for none, and
 the bench run or layout run that covers it. Bench runs are named by their
 ``+test=`` plusarg.
@@ -315,3 +316,75 @@ the bench run or layout run that covers it. Bench runs are named by their
      - equivalence with the patched RTL's synthesis and the patched RTL
        at both levels, and the spare check's used list
        (`eco2.rst <../runs/eco2.rst>`_)
+   * - LP-1
+     - The bench was named as the locked bench with ECO 2's patches
+       alone. That bench shifts a 914-bit ring with 104-bit tile segments
+       while the RTL's ring is 930 bits, so every field lands 16 bits off
+       and the workload fails.
+     - high
+     - Release 1.5's bench is the locked bench with ECO 1's and then
+       ECO 2's bench and test patches, the copy in ``build/eco2/src``,
+       which both configurations name.
+     - the bench on the RTL and on both netlists in the sign-off runs of
+       ``dstx_tile-lp`` and ``dstx_top-lp`` (`lp.rst <../runs/lp.rst>`_)
+   * - LP-2
+     - Recovering slack down to zero leaves a later metal-only fix on the
+       spares, which cannot resize a cell, without the margin it needs.
+     - medium
+     - Only slack above 60 ps at SS is spent, the loop's cells and the
+       reset and clear trees are held, and the count of setup endpoints
+       under 60 ps must not exceed release 1.4's. The top's repair aims
+       120 ps past the clock to keep it.
+     - ``make lp-reserve`` on both releases' sign-off runs
+       (`lp.rst <../runs/lp.rst>`_)
+   * - LP-3
+     - A gate moved to its registers leaves its input wire switching
+       every cycle, slower clock pins cost the loop its slack, and a
+       tree judged by its own figure can raise the level's power.
+     - medium
+     - Every tree option is judged by the level's whole power on release
+       1.4's activity, hold buffers in. The clock gates stay where
+       placement puts them, so their ungated inputs cost what they did
+       (the full-rate branch is 0.557 mW in both releases), and no gate
+       was moved. The slice registers get leaves of their own that keep
+       release 1.4's clock slew.
+     - the power breakdown of both releases from sign-off's activity and
+       the slice report's loop slack (`lp.rst <../runs/lp.rst>`_)
+   * - LP-4
+     - A fresh pin placement that moves a lane's pins one track passes
+       every listed item while the abutting serializer's pins no longer
+       meet.
+     - medium
+     - A project check compares every top pin's layer, shape, position
+       and orientation with release 1.4's, and fails on a copy with one
+       pin moved one track.
+     - ``make lp-pins`` and ``make lp-pins-bad-input``
+       (`lp.rst <../runs/lp.rst>`_)
+   * - LP-5
+     - A fresh top spare grid at 22.5 um pitch leaves points 15.25 um
+       from every group.
+     - low
+     - Release 1.3's insertion runs as it stands at both levels.
+     - the spare check on release 1.5's routed levels
+       (`lp.rst <../runs/lp.rst>`_)
+   * - LP-6
+     - With more skew, a fix that feeds a spare flop from a register in
+       another cluster cannot be held at FF by the group's own cells.
+     - medium
+     - The spare arrival check reports at FF the worst clock-arrival
+       difference between each spare flop and the registers within 15
+       um, and fails when release 1.5's exceeds release 1.4's by more
+       than one spare BUFx4 at FF (17.3 ps).
+     - ``make lp-spare-arrival`` on both releases
+       (`lp.rst <../runs/lp.rst>`_)
+   * - LP-7
+     - The tile's tree is built and checked against an ideal edge at its
+       clock pins, while the top's taps deliver a slower one.
+     - medium
+     - The tile's tree is built with the top's worst tap slew at the
+       slow corner on its clock ports, and its route reports apply the
+       worst at each corner (28 and 43 ps for ``core_clk`` and
+       ``ring_clk`` at SS). Flat timing reads the slew at every clock pin
+       inside the tiles, in both modes at every corner.
+     - the tile's route reports and the flat timing of release 1.5
+       (`lp.rst <../runs/lp.rst>`_)

@@ -9,13 +9,13 @@ hardened chain ``dstx_tile`` stand in a row along its north edge and eight
 standard cells between them holds the DFE input registers, the feeder
 spine, the chain buffers, the top's ring segment and the output
 registers. The chip reaches the block through 245 signal pins on its
-south and west edges and through VDD and VSS on M9. Five parts are
-delivered: releases 1.0, 1.1 (ECO 1, clip flags), 1.3 (spare cells) and
-1.4 (ECO 2, idle pattern) at 983.04 MHz, and release 1.2 at
-1105.92 MHz. They share
-the pins, the pin order, both outlines, the macro placement and the bump
-map, so the chip changes part by taking that part's views. The ports and
-ring registers are specified in the interface specification.
+south and west edges and through VDD and VSS on M9. Six parts are
+delivered: releases 1.0, 1.1 (ECO 1, clip flags), 1.3 (spare cells), 1.4
+(ECO 2, idle pattern) and 1.5 (power recovery) at 983.04 MHz, and
+release 1.2 at 1105.92 MHz. They share the pins, the pin order, both
+outlines, the macro placement and the bump map, so the chip changes
+part by taking that part's views. The ports and ring registers are
+specified in the interface specification.
 
 Parts and views
 ===============
@@ -33,6 +33,7 @@ folder of its own, from that release's routed levels and sign-off runs.
    1.2, 1105.92 MHz, ``build/views/f1106``, ``build/f1106/tile`` and ``build/f1106/top``, ``dstx_tile-f1106`` and ``dstx_top-f1106``, commit ``6b7b3df``
    1.3, "983.04 MHz, spare cells", ``build/views/spare``, ``build/spare/tile`` and ``build/spare/top``, ``dstx_tile-spare`` and ``dstx_top-spare``, commit ``b404e6d``
    1.4, "983.04 MHz, ECO 2", ``build/views/eco2``, ``build/eco2/tile`` and ``build/eco2/top``, ``dstx_tile-eco2`` and ``dstx_top-eco2``, commit ``77d546c``
+   1.5, "983.04 MHz, lower power", ``build/views/lp``, ``build/lp/tile`` and ``build/lp/top``, ``dstx_tile-lp`` and ``dstx_top-lp``, not yet signed off
 
 .. csv-table:: Hand-off views, the same files in every folder
    :header-rows: 1
@@ -59,9 +60,8 @@ Release 1.0
 
 Release 1.0 is the base part. Its ring image has 914 bits, 82 in the
 top segment and 104 in each tile segment. The figures in this document
-are release 1.0's unless another release is named, and come from the
-build in its run record (Release 1.0), in which one clean ``make -k
-signoff`` gave SIGNOFF PASS at both levels with every own check passing.
+are release 1.0's unless another release is named, from the build in
+its run record (Release 1.0).
 
 Release 1.1, ECO 1
 ------------------
@@ -79,9 +79,8 @@ as an ECO on release 1.0's routed tile (run record ECO 1: clip flags
 
 Each tile segment grows from 104 to 106 bits (bits 0 to 103 keep their
 place, and ``ring_sdi`` enters at bit 105), so the ring image grows from
-914 to 930 bits and must follow the release. The ECO added 43 cells to
-the tile and kept its pins, outline and LEF. The top's database is
-release 1.0's, merged with the ECO tile.
+914 to 930 bits. The ECO added 43 cells to the tile and kept its pins,
+outline and LEF.
 
 Release 1.2, the 1105.92 MHz grade
 ----------------------------------
@@ -90,10 +89,8 @@ Release 1.2 runs release 1.1's function with ``core_clk`` at
 1105.92 MHz (904.22 ps), 36 times 30.72 MHz. Every rate scales with the
 clock, so a chain takes 276.48 MS/s and gives 4.42368 Gb/s, and the DFE
 still averages two words per cycle. Both levels were laid out afresh
-from release 1.1's RTL (run record Speed grade 1105.92 MHz: both levels
-afresh), so its layouts, netlists, Liberty, parasitics and SDCs are
-new. The tile's LEF equals release 1.1's byte for byte, and the views'
-check fails otherwise.
+from release 1.1's RTL, so all views but the tile's LEF, which equals
+release 1.1's byte for byte, are new.
 
 Everything else the chip sees is release 1.1's, the ring, L = 24 and
 the reset lengths in cycles of their own clocks among it.
@@ -105,21 +102,14 @@ Release 1.3 is the 983.04 MHz part again with release 1.1's function,
 laid out afresh at both levels with spare cells in both, so that a fix
 after tape-out can be made in metal and via layers alone (see `Spare
 cells`_). It is a drop-in part for release 1.1, with its tile LEF, pins,
-outlines, macro placement and bump map. Against release 1.0 it differs
-as follows:
-
-* The ring is release 1.1's, 930 bits with the clip flags.
-* Its layouts, netlists, Liberty, parasitics and SDCs are new. The tile
-  holds 40 spare groups (484 cells) and the top 131 (1,576 cells).
-* The scan chains are longer, because each spare flop joins a chain of
-  its own clock: the tile's are 1,725, 1,725 and 223 flops long, the
-  top's own 2,310 (four chains) and 189.
-* The top's clock tree counts each tile at its registers' measured mean
-  arrival behind the clock pin (core taps within 6.6 ps at SS).
-* A new view, the spare map (``spare/dstx_tile_spare_map.csv`` and
-  ``spare/dstx_top_spare_map.csv``), lists every spare cell.
-
-Its netlists prove equivalent to release 1.1's RTL (``runs/spare.rst``).
+outlines, macro placement and bump map, and its ring is release 1.1's.
+Its other views are new. The tile holds 40 spare groups (484 cells) and
+the top 131 (1,576 cells), and each spare flop joins a chain of its own
+clock, so the tile's chains are 1,725, 1,725 and 223 flops long and the
+top's own 2,310 (four) and 189. The top's tree counts each tile at its
+registers' measured mean arrival behind the clock pin. A new view, the
+spare map (``spare/dstx_{tile,top}_spare_map.csv``), lists every spare
+cell. Its netlists prove equivalent to release 1.1's RTL.
 
 Release 1.4, ECO 2
 ------------------
@@ -140,19 +130,31 @@ outline, pins and LEF are release 1.1's, so release 1.3's top
 floorplan, pin order and bump map serve unchanged.
 
 The views that change are both levels' GDS and netlists, the tile's
-Liberty at the three corners (written from sign-off's extraction of the
-ECO tile), the SPEF, and the spare maps, whose used spares carry two
-more columns, ``use`` and ``connections`` (each pin and its net). They
-stand in ``build/views/eco2``. The lane path from a tile's ``ser_data``
-pin to the top's output register now takes up to 73 ps of the 300 ps
-that the tile's output budget leaves the top.
+Liberty at the three corners, the SPEF, and the spare maps, whose used
+spares carry the columns ``use`` and ``connections``
+(``build/views/eco2``). The lane path from a tile's ``ser_data`` pin to
+the top's output register takes up to 73 ps of the top's 300 ps.
+
+Release 1.5, power recovery
+---------------------------
+
+Release 1.5 is release 1.4's function laid out afresh at both levels
+for lower power at the workload, and a drop-in part for release 1.4:
+the tile's LEF is release 1.1's byte for byte, and the top keeps its
+outline, pins (compared pin by pin), pin order, macro placement and
+bump map. The spare groups are release 1.3's, all unused. At the
+workload (TT) the tile takes 3.509 mW against 3.612 and the top
+@TOP_POWER_SHORT@ against 71.68, above the goals of 3.30 and 69.0 mW
+(``runs/lp.rst``). The tile's insertion behind its clock pins rises from
+156 to 201 ps at SS, which the top's tree takes up. All views but the
+LEF and the pin order change (``build/views/lp``).
 
 Pins
 ====
 
 Both levels keep a margin of four rows (1.08 um) between die and core on
 every side. Positions in this section are from release 1.0's routed
-layouts, which releases 1.1 to 1.4 keep.
+layouts, which releases 1.1 to 1.5 keep.
 
 .. csv-table:: Outlines
    :header-rows: 1
@@ -473,9 +475,8 @@ spare cell of a level:
    ``domain``, the clock of a spare flop
 
 A metal-only ECO reads the map to pick the nearest spare of each kind
-to the logic that it changes, and adds no cell. ECO 2 below is such an
-ECO. A fix in the tile changes all eight instances, because they share
-one layout.
+to the logic that it changes, and adds no cell, as ECO 2 did. A fix in
+the tile changes all eight instances, because they share one layout.
 
 What the checks leave out
 =========================
@@ -495,5 +496,4 @@ What the checks leave out
    scan, "The scan bench checks shift only. Capture and the chains' timing are not simulated."
    views, "The views' netlists were neither simulated nor compared for equivalence, and the LVS netlists have not been through LVS."
 
-The checks' full list and figures for release 1.0 are in its run record,
-sections Layout figures and Not checked.
+Release 1.0's run record lists every check with its figures.
