@@ -222,7 +222,7 @@ endif
 
 # Flat timing, views and their check, once both sign-off runs are there
 lp-signoff-views:
-	$(MAKE) --no-print-directory -k lp-flat-timing lp-views lp-views-check
+	$(MAKE) --no-print-directory -k lp-flat-timing lp-flat-slew-bad-input lp-views lp-views-check
 
 # The placed levels' DEFs, which the routing targets do not write
 $(LP_TILE_RESULTS)/3_place.def: $(LP_TILE_RESULTS)/3_place.odb
@@ -238,3 +238,20 @@ lp-equiv-tile-placed:
 	  EQUIV_NETLIST_FILTER="python3 flow/spare/equiv_netlist.py" \
 	  PLACED_NETLIST_DIR=$(LP_EQUIV_PLACED) EQUIV_PLACED=$(LP_EQUIV_PLACED) PLACED_NETLIST=$(LP_EQUIV_PLACED)/dstx_tile_placed.v \
 	  -o $(ECO2_SYNTH)/tile/synth.v -o $(LOOP_OUT)/synth.v
+
+# The flat clock slew check on a bad input: release 1.5's tile with the
+# capacitance of its clock nets tripled, timed in the functional mode at
+# the slow corner. The target passes when the check fails on pins inside
+# the tiles.
+LP_FLAT_BAD := $(LP_DIR)/flat_bad
+.PHONY: lp-flat-slew-bad-input
+lp-flat-slew-bad-input:
+	rm -rf $(LP_FLAT_BAD)
+	mkdir -p $(LP_FLAT_BAD)/tile/layout $(LP_FLAT_BAD)/tile/parasitics
+	ln -s $(abspath $(LP_SIGNOFF_TILE))/layout/final.v $(LP_FLAT_BAD)/tile/layout/final.v
+	tclsh tests/cases/scale_clock_spef.tcl $(LP_SIGNOFF_TILE)/parasitics/SS.spef 3 $(LP_FLAT_BAD)/tile/parasitics/SS.spef
+	$(ON_LP) $(LP_FLAT_BAD)/out/func_slow.rpt FLAT_OUT=$(LP_FLAT_BAD)/out FLAT_TILE_SIGNOFF=$(LP_FLAT_BAD)/tile \
+	  FLAT_TOP_SIGNOFF=$(LP_SIGNOFF_TOP) FLAT_CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) FLAT_SCRIPT=flow/lp/flat_timing.tcl
+	grep "clock slew:" $(LP_FLAT_BAD)/out/func_slow.rpt
+	grep -q "^FAIL func slow" $(LP_FLAT_BAD)/out/func_slow.rpt
+	! grep -q "slew: worst .* in the tiles and at their pins, 0 pins over" $(LP_FLAT_BAD)/out/func_slow.rpt
