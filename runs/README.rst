@@ -558,6 +558,116 @@ cell area in um2, without macros.
      - 0
      - eco2 tile 2932, top 5262
      - `eco2.rst`_
+   * - release 1.5 tile A1: RVT BUFx4 to BUFx8 in clusters of 24 within 12 um
+     - dstx_tile-lp
+     - clock tree; 396 tree cells, 497 hold buffers, 3.754 mW estimated (3.682 for release 1.3's tree)
+     - +46.9
+     - 0
+     - +10.0
+     - n/a
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile A2: RVT BUFx4 to BUFx12f at a 50 ps slew
+     - dstx_tile-lp
+     - routed; 3.523 mW estimated, loop +42.7 ps, slice registers' clock slew 46 ps
+     - +37.0
+     - 0
+     - +6.8 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile A3: A2 with registers lined up by their clock
+     - dstx_tile-lp
+     - routed; 3.485 mW estimated, tree wire 4,553 um, loop +35.6 ps
+     - +35.6
+     - 0
+     - +10.4 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile A4 to A6: slice registers' leaves resized, or moved to leaves of BUFx12f or BUFx6f
+     - dstx_tile-lp
+     - routed; 3.556, 3.588 and 3.540 mW estimated; skew 60 ps, 0.1 mW more, or 51 ps of slew at the slice
+     - +36.6, +55.5, +37.6
+     - 0
+     - +9.2 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile A7: slice leaves sized by pin count (final)
+     - dstx_tile-lp
+     - routed; 3.543 mW estimated, loop +48.1 ps, slice slew 30.7 ps
+     - +47.9
+     - 0
+     - +8.0 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile, recovery after routing (margin taken as target, routed recovery, own threshold swap)
+     - dstx_tile-lp
+     - routed; no gain, or 70 endpoints failing after 1,035 swaps; all dropped
+     - -76.1 (swap script)
+     - -1435.3
+     - +8.0 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile recording run (``--record``)
+     - dstx_tile-lp
+     - SIGNOFF OPEN on the power goal alone (3.509 mW against 3.30); 26 checks pass
+     - +63.1
+     - 0
+     - +7.5 (FF)
+     - 0
+     - 0
+     - 2926
+     - `lp.rst`_
+   * - release 1.5 top B0 to B4: release 1.3's tree, sized RVT leaves, BUFx2 delay chains, RVT throughout, registers lined up by their clock
+     - dstx_top-lp
+     - routed; 8.82, 8.77, 8.75, 9.05 and 8.79 mW of the top's own estimated; skew across 56 to 81 ps
+     - +20.7, +23.0, +4.1, +13.0, +10.3
+     - 0
+     - +10.0 to +10.3 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 top B5: repair behind the tree aimed 80 ps past the clock
+     - dstx_top-lp
+     - routed; 8.90 mW estimated; +106.9 ps with the flow's tile views, +25.6 ps with sign-off's
+     - +106.9
+     - 0
+     - +10.1 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 top, final: repair aimed 120 ps, routed repair 70 ps
+     - dstx_top-lp
+     - routed; 8.86 mW estimated, no endpoint under 60 ps
+     - +61.1
+     - 0
+     - +10.2 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
+   * - release 1.5 top recording run (``--record``)
+     - dstx_top-lp
+     - SIGNOFF OPEN on the power goal (71.05 mW against 69.0) and on the tile's open run; 27 checks pass
+     - +80.7
+     - 0
+     - +6.3 (FF)
+     - 0
+     - 0
+     - 5273
+     - `lp.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
 every chain of both levels shifts (`scan_shift.rst`_), SLVT is 2.3% of
@@ -598,3 +708,4 @@ in `closure.rst`_.
 .. _f1106_start.rst: f1106_start.rst
 .. _f1106.rst: f1106.rst
 .. _eco2.rst: eco2.rst
+.. _lp.rst: lp.rst

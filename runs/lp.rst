@@ -14,7 +14,8 @@ Both levels take ECO 2's synthesis of the patched RTL
 activity are release 1.4's.
 
 Neither goal is met. The tile ends at 3.509 mW (-0.103 mW) and the top
-at @TOP_POWER@. Both goals stay in ``signoff/pending`` with these figures,
+at 71.05 mW (-0.63 mW), in the recording runs of the build of commit
+fae7124 (tile run before it, same layout). Both goals stay in ``signoff/pending`` with these figures,
 and the cause is below: at this workload the registers' own clock pins
 are 60% of the tile, and the tree's full-rate part, which no tree option
 moved, is most of the rest.
@@ -30,22 +31,22 @@ and the registers by the rate that their clock pins see in the
 workload's activity, and gives cells with flat names (repair buffers,
 hold buffers) the unit of the cells that they drive. Release 1.4's tile:
 
-=====================  =====  ======
-group                  cells  mW
-=====================  =====  ======
-clock network            179   1.062
-  full rate               36   0.557
-  half rate               40   0.220
-  quarter rate            80   0.278
-registers               3629   2.100
-  full rate (core_clk)   820   1.135
-  half rate              650   0.397
-  quarter rate          1838   0.561
-hold buffers             497   0.005
-logic                  16356   0.395
-spare cells              484   0.049
-total                          3.612
-=====================  =====  ======
+.. csv-table::
+   :header-rows: 1
+
+   group, cells, mW
+   clock network, 179, 1.062
+   "clock network, full rate", 36, 0.557
+   "clock network, half rate", 40, 0.220
+   "clock network, quarter rate", 80, 0.278
+   registers, 3629, 2.100
+   "registers, full rate (core_clk)", 820, 1.135
+   "registers, half rate", 650, 0.397
+   "registers, quarter rate", 1838, 0.561
+   hold buffers, 497, 0.005
+   logic, 16356, 0.395
+   spare cells, 484, 0.049
+   total, , 3.612
 
 Two facts decide the job. A scan flop's clock pin costs the same energy
 per edge whatever its slew (the kit's SDFHx1 table is flat from 5 to
@@ -76,18 +77,18 @@ differences between options count.
 The tile
 ========
 
-========  ==========================================================  =========  ========  ==============  =============
-attempt   change                                                       tile mW    clock mW  loop at SS      result
-========  ==========================================================  =========  ========  ==============  =============
-base      release 1.3's tree: LVT BUFx12f, 37.5 ps aim, 155 buffers    3.682 CTS  1.120     +50.3 ps        release 1.4
-A1        RVT BUFx4, x6f, x8 in clusters of 24 within 12 um            3.754 CTS  1.167                     dropped
-A2        RVT BUFx4 to x12f, 50 ps aim                                 3.523      0.945     +42.7 ps        kept
-A3        A2 and registers lined up by their clock in placement        3.485      0.922     +35.6 ps        kept
-A4        A3 and the slice registers' drivers set to BUFx12f LVT       3.556      0.985     +36.6 ps        dropped
-A5        A3 and the slice registers on leaves of their own, BUFx12f   3.588      1.021     +55.5 ps        dropped
-A6        as A5 with BUFx6f                                            3.540      0.966     +50.5 ps        dropped
-A7        as A5 with the cell sized to the leaf's pin count            3.543      0.977     +48.1 ps        final
-========  ==========================================================  =========  ========  ==============  =============
+.. csv-table::
+   :header-rows: 1
+
+   attempt, change, tile mW, clock mW, loop at SS, result
+   base, "release 1.3's tree: LVT BUFx12f, 37.5 ps aim, 155 buffers", 3.682 CTS, 1.120, +50.3 ps, release 1.4
+   A1, "RVT BUFx4, x6f, x8 in clusters of 24 within 12 um", 3.754 CTS, 1.167, , dropped
+   A2, "RVT BUFx4 to x12f, 50 ps aim", 3.523, 0.945, +42.7 ps, kept
+   A3, A2 and registers lined up by their clock in placement, 3.485, 0.922, +35.6 ps, kept
+   A4, A3 and the slice registers' drivers set to BUFx12f LVT, 3.556, 0.985, +36.6 ps, dropped
+   A5, "A3 and the slice registers on leaves of their own, BUFx12f", 3.588, 1.021, +55.5 ps, dropped
+   A6, as A5 with BUFx6f, 3.540, 0.966, +50.5 ps, dropped
+   A7, as A5 with the cell sized to the leaf's pin count, 3.543, 0.977, +48.1 ps, final
 
 Estimates at the routed stage unless marked CTS. A1 tripled the tree
 (396 cells) and doubled the hold buffers (497), so smaller cells in
@@ -132,17 +133,17 @@ and quarter-rate branches; the full-rate branch stayed at 0.557 mW with
 The top
 =======
 
-========  ==========================================================  ===========  ==========  ============  =========
-attempt   change                                                       top's own    setup SS    skew across   result
-========  ==========================================================  ===========  ==========  ============  =========
-B0        release 1.3's tree and settings, release 1.5's tiles         8.82 mW      +20.7 ps    55.6 ps       kept
-B1        leaf trees of RVT BUFx4 to x12f at 50 ps, RVT trunk          8.77 mW      +23.0 ps    81.0 ps       dropped
-B2        B1 and BUFx2 delay chains                                    8.75 mW      +4.1 ps     77.3 ps       dropped
-B3        RVT BUFx12f throughout at 37.5 ps                            9.05 mW      +13.0 ps    66.1 ps       dropped
-B4        B0 and registers lined up by their clock                     8.79 mW      +10.3 ps    53.2 ps       dropped
-B5        B0, repair behind the tree aimed 80 ps past the clock        8.90 mW      +106.9 ps   60.9 ps       kept
-final     B5 aimed 120 ps, routed repair aimed 70 ps                   8.86 mW      +61.1 ps    57.1 ps       final
-========  ==========================================================  ===========  ==========  ============  =========
+.. csv-table::
+   :header-rows: 1
+
+   attempt, change, top's own, setup SS, skew across, result
+   B0, "release 1.3's tree and settings, release 1.5's tiles", 8.82 mW, +20.7 ps, 55.6 ps, kept
+   B1, "leaf trees of RVT BUFx4 to x12f at 50 ps, RVT trunk", 8.77 mW, +23.0 ps, 81.0 ps, dropped
+   B2, B1 and BUFx2 delay chains, 8.75 mW, +4.1 ps, 77.3 ps, dropped
+   B3, RVT BUFx12f throughout at 37.5 ps, 9.05 mW, +13.0 ps, 66.1 ps, dropped
+   B4, B0 and registers lined up by their clock, 8.79 mW, +10.3 ps, 53.2 ps, dropped
+   B5, "B0, repair behind the tree aimed 80 ps past the clock", 8.90 mW, +106.9 ps, 60.9 ps, kept
+   final, "B5 aimed 120 ps, routed repair aimed 70 ps", 8.86 mW, +61.1 ps, 57.1 ps, final
 
 The top's tree is a trunk, a balanced tree to one tap under each tile
 and delay chains that hold the top's own leaf trees back to the tiles'
@@ -162,19 +163,127 @@ once the tiles' views came from sign-off's extraction; 65 ps gave more
 logic power, not less. 120 ps leaves no endpoint under 60 ps (worst
 +61.1 ps in the flow's report) for 0.04 mW over B0.
 
-@TOP_SIGNOFF@
+The final top's sign-off (recording run, ``dstx_top-lp``): 71.05 mW,
+setup +80.7 ps, hold +6.3 ps, SIGNOFF OPEN on the power goal and on
+``levels``, which reads the tile's run as open because of its own power
+goal. Of the 0.63 mW, the eight tiles give 0.82 mW; the top's own cells
+take 0.19 mW more than in release 1.4 (clock network +0.11, logic
++0.08, hold buffers +0.04 mW), because the tiles' insertion behind their
+clock pins rose from 156 to 201 ps at SS and the top's delay chains grew
+to match (319 full-rate tree cells against 259), and the repair that
+keeps the reserve sized up logic.
 
 Release 1.4 against release 1.5
 ===============================
 
-@COMPARE@
+From the recording runs' reports, the project's checks on them and,
+for release 1.4, its release run's build. Slacks in ps, power in mW.
+
+.. csv-table::
+   :header-rows: 1
+
+   figure, release 1.4, release 1.5
+   "tile setup, func SS / TT / FF", +51.1 / +205.4 / +228.1, +63.1 / +191.0 / +219.3
+   "tile hold, func SS / TT / FF", +30.0 / +17.9 / +8.7, +27.7 / +16.8 / +7.5
+   "tile setup, shift SS / TT / FF", +804.2 / +879.6 / +919.0, +802.5 / +878.1 / +917.7
+   "tile hold, shift (as func)", +30.0 / +17.9 / +8.7, +27.7 / +16.8 / +7.5
+   "top setup, func SS / TT / FF", +106.4 / +252.7 / +292.5, +80.7 / +222.4 / +270.5
+   "top hold, func SS / TT / FF", +37.8 / +22.1 / +9.2, +35.7 / +20.5 / +6.3
+   "top setup, shift SS / TT / FF", +282.3 / +493.5 / +595.6, +469.4 / +597.0 / +663.3
+   "top hold, shift (as func)", +37.8 / +22.1 / +9.2, +35.7 / +20.5 / +6.3
+   "flat, setup SS / hold FF", +50.7 / +8.6, +62.0 / +6.2
+   "loop, slice report / sign-off's SS", +50.3 / +64.0, +48.1 / +63.1
+   "endpoints under 60 ps, tile / top", 5 / 0, 0 / 0
+   skew in the tile / across, 10.0 / 47.9, 25.6 / 57.1
+   "clock slew at registers, TT (sign-off)", "tile 26.0, top 51.8", "tile 33.1, top 46.8"
+   "clock slew, tile route reports SS", 51.5 (ideal port), 49.6 (tap slew at the port)
+   "clock slew inside the tiles, flat SS", 42.8, 48.7
+   "tile insertion behind the pin, SS", 156.2, 201.4
+   "hold buffers, tile / top", "497 / 1,919", "553 / 2,147"
+   "cell area, tile / top (um2)", "2,932 / 5,262", "2,926 / 5,273"
+   tile power, 3.612, 3.509
+   "tile, clock network", 1.062, 0.963
+   "tile, registers", 2.100, 2.098
+   "tile, logic and hold buffers", 0.400, 0.400
+   "tile, spare cells", 0.049, 0.048
+   top power, 71.68, 71.05
+   "top, own cells", 8.56, 8.75
+   "top, eight tiles", 28.90, 28.07
+   "top, SRAMs (Liberty and 1.5 mW each)", 34.22, 34.22
+   "leakage at TT, tile / top (uW)", "6.5 / 1,059.1", "6.0 / 1,056.8"
+   "static drop, tile / top", 0.209% / 1.251%, 0.187% / 1.248%
+   "power in shift, tile / top (no bar)", 3.03 / 30.68, 3.00 / 30.44
+   "SLVT share, tile / top", 1.8% / 3.1%, 2.1% / 2.7%
+
+Power by unit of the tile (mW, release 1.4 then 1.5): correction 0.191
+and 0.195, I rail's half-bands 0.272, 0.222, 0.322 and 0.274, 0.223,
+0.316, Q rail's 0.273, 0.214, 0.315 and 0.273, 0.216, 0.324, modulators
+0.310 and 0.232 against 0.300 and 0.226, ring 0.018 and 0.017, clock
+tree 1.062 and 0.963. The tables in full are
+``build/lp/figures/power_{tile,top}.rst`` (``make lp-power``). Power in
+shift is an estimate at 100 MHz with every gate open and the scan flops
+toggling at 0.5 a cycle, and its logic an upper bound
+(``make lp-shift-power``).
 
 Checks on release 1.5
 =====================
 
-@CHECKS@
+Run on release 1.5's layouts and sign-off runs (``make lp-own-checks
+lp-signoff-views``), all passing but the views' check:
+
+* floorplan checks of both placed levels, scan shift through every chain
+  of both routed levels (tile 1,725, 1,725 and 223 flops, top 4 x 2,310
+  and 189), the four-state reset check and L = 24 on all eight lanes
+  (release 1.4's RTL), SLVT share, skew, the band's track usage (M2 at
+  27.5%), the routed reports by mode and corner with the clock slew
+  (tile: the tap slew at its clock ports, 49.6 ps worst at SS) and the
+  slice report;
+* the spare check on both routed levels: every functional cell within
+  14.34 um (tile) and 14.82 um (top) of a complete group (LP-5);
+* endpoints under 60 ps at SS with sign-off's extraction: tile 0 (release
+  1.4: 5), top 0 (0), shift 0 at both (LP-2);
+* the top's 247 pins and die area equal release 1.4's, in the flow's and
+  in sign-off's DEF; the tile LEF equals release 1.1's byte for byte
+  (LP-4);
+* the spare flops' worst clock-arrival difference at FF to the registers
+  within 15 um: tile 14.6 ps (release 1.4: 8.6), top 22.2 ps (26.3),
+  within one BUFx4 (17.3 ps) of release 1.4's (LP-6);
+* flat timing with eight release 1.5 tiles in both modes at every
+  corner, with the clock slew at every clock pin inside the tiles: worst
+  48.7 ps at SS, none over 60 ps (LP-7);
+* each check's bad input fails it: the reserve count on the tile's
+  parasitics scaled by 1.5 (243 endpoints), the pin comparison with
+  ``ser_data[0]`` moved one track, the arrival check against a base of
+  5.3 ps, the power breakdown on its three bad inputs, and flat timing
+  with the tile's clock nets at three times their capacitance (8,878
+  pins over 60 ps).
+
+The views' check fails on one bus. The tile's Liberty puts the hold
+slack of ``ring_rst_n`` at 188.2 ps at TT and 263.5 ps at FF where flat
+timing finds 190.9 and 266.3 ps, 2.7 and 2.8 ps apart against the
+check's 2.0 ps (release 1.4: 1.6 ps). The model is the pessimistic side.
+Writing the model with the tap slew on the clock ports changed nothing,
+since its clock arcs are tables over the pin's slew already. Every
+other item passes, the tile LEF and both spare maps among them.
 
 Open
 ====
 
-@OPEN@
+* Neither power goal is met: tile 3.509 mW against 3.30, top 71.05 mW
+  against 69.0. The rows stand in ``signoff/pending``.
+* The views' check fails on ``ring_rst_n`` hold by 0.7 and 0.8 ps over
+  its tolerance, above; listed in ``signoff/pending``.
+* No recovery after routing ran: the three ways tried gave nothing or
+  broke timing, so the tile's logic keeps the flow's sizes and
+  thresholds, 93% RVT outside the loop.
+* The clock gates were not moved. Their full-rate inputs cost what they
+  did, and LP-3's placement of each gate by total switching was not
+  tried.
+* The top's own clock trunk and branch buffers see up to 103 ps of slew
+  at SS in release 1.4 and do in release 1.5 too; flat timing reports
+  them beside the tiles' pins without a bar, because only the tile was
+  built to the 60 ps limit.
+* Top hold at FF falls from +9.2 to +6.3 ps and the tile's from +8.7 to
+  +7.5 ps; flat hold inside the tiles from +8.6 to +6.2 ps.
+* The power figures rest on the workload's activity without cell delays
+  and on the SRAM's abstract view, as in every release.
