@@ -141,11 +141,12 @@ early-top: place-top
 # a second, and release 1.3 with ECO 2 on it (release 1.4) a third,
 # which run side by side, each in its own order; the grade's stream is
 # the shortest by about an hour and a half, so release 1.5 follows it.
-# The patched sources and the scan check's cell models, which all read,
+# The patched sources, ECO 2's netlists and the scan check's cell
+# models, which several streams read,
 # are made first. The grade's and later releases' flat timing and views
 # come last, whatever the streams gave, because their views' checks
 # compare the tile LEF with the releases'.
-signoff: eco-sources eco2-sources $(SCAN_MODELS)/cells.f
+signoff: eco-sources eco2-sources eco2-synth $(SCAN_MODELS)/cells.f
 	$(MAKE) --no-print-directory -j 3 signoff-releases signoff-grade signoff-spare-stream; status=$$?; \
 	$(MAKE) --no-print-directory grade-signoff-views || status=1; \
 	$(MAKE) --no-print-directory spare-signoff-views || status=1; \
