@@ -114,11 +114,17 @@ signoff-top-lp: signoff-tile-lp lp-tile-signoff-views lp-route-top
 	$(SIGNOFF) run signoff/dstx_top-lp.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Release 1.5: both levels afresh, their sign-off with the release bars
-# and the own checks on their layouts. The four-state reset check and the
-# latency check run on release 1.4's RTL, which release 1.5 shares.
-signoff-lp: signoff-tile-lp signoff-top-lp lp-own-checks
+# and the own checks on their layouts. The checks against release 1.4
+# read its sign-off runs, and the four-state reset check and the latency
+# check run on release 1.4's RTL, which release 1.5 shares; in make
+# signoff these come after every stream (lp-signoff-views), so they never
+# race release 1.4's own.
+signoff-lp: signoff-tile-lp signoff-top-lp lp-layout-checks
 
-lp-own-checks: lp-layout-checks eco2-reset-x eco2-latency lp-checks lp-checks-bad-input lp-power lp-power-bad-input lp-shift-power
+.PHONY: lp-compare-checks
+lp-compare-checks: eco2-reset-x eco2-latency lp-checks lp-checks-bad-input lp-power lp-power-bad-input lp-shift-power
+
+lp-own-checks: lp-layout-checks lp-compare-checks
 
 LP_CHECK_DIR := $(LP_DIR)/checks
 LP_SCAN_NETLISTS := $(LP_DIR)/scan_shift/netlist
@@ -220,9 +226,10 @@ ifeq ($(MAKELEVEL),0)
 views: lp-views
 endif
 
-# Flat timing, views and their check, once both sign-off runs are there
+# The checks against release 1.4, flat timing, views and their check,
+# once every sign-off run is there
 lp-signoff-views:
-	$(MAKE) --no-print-directory -k lp-flat-timing lp-flat-slew-bad-input lp-views lp-views-check
+	$(MAKE) --no-print-directory -k lp-compare-checks lp-flat-timing lp-flat-slew-bad-input lp-views lp-views-check
 
 # The placed levels' DEFs, which the routing targets do not write
 $(LP_TILE_RESULTS)/3_place.def: $(LP_TILE_RESULTS)/3_place.odb
