@@ -263,8 +263,13 @@ slack of ``ring_rst_n`` at 188.2 ps at TT and 263.5 ps at FF where flat
 timing finds 190.9 and 266.3 ps, 2.7 and 2.8 ps apart against the
 check's 2.0 ps (release 1.4: 1.6 ps). The model is the pessimistic side.
 Writing the model with the tap slew on the clock ports changed nothing,
-since its clock arcs are tables over the pin's slew already. Every
-other item passes, the tile LEF and both spare maps among them.
+since its clock arcs are tables over the pin's slew already. The hold
+path ends at ``u_ring.u_overload_i_sync.stage_q[0]``, and the tile's
+``ring_clk`` root is now a BUFx4 where release 1.4 had an LVT BUFx12f, so
+the ring registers' latency follows the pin's slew more steeply and the
+model's tables miss it by more; a stronger root for the tree is the
+next thing to try. Every other item passes, the tile LEF and both spare
+maps among them.
 
 Open
 ====
