@@ -628,6 +628,16 @@ cell area in um2, without macros.
      - 0
      - 2926
      - `lp.rst`_
+   * - release 1.5 tile with a BUFx12f root for the tree, for the views' check
+     - dstx_tile-lp
+     - routed; the whole tree built anew, 3.505 mW estimated, loop +31.1 ps; dropped
+     - +30.3
+     - 0
+     - +8.8 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
    * - release 1.5 top B0 to B4: release 1.3's tree, sized RVT leaves, BUFx2 delay chains, RVT throughout, registers lined up by their clock
      - dstx_top-lp
      - routed; 8.82, 8.77, 8.75, 9.05 and 8.79 mW of the top's own estimated; skew across 56 to 81 ps

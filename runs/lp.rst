@@ -267,9 +267,11 @@ since its clock arcs are tables over the pin's slew already. The hold
 path ends at ``u_ring.u_overload_i_sync.stage_q[0]``, and the tile's
 ``ring_clk`` root is now a BUFx4 where release 1.4 had an LVT BUFx12f, so
 the ring registers' latency follows the pin's slew more steeply and the
-model's tables miss it by more; a stronger root for the tree is the
-next thing to try. Every other item passes, the tile LEF and both spare
-maps among them.
+model's tables miss it by more. A stronger root (``-root_buf`` BUFx12f)
+was tried once: the tree builder then built the whole tree anew, the
+loop fell to +31.1 ps in the slice report (3.505 mW estimated), and the
+layout was dropped before sign-off, so the miss stands. Every other item
+passes, the tile LEF and both spare maps among them.
 
 Open
 ====
