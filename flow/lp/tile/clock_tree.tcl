@@ -1,5 +1,9 @@
 # Clock tree settings of release 1.5's tile
 
+if {[info exists ::env(GATE_PLACEMENT)] && $::env(GATE_PLACEMENT) ne ""} {
+  source $::env(FLOW_ROOT)/lp/tile/gate_placement.tcl
+}
+
 # Clock wires are estimated on M5, where the tree's upper levels run.
 set_wire_rc -clock -layer M5
 
