@@ -61,19 +61,19 @@ dstx_tile-f1106,timed_endpoints,18197
 dstx_tile-f1106,wire_length_um,61307.1
 dstx_tile-lp,bench_cycles,56673
 dstx_tile-lp,bench_dfe_words_per_cycle,2
-dstx_tile-lp,cell_area_um2,2926.03
+dstx_tile-lp,cell_area_um2,2929.14
 dstx_tile-lp,core_area_um2,4766
 dstx_tile-lp,die_area_um2,5087.11
 dstx_tile-lp,excepted_endpoints,8459
 dstx_tile-lp,exceptions,10
-dstx_tile-lp,hold_slack_ns,0.00752
+dstx_tile-lp,hold_slack_ns,0.008877
 dstx_tile-lp,max_delays_ns,11.0173
 dstx_tile-lp,period_ns,1.01725
-dstx_tile-lp,power_mw,3.50914
-dstx_tile-lp,setup_slack_ns,0.063087
+dstx_tile-lp,power_mw,3.50825
+dstx_tile-lp,setup_slack_ns,0.063696
 dstx_tile-lp,synth_cells,19647
 dstx_tile-lp,timed_endpoints,18329
-dstx_tile-lp,wire_length_um,66247.2
+dstx_tile-lp,wire_length_um,66189.3
 dstx_tile-spare,bench_cycles,56673
 dstx_tile-spare,bench_dfe_words_per_cycle,2
 dstx_tile-spare,cell_area_um2,2931.66
