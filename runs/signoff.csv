@@ -151,19 +151,19 @@ dstx_top-f1106,timed_endpoints,48389
 dstx_top-f1106,wire_length_um,467748
 dstx_top-lp,bench_cycles,56673
 dstx_top-lp,bench_dfe_words_per_cycle,2
-dstx_top-lp,cell_area_um2,5273.13
+dstx_top-lp,cell_area_um2,5260.61
 dstx_top-lp,core_area_um2,86300.2
 dstx_top-lp,die_area_um2,87896.5
 dstx_top-lp,excepted_endpoints,20195
 dstx_top-lp,exceptions,16
-dstx_top-lp,hold_slack_ns,0.006258
+dstx_top-lp,hold_slack_ns,0.008265
 dstx_top-lp,max_delays_ns,14.0173
 dstx_top-lp,period_ns,1.01725
-dstx_top-lp,power_mw,71.0539
-dstx_top-lp,setup_slack_ns,0.080677
+dstx_top-lp,power_mw,71.014
+dstx_top-lp,setup_slack_ns,0.073349
 dstx_top-lp,synth_cells,20562
 dstx_top-lp,timed_endpoints,48794
-dstx_top-lp,wire_length_um,476051
+dstx_top-lp,wire_length_um,475366
 dstx_top-spare,bench_cycles,56673
 dstx_top-spare,bench_dfe_words_per_cycle,2
 dstx_top-spare,cell_area_um2,5261.92
