@@ -343,11 +343,10 @@ the bench run or layout run that covers it. Bench runs are named by their
        tree judged by its own figure can raise the level's power.
      - medium
      - Every tree option is judged by the level's whole power on release
-       1.4's activity, hold buffers in. The clock gates stay where
-       placement puts them, so their ungated inputs cost what they did
-       (the full-rate branch is 0.557 mW in both releases), and no gate
-       was moved. The slice registers get leaves of their own that keep
-       release 1.4's clock slew.
+       1.4's activity, hold buffers in. The clock gates were placed
+       at their registers and at the tree's branch point, and stand at
+       the branch point, which cost least. The slice registers get
+       leaves of their own that keep release 1.4's clock slew.
      - the power breakdown of both releases from sign-off's activity and
        the slice report's loop slack (`lp.rst <../runs/lp.rst>`_)
    * - LP-4

@@ -143,10 +143,10 @@ for lower power at the workload, and a drop-in part for release 1.4:
 the tile's LEF is release 1.1's byte for byte, and the top keeps its
 outline, pins (compared pin by pin), pin order, macro placement and
 bump map. The spare groups are release 1.3's, all unused. At the
-workload (TT) the tile takes 3.509 mW against 3.612 and the top
-71.05 mW against 71.68, above the goals of 3.30 and 69.0 mW
+workload (TT) the tile takes 3.508 mW against 3.612 and the top
+71.01 mW against 71.68, above the goals of 3.30 and 69.0 mW
 (``runs/lp.rst``). The tile's insertion behind its clock pins rises from
-156 to 201 ps at SS, which the top's tree takes up. All views but the
+156 to 196 ps at SS, which the top's tree takes up. All views but the
 LEF and the pin order change (``build/views/lp``).
 
 Pins

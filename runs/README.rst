@@ -608,6 +608,16 @@ cell area in um2, without macros.
      - n/a
      - not recorded
      - `lp.rst`_
+   * - release 1.5 tile A8 and A9: clock gates at their registers' centre, or where the tree branches (final)
+     - dstx_tile-lp
+     - routed; 3.552 and 3.532 mW estimated, loop +50.5 and +50.3 ps
+     - +50.5, +50.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - n/a
+     - not recorded
+     - `lp.rst`_
    * - release 1.5 tile, recovery after routing (margin taken as target, routed recovery, own threshold swap)
      - dstx_tile-lp
      - routed; no gain, or 70 endpoints failing after 1,035 swaps; all dropped
@@ -618,7 +628,7 @@ cell area in um2, without macros.
      - n/a
      - not recorded
      - `lp.rst`_
-   * - release 1.5 tile recording run (``--record``)
+   * - release 1.5 tile recording run (``--record``), A7's tile
      - dstx_tile-lp
      - SIGNOFF OPEN on the power goal alone (3.509 mW against 3.30); 26 checks pass
      - +63.1
@@ -637,6 +647,16 @@ cell area in um2, without macros.
      - 0
      - n/a
      - not recorded
+     - `lp.rst`_
+   * - release 1.5 tile recording run with the gates at the branch point (final)
+     - dstx_tile-lp
+     - SIGNOFF OPEN on the power goal alone (3.508 mW); 26 checks pass
+     - +63.7
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0
+     - 2929
      - `lp.rst`_
    * - release 1.5 top B0 to B4: release 1.3's tree, sized RVT leaves, BUFx2 delay chains, RVT throughout, registers lined up by their clock
      - dstx_top-lp
@@ -668,7 +688,7 @@ cell area in um2, without macros.
      - n/a
      - not recorded
      - `lp.rst`_
-   * - release 1.5 top recording run (``--record``)
+   * - release 1.5 top recording run (``--record``) on A7's tile
      - dstx_top-lp
      - SIGNOFF OPEN on the power goal (71.05 mW against 69.0) and on the tile's open run; 27 checks pass
      - +80.7
@@ -677,6 +697,16 @@ cell area in um2, without macros.
      - 0
      - 0
      - 5273
+     - `lp.rst`_
+   * - release 1.5 top on the final tile, recording run (final)
+     - dstx_top-lp
+     - SIGNOFF OPEN on the power goal (71.01 mW) and the tile's open run; 27 checks pass; views' check fails on one bus
+     - +73.3
+     - 0
+     - +8.3 (FF)
+     - 0
+     - 0
+     - 5261
      - `lp.rst`_
 
 Checks of the placed levels and of the RTL have records of their own:
