@@ -51,7 +51,8 @@ the bench run or layout run that covers it. Bench runs are named by their
      - A coefficient update lands between the four products of one sample
        and mixes two sets.
      - medium
-     - A new set is applied at the next phase 0 after the apply cycle.
+     - A new set is used from the first sample whose ``dfe_valid`` the
+       tile samples at or after the apply edge.
      - ``coef_update``
    * - DR-5
      - Clock-gated registers never see the synchronous reset.

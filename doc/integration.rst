@@ -250,32 +250,20 @@ Both resets assert asynchronously at the top's ports and may change at
 any time relative to their clocks. Each is sampled by its synchronizer
 and is synchronous behind it, because no ASAP7 scan flop has an
 asynchronous reset, so the reset's clock must run for the whole minimum
-length. Below, e0 is the first edge of the reset's clock that samples
-the reset high. The interface specification, sections Resets and
-Handshake, gives the full behavior.
+length.
 
 .. csv-table::
    :header-rows: 1
-   :widths: 12 16 10 62
 
-   Reset, Minimum length, Synchronizer, First transfer after release
-   ``core_rst_n``, 16 ``core_clk`` cycles, 3 stages, "The top leaves reset after edge e0+4 and the tiles after e0+5. No DFE word is taken until a ``ring_update`` sets ``run``, and the first word may come no earlier than 6 ``core_clk`` cycles after the ring edge that takes that update. ``ser_data`` is 0 (from release 1.4 each lane's idle pattern) until it shows the model's cycle 0 of every chain after edge e0+29."
-   ``ring_rst_n``, 4 ``ring_clk`` cycles, 2 stages, "A shift, update or capture (with ``ring_sdi``) is taken from the 2nd ``ring_clk`` edge after e0."
+   Reset, Minimum length, Synchronizer
+   ``core_rst_n``, 16 ``core_clk`` cycles, 3 stages
+   ``ring_rst_n``, 4 ``ring_clk`` cycles, 2 stages
 
-An asserted core reset reaches every core register 5 edges after it is
-first sampled, and ``ser_data`` is 0 (release 1.4: the idle pattern) from
-the 6th edge. A core reset
-alone returns the working registers to their reset values and ``run`` to
-0, and an update pending across it is applied afterwards. A ring reset
-alone leaves the core's working registers unchanged. A capture at edge
-e0+2 or e0+3 after it reads the tiles' flags as 0, and from e0+4 on the
-flags that the core still holds. The buffer flags are always read as the
-core holds them. When the two resets overlap, as at power-on,
-``core_rst_n`` must be released at the same time as ``ring_rst_n`` or
-later. ``ring_update`` may come again 8 ``ring_clk`` cycles after the
-last one. With ``test_mode`` at 1 the synchronizers drop out, so the
-ring takes its first transfer at edge e0 and ``ser_data`` shows the
-model's cycle 0 after edge e0+26.
+When the two resets overlap, as at power-on, ``core_rst_n`` must be
+released at the same time as ``ring_rst_n`` or later. The interface
+specification, sections Resets and Handshake, gives the first transfer
+after each release, the edges at which ``ser_data`` turns quiet and
+resumes, and what a core reset does to an update in flight.
 
 Port budgets
 ============

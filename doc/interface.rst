@@ -200,6 +200,13 @@ The top drives a tile's ``dfe_valid`` once per frame from the release of
 the core reset on, with zeros in ``dfe_data`` when the buffer has no
 sample to feed. The tile's frame phase follows this strobe.
 
+If edge t is the first that samples the tile's ``core_rst_n`` high, the
+tile leaves core reset after edge t and takes ``dfe_valid`` from edge
+t+1. If edge t is the first that samples it low, the tile's ``ser_data``
+is quiet after edge t+1. The tile's ring segment takes a ring operation
+from the first ``ring_clk`` edge that samples ``ring_rst_n`` high, and a
+capture at that edge or the next reads its status bits as 0.
+
 Quiet lanes
 ===========
 
@@ -232,7 +239,7 @@ has no DC and a single spectral line at half the bit rate (1.966 GHz),
 twice the carrier and outside the transmit band. In release 1.4 the
 pattern starts and ends on exactly the edges on which the lane read 0
 before. Throughput, L, the ring and every other output are the same in
-both releases, and ``ser_data`` is unspecified in ``shift``.
+both releases, and ``ser_data`` is unspecified while ``scan_en`` is 1.
 
 A lane whose buffer feeds zeros is not quiet, for example when its chain
 is disabled at the top while its tile is enabled, during the prefill, or
@@ -407,7 +414,8 @@ registers in that cycle (the apply cycle) and raises the acknowledge. The
 ring side drops the request once the acknowledge has passed its two
 stages, and the core drops the acknowledge once the request has gone.
 ``ring_update`` may come again 8 ``ring_clk`` cycles after the last one,
-which covers the round trip.
+which covers the round trip, and 8 ``ring_clk`` cycles after the release
+of a core reset.
 
 After the ring edge R that takes ``ring_update``, the working registers
 load at the 4th ``core_clk`` edge after R, or the 5th when the first
@@ -442,7 +450,9 @@ Meeting requests
      - words still in flight are discarded without a flag, and all counts
        and FIFOs are held clear
    * - overflow
-     - the word is dropped, W advances, one sample reads stale
+     - for a word up to 511 samples ahead of the next read index, the
+       word is dropped, W advances and one sample reads stale; the
+       specification's Writes section gives larger breaches
    * - underflow
      - zeros are fed with the flag set; after 256 samples behind, the
        chain is starved until ``run`` falls
@@ -464,12 +474,19 @@ Resets
      - DFE input registers, spine, buffers (counts, FIFOs, flags), tile
        data paths and working registers, ``ser_data`` (held quiet)
      - working registers return to their reset values and ``run`` to 0,
-       so no DFE word is taken until a ``ring_update`` sets ``run``; a
-       request pending across the reset is applied after it
+       so no DFE word is taken until a ``ring_update`` sets ``run``, which
+       may come 8 ``ring_clk`` cycles after the release. An update whose
+       handshake a core reset meets is, in each segment on its own,
+       applied after the reset or cleared by it, so ``run`` can be 1
+       after a core reset. A request still pending at the release loads
+       the working registers at edge e0+5 in the top and e0+9 in the
+       tiles. After a core reset, software writes the ring with ``run``
+       at 0 before it starts a new run.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
-     - shift bits, shadows, ring-side handshake, the tiles' status
-       synchronizers
+     - loads the shift bits and the shadows with the Reset column of
+       the register tables (status bits 0), and clears the ring-side
+       handshake and the tiles' status synchronizers
      - a shift, update or capture is taken from the second ``ring_clk``
        edge after the first edge that samples ``ring_rst_n`` high; the
        core's working registers are unchanged
@@ -480,17 +497,22 @@ flop has an asynchronous reset. The clock must run while a reset is
 asserted. If edge e0 is the first ``core_clk`` edge that samples
 ``core_rst_n`` high, every core register of the top leaves reset after
 edge e0+4 and the next cycle is phase 0. The tiles register the reset
-once more at their boundary and leave reset after edge e0+5, which only
-delays a request pending across the reset by one cycle in the tiles. The
-tiles follow the frame strobe, so their data path is unaffected. Assertion likewise reaches every core
-register 5 edges after it is first sampled, and ``ser_data`` is 0 from
-the 6th edge (the idle pattern in release 1.4). For the ring, the
-synchronizer has two stages and the first transfer is taken at the 2nd
-edge after the first edge that samples ``ring_rst_n`` high.
+once more at their boundary and leave reset after edge e0+5. They
+follow the frame strobe, so their data path is unaffected, and their
+request synchronizers are cleared by the core reset and refill after it.
+After the release, ``ser_data`` shows the model's cycle 0 of every chain
+after edge e0+29. If a0 is the first edge that samples ``core_rst_n``
+low, the top's core registers take the reset at edge a0+5 and the
+tiles' at a0+6, and ``ser_data`` is quiet after edge a0+5 until the
+first sample reaches the output register after the release.
 
-The tiles' status synchronizers (two in release 1.0, four in release
-1.1, one per status bit) leave reset with the rest of the ring side, so a capture at edge e0+2 or e0+3 reads their flags as 0 and a
-capture from edge e0+4 on reads a flag that is still set in the core.
+For the ring, the synchronizer has two stages and the first transfer is
+taken at the 2nd edge after the first ``ring_clk`` edge that samples
+``ring_rst_n`` high (e0 of the ring). The tiles' status synchronizers
+(two in release 1.0, four in release 1.1, one per status bit) leave
+reset with the rest of the ring side, so a capture at ring edge e0+2 or
+e0+3 reads their flags as 0 and a capture from edge e0+4 on reads a flag
+that is still set in the core.
 The top's synchronizers of the buffer flags and of the acknowledge have
 no ring reset, because the flags and the acknowledge belong to the core
 side. A capture after a ring reset alone reads the buffer flags as the
@@ -506,29 +528,23 @@ ring's existing synchronizer chain, so the minimum reset lengths above
 hold for both releases.
 
 With ``test_mode`` at 1 only the synchronizers' stages drop out of these
-counts. ``ser_data`` then follows the model up to edge a0+1, where a0 is
-the first edge that samples ``core_rst_n`` low, is 0 (release 1.4: the
-idle pattern) from edge a0+2, and shows the model's cycle 0 after edge
-e0+26. The ring clears its shift
-bits at edge a0 and takes its first transfer at edge e0.
+counts. ``ser_data`` then follows the model up to edge a0+1, is quiet
+after edge a0+2, and shows the model's cycle 0 after edge e0+26. The
+ring clears its shift bits at edge a0 and takes its first transfer at
+edge e0.
 
 When the two resets overlap, as at power-on, ``core_rst_n`` must be
 released at the same time as ``ring_rst_n`` or later. Otherwise the core
 could see a request that the ring reset has not yet cleared and copy a
 shadow of arbitrary content.
 
-``ser_data`` is 0 from the 6th edge after the first edge that samples
-``core_rst_n`` low until the first sample reaches the output register.
-In release 1.4 it shows the idle pattern over exactly these edges.
-After a release, ``ser_data`` shows the model's cycle 0 of every chain
-after edge e0+29.
-
 Latency
 =======
 
 L, the number of ``core_clk`` edges from the edge at which a chain's SRAM
 takes the phase 0 read of frame m to the edge after which ``ser_data``
-shows the model's output for cycle 4m, is 24 on every chain. Of these, 22
-lie in the tile, from the edge that samples ``dfe_valid`` high, and the
-top adds the read data register, the tile's feed and its own output
-register.
+shows the model's output for cycle 4m, is 24 on every chain. Of these, 21
+lie in the tile: its own ``ser_data`` shows cycle 4m after the 21st edge
+after the edge that samples ``dfe_valid`` high with sample m. The other
+three are the buffer's sample register, that sampling edge and the top's
+output register.

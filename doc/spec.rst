@@ -128,10 +128,11 @@ With a = 1.0 the output is the input times 4, so 16-bit full scale maps to
 18-bit full scale. The four products are formed in the four cycles of a
 frame on one 16x16 multiplier, in the order a*I, b*Q, c*I, d*Q.
 
-A coefficient set that the ring delivers is applied at a sample boundary.
-It is used first for the sample whose a*I product starts in the first
-phase 0 after the tile's apply cycle, so every sample is computed with
-one complete set.
+A coefficient set that the ring delivers is applied at a sample boundary,
+so every sample is computed with one complete set. A set is used from
+the first sample whose ``dfe_valid`` the tile samples at or after the
+apply edge (the edge that loads the tile's working registers), and
+``enable`` and ``status_clear`` likewise.
 
 Half-band interpolators
 -----------------------
@@ -154,7 +155,7 @@ input sequence x, input n gives two outputs, in this order:
      - Taps
      - K
    * - HB1
-     - ``HB1_TAPS``: 19, 23, 27 or 31
+     - ``HB1_TAPS``: 19, 23, 27 or 31, and 31 in every release
      - (``HB1_TAPS`` + 1) / 4
    * - HB2
      - 11
@@ -203,9 +204,10 @@ The registers are 21, 24 and 25 bits wide (s1, s2, s3). The sums are
 formed two bits wider than their register and never clamped. Once a
 cycle, at the register input, each of n1, n2 and n3 is clamped to its
 register's range, and any clamp sets the rail's sticky overload flag.
-The modulator is stable, and never clamps, for inputs within +-0.75 of
-18-bit full scale (the magnitude of u at most 98304). The workload keeps the corrected signal
-within 0.7 of full scale.
+A constant input within 0.75 of 18-bit full scale (the magnitude of u
+at most 98304) never clamps. A signal with large steps can clamp below
+that level, and the overload flag reports it. The workload keeps the
+corrected signal within 0.7 of full scale.
 
 Mixer
 -----
@@ -253,10 +255,13 @@ staging FIFO, which writes the SRAM at address index mod 256 in phases 1,
 2 and 3. The committed count C is the index of the oldest accepted word
 that is not yet in the SRAM (W when the FIFO is empty).
 
-A word that finds the FIFO full, or whose index is 256 or more ahead of
+A word that finds the FIFO full, or whose index is 256 to 511 ahead of
 the next read index (max(r, 0), see below), is dropped. It still advances
 W, so later samples keep their alignment, and it sets the chain's sticky
 overflow flag. The one dropped sample reads back as the SRAM's old word.
+A breach that takes W 512 or more samples past the next read index
+leaves the chain's samples undefined until ``run`` falls, because the
+10-bit counts are compared modulo 1024.
 
 While ``run`` is 0, or the chain is disabled, words for that chain are
 discarded without a flag, and W, C and the FIFO are held clear.
@@ -307,20 +312,31 @@ at address 0, and the DFE starts every run at sample 0.
 Bus contract
 ------------
 
-The DFE keeps to these rules. The buffer flags any breach of the last two.
+The DFE keeps to these rules, in which a word's time is the ``core_clk``
+edge that samples it at the pins. The read edge of strobe s is the edge
+at which the chain's SRAM takes that strobe's read, at the end of its
+phase 0 cycle.
 
 * Slots in one cycle carry distinct chains, and each chain's words come
   in sample order starting at sample 0.
-* A chain's first word comes no earlier than 6 ``core_clk`` cycles after
-  the ring edge that takes the ``ring_update`` setting ``run`` (the
-  latest cycle at which ``run`` is applied, see the interface
-  specification).
+* A chain's first word may be sampled from the 6th ``core_clk`` edge
+  after the ring edge that takes the ``ring_update`` setting ``run``.
+  The interface specification, section Handshake, gives the edges at
+  which ``run`` reaches the buffers.
 * In any window of n consecutive cycles a chain receives at most
   n/4 + 48 words. This admits a block of 64 words back to back. The FIFO's
-  backlog is then at most 16 words, within its 20.
-* Sample m of chain k is committed before strobe m + P + delay_k reads it.
-  The DFE's lead (samples sent minus strobes elapsed) is at most 64, so the
-  occupancy P + 127 + 64 = 255 fits the 256 entries.
+  backlog is then at most 17 words, within its 20.
+* Sample m of chain k is sampled no later than 27 + floor(k/2) edges
+  before the read edge of strobe m + P + delay_k, so it is committed when
+  it is read. This covers the input register, the spine stages up to the
+  chain, the word register and the wait behind the largest backlog that
+  the rate rule allows. With an empty FIFO, 6 + floor(k/2) edges are
+  enough.
+* The DFE's lead (samples sent minus strobes elapsed) is at most 64, so
+  the occupancy P + 127 + 64 = 255 fits the 256 entries.
+
+The buffer flags a breach that loses a word (overflow) or reads a sample
+before it is committed (underflow).
 
 Configuration ring
 ==================
@@ -464,7 +480,8 @@ serializers keep their baseline.
 
 The pattern starts and ends on exactly the edges on which the lane read 0
 before. Throughput, latency L, the ring, the flags and every other output
-are those of release 1.3, and ``ser_data`` is unspecified in ``shift``.
+are those of release 1.3, and ``ser_data`` is unspecified while
+``scan_en`` is 1.
 A lane whose buffer feeds zeros is not quiet, since its modulators still
 run, so a chain disabled at the top with its tile enabled shows the
 modulators' output for zero input, as before. The reference model gives
