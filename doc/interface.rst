@@ -473,15 +473,14 @@ Resets
      - 16 ``core_clk`` cycles
      - DFE input registers, spine, buffers (counts, FIFOs, flags), tile
        data paths and working registers, ``ser_data`` (held quiet)
-     - working registers return to their reset values and ``run`` to 0,
-       so no DFE word is taken until a ``ring_update`` sets ``run``, which
-       may come 8 ``ring_clk`` cycles after the release. An update whose
-       handshake a core reset meets is, in each segment on its own,
-       applied after the reset or cleared by it, so ``run`` can be 1
-       after a core reset. A request still pending at the release loads
-       the working registers at edge e0+5 in the top and e0+9 in the
-       tiles. After a core reset, software writes the ring with ``run``
-       at 0 before it starts a new run.
+     - working registers return to their reset values, with ``run`` at
+       0. An update whose handshake a core reset meets is, in each
+       segment on its own, applied after the reset or cleared by it, so
+       ``run`` can be 1 after a core reset. A request still pending at
+       the release loads the working registers at edge e0+5 in the top
+       and e0+9 in the tiles. After a core reset, software writes the
+       ring with ``run`` at 0 before it starts a new run, and
+       ``ring_update`` may come 8 ``ring_clk`` cycles after the release.
    * - ``ring_rst_n`` alone
      - 4 ``ring_clk`` cycles
      - loads the shift bits and the shadows with the Reset column of
